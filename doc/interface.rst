@@ -1,0 +1,261 @@
+Telluride-MTSE interface
+========================
+
+This is what you see at the ports and registers of `mtse`. The arithmetic that produces the
+spectrum values is given in the specification (Telluride-MTSE specification, Number formats and
+arithmetic), and a value is correct only if it equals the reference model's bit for bit.
+
+Ports
+-----
+
+Every pin is on the north edge, in the order of this table from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Function
+   * - smp_valid
+     - in
+     - clk
+     - sample present
+   * - smp_i[15:0], smp_q[15:0]
+     - in
+     - clk
+     - sample, two's complement
+   * - clk
+     - in
+     -
+     - main clock, 76.8 MHz
+   * - rst_n
+     - in
+     - async
+     - clk-domain reset, active low
+   * - spec_valid
+     - out
+     - clk
+     - spectrum value present
+   * - spec_ready
+     - in
+     - clk
+     - consumer accepts
+   * - spec_bin[8:0]
+     - out
+     - clk
+     - bin index
+   * - spec_value[31:0]
+     - out
+     - clk
+     - power, IEEE 754 single
+   * - cfg_clk
+     - in
+     -
+     - register-port clock, 50 MHz, asynchronous to clk
+   * - cfg_rst_n
+     - in
+     - async
+     - cfg_clk-domain reset, active low
+   * - cfg_req, cfg_write
+     - in
+     - cfg_clk
+     - request and direction (1 = write)
+   * - cfg_addr[9:0]
+     - in
+     - cfg_clk
+     - word address
+   * - cfg_wdata[31:0]
+     - in
+     - cfg_clk
+     - write data
+   * - cfg_rdata[31:0]
+     - out
+     - cfg_clk
+     - read data
+   * - cfg_ack
+     - out
+     - cfg_clk
+     - acknowledge
+   * - test_mode, scan_en
+     - in
+     - static / scan_clk
+     - 0 in functional mode, 1 in scan shift
+   * - scan_in[7:0], scan_out[7:0]
+     - in / out
+     - scan_clk
+     - scan chains
+
+Sample port
+-----------
+
+A sample is transferred at a rising edge of clk at which smp_valid is high. There is no ready
+signal. The block is specified for at most one sample in 60 cycles, which gives one spectrum
+every 15,360 cycles without gaps. Samples are taken only while a run is active (see Runs), and
+are ignored while the clk domain is in reset.
+
+Spectrum port
+-------------
+
+A value is transferred at a rising edge of clk at which spec_valid and spec_ready are both high.
+While spec_valid is high and spec_ready low, spec_valid, spec_bin and spec_value hold. Each
+spectrum is sent as bins 0 to 511 in order, and spectra leave in the order of their frames.
+spec_valid is low while the clk domain is in reset.
+
+With spec_ready high, a spectrum leaves within 30,720 cycles of its frame's last sample. If
+spec_ready is held low, the output FIFO and then the weighting stop, and frames whose
+eigenspectrum buffer is still in use are dropped (see Drops).
+
+Register port
+-------------
+
+The register port is a four-phase handshake on cfg_clk. The master raises cfg_req with cfg_addr,
+cfg_write and cfg_wdata stable. The block raises cfg_ack, with cfg_rdata valid for a read, and
+holds it. The master then drops cfg_req, and the block drops cfg_ack. The master must keep
+address, direction and data stable while cfg_req is high, and may raise cfg_req again only after
+cfg_ack has fallen. cfg_rdata is 0 for a write and holds its value until the next acknowledge.
+
+An access to a configuration or status register is acknowledged within 4 cfg_clk cycles. An
+access to the taper window crosses to the clk domain and is acknowledged within about 12 cfg_clk
+cycles. While the clk domain is in reset, a taper-window access is held without an acknowledge
+and completes after the clk-domain reset ends.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - CTRL
+     - read/write, always accepted
+     - 0
+     - bit 0 enable; other bits read 0
+   * - 0x001
+     - STATUS
+     - read, write 1 to clear bits 2 and 3
+     - 0
+     - bit 0 busy, bit 1 running, bit 2 dropped (sticky), bit 3 rejected (sticky), bit 4 clk
+       domain in reset
+   * - 0x002
+     - ID
+     - read
+     - 0x4D545345
+     - identification ("MTSE")
+   * - 0x003
+     - DROPS
+     - read
+     - 0
+     - frames dropped since the clk domain's reset, saturating at 65,535
+   * - 0x004 to 0x007
+     - LEAK0 to LEAK3
+     - read/write while idle
+     - 0
+     - μ_k = 1 − λ_k of taper k, IEEE 754 single
+   * - 0x200 to 0x3FF
+     - taper window
+     - read/write while idle
+     - none (memory)
+     - taper memory word (address − 0x200)
+
+Other addresses read 0 and ignore writes. Every access is acknowledged.
+
+busy is 1 while CTRL.enable is 1, or a run is requested or active in either domain, and the
+engine is idle when busy is 0. running is 1 while the clk domain has a run active, as seen
+through its synchronizer. dropped is set when DROPS increases. rejected is set when a write to
+LEAK0 to LEAK3 or to the taper window, or a read of the taper window, arrives while the engine is
+not idle. Such an access is acknowledged and has no effect; a rejected read returns 0.
+
+The taper memory layout and the LEAK format are given in the specification (Taper memory
+layout; The eigenvalue registers).
+
+Runs
+~~~~
+
+Writing CTRL.enable = 1 requests a run. The clk domain starts the run when the engine is idle:
+it copies LEAK0 to LEAK3, derives λ_k, and accepts samples from that edge on as run sample 0, 1,
+and so on. Writing CTRL.enable = 0 ends the run: no further sample is accepted, the spectra
+whose FFT section has started finish and leave, and the engine becomes idle. Setting
+CTRL.enable again before the engine is idle is accepted; the new run starts once the earlier
+spectra have left and the engine is idle, and it always begins a new first frame. A partial
+frame at the end of a run is discarded.
+
+Drops
+~~~~~
+
+A frame is dropped when it becomes ready and its eigenspectrum buffer is still held by an
+earlier spectrum that has not fully left (the specification's Eigenspectrum buffers and drops).
+The dropped frame produces no spectrum, DROPS is incremented and STATUS.dropped is set. The
+spectra that do leave are exact.
+
+Where two requests meet
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write to LEAK or the taper window while a run is active or finishing
+     - Acknowledged, dropped, STATUS.rejected set. The running spectra are unchanged.
+   * - Read of the taper window while a run is active or finishing
+     - Acknowledged with 0, STATUS.rejected set.
+   * - CTRL.enable cleared and set again while spectra are still in the engine
+     - Both writes take effect. The started spectra finish, then a new run starts with a new
+       first frame.
+   * - STATUS read while a sticky flag is set
+     - The flag reads 1. Reading does not clear it.
+   * - STATUS write of 1 to a flag in the cycle its event sets it
+     - The flag stays set.
+   * - Taper window write after CTRL.enable = 0 and before busy falls
+     - Rejected (the engine is not idle).
+   * - Capture write and taper read of the same capture memory in one cycle
+     - Internal; the read waits. No effect at the ports.
+   * - Register request while cfg_rst_n is low
+     - Not acknowledged. cfg_ack is low during the reset.
+   * - cfg_rst_n asserted while a taper access is inside the crossing
+     - The clk domain completes the access with its own address and data, and the
+       acknowledge is discarded. The master must start again after the reset.
+   * - rst_n asserted while a taper access waits for the clk domain
+     - No acknowledge until the clk-domain reset ends, then the access is performed and
+       acknowledged. A taper write may be performed twice, with the same data.
+   * - rst_n asserted during a run
+     - Every spectrum in progress is lost and spec_valid falls. The cfg_clk registers keep their
+       values. If CTRL.enable is still 1, a new run starts at the edge where the reset ends, so
+       the sample in the first cycle after the reset ends is run sample 0.
+   * - cfg_rst_n asserted during a run
+     - CTRL, LEAK and the sticky flags return to 0, so the run ends as on a write of 0: the
+       started spectra finish and leave. The taper memory keeps its contents.
+
+Resets
+------
+
+Each reset is active low and asserted asynchronously. It ends at the second rising edge of its
+own clock after the port rises. Counting the first rising edge after the port rises as edge 1,
+an input sampled at edge 2 or earlier is ignored, and the first edge at which a transfer can be
+accepted is edge 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum length
+   * - rst_n
+     - capture, engine, weighting, output FIFO, drop counter, the clk half of every crossing
+     - memories, cfg_clk registers
+     - 2 rising edges of clk while low (26 ns)
+   * - cfg_rst_n
+     - CTRL, STATUS flags, LEAK registers, the cfg_clk half of every crossing
+     - memories, clk-domain state (a run ends normally)
+     - 2 rising edges of cfg_clk while low (40 ns)
+
+The minimum length lets each synchronizer and clock gate take its reset value at a clock edge
+before the reset ends. Both resets may be asserted together, in any order and from any state.
+No port accepts a transfer while the logic behind it is in reset.

@@ -1,0 +1,86 @@
+// 512x32 memory wrapper
+
+module mtse_sram512 #(
+  parameter bit USE_PORT1 = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        p0_enable,
+  input  logic        p0_write,
+  input  logic [3:0]  p0_mask,
+  input  logic [8:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+
+  input  logic        p1_enable,
+  input  logic [8:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  logic        p0_select_n;
+  logic        p0_write_n;
+  logic [3:0]  p0_mask_q;
+  logic [8:0]  p0_addr_q;
+  logic [31:0] p0_wdata_q;
+  logic [31:0] p0_dout;
+  logic        p1_select_n;
+  logic [8:0]  p1_addr_q;
+  logic [31:0] p1_dout;
+
+  // Register the port-0 controls beside the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_select_n <= 1'b1;
+      p0_write_n  <= 1'b1;
+    end else begin
+      p0_select_n <= ~p0_enable;
+      p0_write_n  <= ~(p0_enable & p0_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p0_mask_q  <= p0_mask;
+    p0_addr_q  <= p0_addr;
+    p0_wdata_q <= p0_wdata;
+  end
+
+  // Register read data at the pin, because dout is lost after the next rising edge
+  always_ff @(posedge clk) begin
+    p0_rdata <= p0_dout;
+  end
+
+  if (USE_PORT1) begin : g_port1
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p1_select_n <= 1'b1;
+      end else begin
+        p1_select_n <= ~p1_enable;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      p1_addr_q <= p1_addr;
+      p1_rdata  <= p1_dout;
+    end
+  end else begin : g_no_port1
+    assign p1_select_n = 1'b1;
+    assign p1_addr_q   = '0;
+    assign p1_rdata    = '0;
+  end
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (p0_select_n),
+    .web0   (p0_write_n),
+    .wmask0 (p0_mask_q),
+    .addr0  (p0_addr_q),
+    .din0   (p0_wdata_q),
+    .dout0  (p0_dout),
+    .clk1   (clk),
+    .csb1   (p1_select_n),
+    .addr1  (p1_addr_q),
+    .dout1  (p1_dout)
+  );
+
+endmodule
