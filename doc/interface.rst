@@ -116,7 +116,7 @@ address, direction and data stable while cfg_req is high, and may raise cfg_req 
 cfg_ack has fallen. cfg_rdata is 0 for a write and holds its value until the next acknowledge.
 
 An access to a configuration or status register is acknowledged within 4 cfg_clk cycles. An
-access to the taper window crosses to the clk domain and is acknowledged within about 12 cfg_clk
+access to the taper window crosses to the clk domain and is acknowledged within 16 cfg_clk
 cycles. While the clk domain is in reset, a taper-window access is held without an acknowledge
 and completes after the clk-domain reset ends.
 
@@ -250,11 +250,11 @@ accepted is edge 3.
    * - rst_n
      - capture, engine, weighting, output FIFO, drop counter, the clk half of every crossing
      - memories, cfg_clk registers
-     - 2 rising edges of clk while low (26 ns)
+     - 2 rising edges of clk while low (longer than 26.04 ns)
    * - cfg_rst_n
      - CTRL, STATUS flags, LEAK registers, the cfg_clk half of every crossing
      - memories, clk-domain state (a run ends normally)
-     - 2 rising edges of cfg_clk while low (40 ns)
+     - 2 rising edges of cfg_clk while low (longer than 40 ns)
 
 The minimum length lets each synchronizer and clock gate take its reset value at a clock edge
 before the reset ends. Both resets may be asserted together, in any order and from any state.

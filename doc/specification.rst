@@ -10,7 +10,8 @@ input samples, that is every 15,360 cycles of the 76.8 MHz clock.
 The block is one flat level, `mtse`, built in sky130_fd_sc_hd with nine SRAM macros. What is seen
 at its ports and registers is specified in the interface description (Telluride-MTSE interface).
 This document gives the design behind it: units, memories, schedule, arithmetic, clocks and
-resets, floorplan, power grid and clock tree.
+resets. The floorplan, power grid and clock tree are in the physical design description
+(Telluride-MTSE physical design).
 
 Units
 -----
@@ -233,7 +234,8 @@ Otherwise d = 2. e_b increases by d. The butterfly, with A = point a and B = poi
 
 A' is written back to point a and B' to point b. The bounds on the inputs keep every result
 within ±19,780, so no result overflows and none is saturated. After pass 9, point m holds bin m
-of the transform of the loaded sequence in natural order, scaled by 2^(−e_b − 3)·8.
+of the transform of the loaded sequence in natural order. Multiplied by 2^e_b, it is bin m of the
+transform of the samples times the unit-energy taper.
 
 Power format
 ~~~~~~~~~~~~

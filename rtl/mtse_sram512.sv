@@ -27,6 +27,7 @@ module mtse_sram512 #(
   logic        p1_select_n;
   logic [8:0]  p1_addr_q;
   logic [31:0] p1_dout;
+  logic        port1_clk;
 
   // Register the port-0 controls beside the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,7 +51,10 @@ module mtse_sram512 #(
     p0_rdata <= p0_dout;
   end
 
+  // Tie the clock of an unused port low, so it adds no clock sink at the far side of the macro
   if (USE_PORT1) begin : g_port1
+    assign port1_clk = clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         p1_select_n <= 1'b1;
@@ -64,6 +68,7 @@ module mtse_sram512 #(
       p1_rdata  <= p1_dout;
     end
   end else begin : g_no_port1
+    assign port1_clk   = 1'b0;
     assign p1_select_n = 1'b1;
     assign p1_addr_q   = '0;
     assign p1_rdata    = '0;
@@ -77,7 +82,7 @@ module mtse_sram512 #(
     .addr0  (p0_addr_q),
     .din0   (p0_wdata_q),
     .dout0  (p0_dout),
-    .clk1   (clk),
+    .clk1   (port1_clk),
     .csb1   (p1_select_n),
     .addr1  (p1_addr_q),
     .dout1  (p1_dout)

@@ -1,0 +1,182 @@
+Telluride-MTSE design review
+============================
+
+The plan was reviewed against the requirements before design work began. Each finding is a case
+that the review worked through and showed to fail. Rows R1 to R13 come from that review and rows
+S1 to S4 from a second reading of the plan. A row is open until the test or run that covers it
+passes in this repository. A later change to the architecture is reviewed the same way and adds
+its rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 18 5
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - Unit-energy tapers peak near 0.08, so the rounded product of any sample of 5 LSB or less
+       is zero. A 3-LSB DC input gives all-zero eigenspectra where bin 0 should read about
+       2,267 LSB², and noise of 2 LSB rms reads 14.6 dB low.
+     - Tapers are stored at eight times unit energy (peak about 0.7), and each FFT run's block
+       exponent starts at −3.
+     - testbench runs dc3, noise1, noise2 and noise4, bit for bit with the model, and the model
+       against a double-precision estimate
+     - open
+   * - R2
+     - medium
+     - An all-zero frame gives σ² = 0 and S_k = 0, so every weight is 0/0 and every bin comes
+       out as Inf or NaN.
+     - The output is +0 where the first estimate or Σd_k² is zero, and the reciprocal saturates
+       for a zero input.
+     - testbench runs zeros and dc3
+     - open
+   * - R3
+     - medium
+     - The weighting of a frame runs until about 18,100 cycles after its last sample, but the
+       next frame becomes ready at 15,360 cycles. With one σ² register, bins from about 248
+       upward use the next frame's noise variance.
+     - Two σ² registers, paired with the eigenspectrum buffers and latched when a frame's FFT
+       section starts.
+     - testbench runs step and drops
+     - open
+   * - R4
+     - medium
+     - A taper write during a load gives port 0 of the taper memory two users, and one spectrum
+       mixes two taper sets. λ_k can change under a running weighting.
+     - LEAK and taper writes are accepted only while the engine is idle, and others are
+       acknowledged, dropped and flagged. Clearing the enable lets started spectra finish. The
+       clk domain works from a copy of the configuration taken when a run starts.
+     - testbench run: configuration during a run
+     - open
+   * - R5
+     - high
+     - A reset of one domain alone while a request or acknowledge is inside a synchronizer lets
+       the other side complete it with cleared data: a stray write of taper word 0, or cfg_ack
+       with zero data while the clk domain is in reset.
+     - Crossing data registers have no reset, each side synchronizes the other side's reset, and
+       a request that needs the clk domain is not acknowledged while that domain is seen in
+       reset.
+     - testbench run: resets
+     - open
+   * - R6
+     - medium
+     - The limits' entry for the register port also matched cfg_clk and cfg_rst_n, which gave an
+       asynchronous reset a clocked budget. The limits held no figure for the cell estimate or
+       for clock latency and skew.
+     - The entry names the register port's data and handshake ports only. The cell limit stays a
+       ceiling of 76,000, twice the estimate, because synthesis settings alone move the count by
+       half, and the count is reported against 38,000. Insertion delay and skew are measured by
+       the project's clock script, because the requirement counts the SRAM clock pins.
+     - signoff run --early in CI, and scripts/clock_report.tcl on every layout
+     - open
+   * - R7
+     - medium
+     - A stored coefficient of 0x8000 (−1.0) in an antisymmetric taper mirrors to +1.0, which
+       wraps to −1.0, and −32768 times −1.0 wraps in the 16-bit FFT input. Taper 3's floor rises
+       from −53 dB to −38 dB.
+     - The sign is applied to the full product, and the rounded product saturates to ±32767.
+     - testbench run minus1
+     - open
+   * - R8
+     - medium
+     - A sample in the first cycle after rst_n rises is still inside the two-stage release and
+       is lost, so the first frame is samples 1 to 512 where the model expects 0 to 511.
+     - A reset ends at the second rising edge of its clock after the port rises, and inputs
+       before that edge are ignored, as the interface description states.
+     - testbench run: resets, with the first sample and the first register access on that edge
+       and one cycle before it
+     - open
+   * - R9
+     - high
+     - Three-high macro columns need about 1,420 µm of core height with 60 µm channels and a
+       50 µm band, but the 46% outline gives 1,427 µm at 0.45 mm² of cells and 1,378 µm at
+       0.35 mm². Counting flops before the scan swap makes it worse.
+     - Utilization is standard-cell area over the core less the macros, with flops at scan-flop
+       area. Channels and band may shrink to 40 µm, every memory faces its data pins north, and
+       the floorplan script checks the fit and stops when it fails.
+     - the floorplan stage on every synthesis, and scripts/check_floorplan in CI
+     - open
+   * - R10
+     - high
+     - An SRAM dout pin may drive 27.56 fF, about 120 µm of wire. A select between two memories,
+       or a reader in the north band, puts 34 to 129 fF on it, so the electrical check fails and
+       repair buffers the half-cycle read path.
+     - Every dout bit is registered beside its pin and selects come after. The address, control
+       and write-data registers also sit beside the pins. Load and butterfly latencies take one
+       more stage.
+     - scripts/check_floorplan (dout net capacitance after placement), and the electrical group
+       of signoff run on every routed layout
+     - open
+   * - R11
+     - high (estimate)
+     - A clkbuf_8 tree from a pin near the west end, across about 2.2 mm to the far lanes, with
+       a clock gate and two fan-out levels, comes to 3.8 to 4.2 ns at the slow corner, over the
+       3.5 ns limit.
+     - The clk pin stands on the die's centre line, a scripted clkinv_8 trunk runs down both
+       sides of the centre column, unit gates stand at branch points, and a trial tree is built
+       on the first floorplan. The plan now estimates about 2.9 ns.
+     - scripts/clock_report.tcl on the trial tree and every layout after it, and the
+       approved-cell script for the tree's cells
+     - open
+   * - R12
+     - medium
+     - Capture, taper multiply, output and the register port come to about 92,500 µm², as much
+       as a 50 µm band over the columns can hold.
+     - The band holds only port registers, pin buffers and the register port. Capture and taper
+       multiply sit at the top of the half-spines, and each region has a density ceiling.
+     - scripts/check_floorplan (region densities) after placement
+     - open
+   * - R13
+     - medium
+     - The unit estimates summed to 35,500 cells at two lanes, not 38,000.
+     - The estimate now includes the flow's buffers and clock tree (2,500 cells). The first
+       synthesis replaces the estimates.
+     - the synthesis cell count recorded in runs/
+     - open
+   * - S1
+     - high
+     - The read-data register beside a macro captures dout at the rising edge after the
+       falling-edge read, and the macro drives dout to X shortly after its own rising edge. If
+       the register's clock arrives after the macro's, it captures X. Timing analysis does not
+       see this, because the macro's Liberty launches dout from the falling edge, which gives
+       the hold check half a cycle of margin.
+     - Each read-data register's clock arrives no later than its macro's, with a margin of 5% of
+       the macro's arrival at every corner. The macro's clock pin hangs one clock buffer below
+       the leaf of its own read-data registers.
+     - scripts/clock_report.tcl at every corner on every layout
+     - open
+   * - S2
+     - high
+     - The λ_k registers had no format. For tapers of time-bandwidth 4, 1 − λ_k lies between
+       about 3e-10 and 2e-5, so a 16-bit fraction rounds all four λ_k to one code. Every weight
+       is then equal, and the adaptive estimate becomes a plain average.
+     - LEAK0 to LEAK3 hold μ_k = 1 − λ_k as IEEE 754 single-precision values, and λ_k is
+       derived from them when the clk domain takes the configuration.
+     - testbench run strongtone, bit for bit with the model, and the model against a
+       double-precision estimate
+     - open
+   * - S3
+     - medium
+     - Setting CTRL.enable again before the engine is idle could be read as a rejected
+       configuration write or as a change to the running engine, so the testbench and the RTL
+       could disagree.
+     - The write is always accepted. The new run starts only when the engine is idle, and it
+       begins a new first frame.
+     - testbench run: configuration during a run, with the enable cleared and set again in each
+       phase
+     - open
+   * - S4
+     - medium
+     - A scan chain that passes between a clk flop and a cfg_clk flop is timed in shift with only
+       the hold uncertainty as margin, although the two trees differ by about 2 ns of insertion
+       delay, so shift rests on hold repair across two unbalanced trees.
+     - The flops of each clock domain are grouped within a chain, and a lock-up latch clocked by
+       the launching domain stands at each change of domain.
+     - scripts/check_floorplan (chain order and lock-up latches), and the shift mode of signoff
+       run
+     - open

@@ -1,0 +1,429 @@
+Telluride-MTSE physical design
+==============================
+
+`mtse` is laid out flat on a 1.6:1 outline with every pin on the north edge. Its nine SRAM
+macros stand in three columns. The logic runs in two half-spines between the columns, in the
+channels between stacked macros, and in a band along the north edge. Signals use met1 to met4,
+which the macros block, so every path to a memory runs in a half-spine or a channel. The power
+grid ends on met5 straps that line up with the chip's own.
+
+This guide gives you the sizes and where they come from, the power grid, the clock tree, the
+timing plan and the scan structure. Figures computed from the trial standard-cell area of
+0.45 mm² are marked as plan estimates. The floorplan script recomputes them from every synthesis
+until RTL freeze, when the outline is fixed, and the layout's reports then replace them.
+
+Floorplan
+---------
+
+Memories
+~~~~~~~~
+
+Pin sides are given for the unrotated macro (R0), as its LEF draws them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (µm)
+     - Used
+     - Port 0 pins
+     - Port 1 pins
+   * - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 × 416.54
+     - 6
+     - clk0, csb0, web0 and addr0[8:2] on the west edge (met3). addr0[1:0], wmask0, din0 and
+       dout0 on the south edge (met4), dout0 between x = 141 and 530 µm
+     - clk1, addr1[1:0] and dout1 north, addr1[6:2] and csb1 east, addr1[8:7] south
+   * - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 × 397.5
+     - 3
+     - csb0, web0 and addr0[7:1] on the west edge (met3). clk0, addr0[0], wmask0, din0 and dout0
+       on the south edge (met4), clk0 at x = 29.4 µm
+     - clk1 (x = 450.4 µm), addr1[0] and dout1 north, addr1[3:1] and csb1 east, addr1[7:4] south
+
+Each macro has vccd1 and vssd1 rings, with met4 on its west and east sides and met3 on its north
+and south sides. The macro area is::
+
+    A_M = 6 · 683.1 · 416.54 + 3 · 479.78 · 397.5 = 2,279,368 µm²
+
+Outline
+~~~~~~~
+
+Utilization means standard-cell utilization here: the standard-cell area A_S divided by the core
+area less A_M. A_S is the area of the synthesized netlist with every flop counted at the area of
+its scan twin (sdfxtp_1 for dfxtp_1 adds 6.26 µm²), without taps, fill or later buffers. With the
+specification's 46% and the 1.6:1 aspect ratio::
+
+    A_core = A_M + A_S / 0.46
+    W = √(1.6 · A_core),  H = W / 1.6
+
+The script rounds W to whole sites (0.46 µm) and H to whole rows (2.72 µm) and checks that the
+utilization stays within one point of 46%. The sign-off command counts taps and macros as well,
+so its own utilization figure reads about 84%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial value (plan estimate)
+   * - A_S
+     - 0.45 mm²
+   * - Core
+     - 2,282.98 × 1,428.00 µm (525 rows), 45.9% utilization
+   * - Die
+     - 2,319.78 × 1,449.76 µm
+
+The core sits inside the die with margins of 10.88 µm (four rows) at the south and north and
+18.40 µm (40 sites) at the west and east. The margins hold routing only. The side columns stand
+on the core's west or east edge, so the unused port 1 of every side memory faces that edge, and
+the bottom memories' north-edge pins face the south edge once turned. csb1 must still be tied
+high and addr1 tied off, and those wires reach their pins through the margin. The west and east
+margins are 1.6 times the south and north ones, so the die is 1.6:1 like the core. The south
+margin also sets the phase of the macro grid below. clk1 of an unused port 1 is tied low in its
+wrapper, like csb1 is tied high, because a clocked clk1 would put a clock sink at the far end of
+every side memory, on the core's edge for the bottom ones.
+
+Columns and channels
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (north to south)
+     - Placed
+     - Orientation
+   * - West: u_capture_ram0, u_eigen_ram0, u_eigen_ram1
+     - on the core's west edge
+     - R180 (all three)
+   * - Centre: u_capture_ram1, u_fft_bank0, u_fft_bank1
+     - centred on the core
+     - MX, MX, R0
+   * - East: u_taper_ram, u_eigen_ram2, u_eigen_ram3
+     - on the core's east edge
+     - MX (all three)
+
+Each macro is turned so that its port-0 address and control pins face the nearest half-spine and
+its port-0 data pins face north. The bottom memory of a side column stands on the core's south
+edge, so its data pins must face north, and every side memory faces north with it. Each channel
+and the band then carry the data pins of one memory only. The FFT banks use both ports.
+u_fft_bank0 (MX) puts its port-0 data into the channel above it and its port-1 data into the
+channel between the banks. u_fft_bank1 (R0) puts its port-1 data into that middle channel too and
+its port-0 data into a channel below it. The middle channel therefore holds the port-1 read
+registers of both banks, which the butterfly reads in the same cycle. The banks' port-0 pins face
+the west half-spine and their port-1 pins the east one.
+
+Every macro's top edge lies 0.8 µm above a multiple of 6.9 µm in die coordinates. A channel
+between two stacked memories of height h must then have a width c with c ≡ −h (mod 6.9), which
+gives 45.76, 52.66 or 59.56 µm between 32x512 memories and 44.10, 51.00 or 57.90 µm between
+32x256 memories. With the 10.88 µm south margin, the lowest side memories stand at 12.06 µm, and
+the 1.18 µm below them holds no row. The script spreads the spare height evenly over the
+band and the channels, moves each top edge to the nearest grid line, and then checks that every
+channel and the band are at least 40 µm. The spare height widens them toward 60 µm, and the three
+top memories end on one grid line, so the band is straight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side columns (die y, µm)
+     - Centre column (die y, µm)
+   * - band 1,380.80 to 1,438.88 (58.08)
+     - band 1,380.80 to 1,438.88 (58.08)
+   * - u_capture_ram0, u_taper_ram 964.26 to 1,380.80
+     - u_capture_ram1 983.30 to 1,380.80
+   * - channel 59.56
+     - channel 57.90
+   * - u_eigen_ram0, u_eigen_ram2 488.16 to 904.70
+     - u_fft_bank0 527.90 to 925.40
+   * - channel 59.56
+     - channel 57.90
+   * - u_eigen_ram1, u_eigen_ram3 12.06 to 428.60
+     - u_fft_bank1 72.50 to 470.00
+   * -
+     - channel 61.62 (from the core edge at 10.88)
+
+These are plan estimates at the trial area. The west column runs from x = 18.40 to 701.50 µm, the
+centre column from 920.00 to 1,399.78 µm and the east column from 1,618.28 to 2,301.38 µm.
+
+Fit condition
+~~~~~~~~~~~~~
+
+The side columns bind. Stacked at the narrowest legal channels, their top memory ends at
+1,353.20 µm, and a 40 µm band puts the core's north edge at 1,393.20 µm. The centre column needs
+21 µm less. So::
+
+    H_min = 1,393.20 − 10.88 = 1,382.32 µm
+    A_S ≥ 0.46 · (1.6 · H_min² − A_M) = 357,900 µm²
+
+Above about 0.358 mm² of standard cells the columns fit the 46% outline. The trial area leaves
+46 µm of spare height. One weighting lane instead of two would bring the design close to the
+limit. The floorplan script computes the fit before it places a macro. When it fails, the script
+stops with the height needed and the height available. It never narrows a channel or the band
+below 40 µm and never changes the utilization or the aspect ratio, so the decision goes back to
+the plan.
+
+Half-spines and regions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half-spine is::
+
+    h = (W − 2 · 683.1 − 479.78) / 2 = (W − 1,845.98) / 2
+
+which is 218.50 µm at the trial size (plan estimate) and 182.9 µm at the fit limit. The half-spines
+run the full height of the core below the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+     - Density ceiling
+   * - North band
+     - port registers and pin buffers, the register port and its cfg_clk tree, the wrapper
+       registers of the three top memories
+     - 0.45
+   * - Half-spines
+     - capture, taper multiply, sequencer and output FIFO at the top, the FFT engine beside the
+       banks, the eigenspectrum unit and the lanes in the south half
+     - 0.65
+   * - Channels
+     - each memory's wrapper registers beside its pins, lanes in the side channels, FFT logic in
+       the centre channels
+     - 0.50
+
+A density is the placed cell area (taps and repair buffers included, fill left out) over the
+region's area. The region check reads it after placement. On met1 to met4, a design at 68% after
+the clock tree and hold repair has routed cleanly and one at 74% has not, and the tree and hold
+buffers add about three points after placement. The channels and the band also carry the macro
+pins' and the ports' wiring, so they are held lower. Note that the plan's unit estimates put about
+0.43 mm² of placed cells in the units assigned to the half-spines, against about 0.37 mm² of room
+at their ceiling, so the lanes must also fill the side channels and the FFT engine the centre
+channels. Soft placement blockages 30 µm deep cover both open ends of every channel, where its
+routes leave for the half-spines.
+
+Pins
+~~~~
+
+The 175 pins stand on met2 at the die's north edge, on met2 tracks, west to east in the order of
+the interface description. clk is placed on the track nearest the die's vertical centre line,
+with the 33 sample pins to its west and the 141 pins from rst_n to scan_out to its east. The pins
+fill the span over the two half-spines and the centre column. The pitch on each side is that
+side's span divided by one more than its pin count, rounded down to whole met2 tracks (0.46 µm). At the trial
+size that is 13.34 µm to the west and 3.22 µm to the east (plan estimate). cfg_clk and cfg_rst_n
+stand at the west end of the register-port group.
+
+Power grid
+----------
+
+The supplies are VDD and VSS. Every macro's vccd1 and vssd1 join them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Pitch for each net
+     - Where
+   * - met1
+     - rails 0.48 µm wide along the rows
+     - 5.44 µm
+     - every row
+   * - met4
+     - vertical straps 1.6 µm wide
+     - 27.6 µm (30 met4 tracks)
+     - half-spines, band and channels, ending at the 4 µm macro halo
+   * - met5
+     - horizontal straps 1.6 µm wide
+     - 27.2 µm, VDD first at 13.6 µm above the die's south edge, VSS 13.6 µm above each VDD strap
+     - the whole die, macros included
+
+The met5 straps fall where the chip's straps fall when the block's origin sits on the chip's
+27.2 µm grid. The grid generator counts its offset from the core's south edge, so the script gives
+it 13.6 − 10.88 = 2.72 µm. Every band or channel taller than 28.8 µm holds at least one met5
+strap of each net, so the 40 µm minimum suffices. Where a met5 strap crosses the met4 side of a
+macro ring of its own net, a via4 joins them, about 15 crossings per net on each side of a macro.
+In a channel, no met4 strap stands in front of the facing memory's signal pins, because they are
+reached on met4 from the channel. The rails there are fed at both ends of the pin span, up to
+about 450 µm apart. The block's supply pins are its met5 straps, and the chip feeds them at their
+west and east ends.
+
+The static drop below is an estimate of this plan. It takes each SRAM at 4 mW (the specification's
+figure, resting on typical-only models) and 40 mW for the standard cells until the workload's
+power run gives a figure, 76 mW in all, or 42 mA on each rail at 1.8 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Estimate
+   * - One met5 strap (41 Ω from end to end) carrying its share of three macros and two
+       half-spines (0.77 mA), fed at both ends
+     - 4.5 mV
+   * - A channel's met1 rail fed only at the ends of a 450 µm pin span, at three times the mean
+       current density
+     - 1.2 mV
+   * - via4 at a macro ring and the rails between met4 straps elsewhere
+     - under 0.1 mV
+   * - Total on each rail
+     - about 6 mV (0.3% of 1.8 V)
+
+Fed from one end only, the met5 strap alone would drop about 16 mV. Both figures lie well within
+the specification's 3%. The block claims 1% of it as its own share, and the chip must deliver the
+supply to the strap ends within the rest. For the block's sign-off figure to mean that share, the
+feed points are set at the strap ends on the west and east edges, not along the straps.
+
+Clock tree
+----------
+
+clk
+~~~
+
+The clk pin stands on the die's centre line. A clkinv_8 pair in the band below it drives two band
+segments, west and east, to the tops of the two half-spines. No clock wire can cross a macro on
+met1 to met4, so the trunk runs down the centre column as two lines, one in each half-spine. Each
+line is a chain of clkinv_8 cells about 450 µm apart, with a tap at the level of each pair of
+channels (side and centre channels lie at nearly the same heights) and one at the south end. The
+trunk cells are placed by script and fixed, and an odd-depth tap takes its branches through one
+more inverter so that every branch is true. From each tap, branches run east and west through the
+channels. Each unit's sky130_fd_sc_hd__sdlclkp_4 gate (behind `mtse_clock_gate`, test enable on
+scan_en) stands at the tap or branch point nearest the unit. A unit that spans both half-spines is
+best given one gate in each, with the same enable, so that no gated net crosses the centre column.
+The tree builder builds only below the trunk, from the approved clock buffers. The approved list
+has no clkbuf_16 and no delay cells.
+
+The macro clock pins all lie within 45 µm of a half-spine once the macros are turned (clk0 of a
+side memory 41.7 µm below its top on the half-spine side, clk0 and clk1 of a 32x256 memory 29.4 µm
+from its west or east end). Before the tree is built, the script takes the SRAM clock pins off the
+net. Afterwards it hangs each macro's clock pin on the leaf net of that macro's own read-data
+registers, through one clkbuf_2 beside the pin. This meets the rule of the specification's SRAM
+read timing section by construction. The buffer makes the macro's clock about 0.31, 0.17 and 0.11 ns
+later than its registers' at ss, tt and ff, about twice the margin that rule asks for. That lag is
+taken from the half-cycle read path and from the skew limit, so the registers' own spread must stay
+within about 0.4 ns at the slow corner.
+
+Insertion delay is at most 3.5 ns and skew at most 0.7 ns at every corner, over every register and
+SRAM clock pin on clk. The sign-off command's figures leave the SRAM pins out, so the project's
+clock script (scripts/clock_report.tcl) measures both limits on every layout, together with each
+read-data register's arrival against its macro's. The estimate below comes from the kit's Liberty
+tables for the path to the farthest sink, with 0.23, 0.20 and 0.17 fF/µm of wire at ss, tt and ff
+and the wires' resistance neglected (under 10 ps a segment). A trial tree on the first floorplan
+replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (plan estimate, ns)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Root pair at the pin, driving both band segments (700 µm)
+     - 0.44
+     - 0.24
+     - 0.16
+   * - Trunk head to the first tap (460 µm)
+     - 0.41
+     - 0.22
+     - 0.15
+   * - First to second tap (465 µm)
+     - 0.39
+     - 0.21
+     - 0.14
+   * - Second tap to the south end (440 µm)
+     - 0.35
+     - 0.19
+     - 0.13
+   * - Branch through a channel (300 µm) with its inverter
+     - 0.39
+     - 0.21
+     - 0.14
+   * - Unit clock gate
+     - 0.46
+     - 0.23
+     - 0.14
+   * - Leaf clkbuf_8 to about 24 flops
+     - 0.42
+     - 0.23
+     - 0.15
+   * - Registers, farthest
+     - 2.9
+     - 1.5
+     - 1.0
+   * - SRAM clock pins, farthest (one clkbuf_2 more)
+     - 3.2
+     - 1.7
+     - 1.1
+
+The same path built from inverter pairs at every stage comes to about 3.4 ns at the slow corner,
+so single inverters are used along the trunk. The leaf stage above gives 128 ps of slew at the
+clock pins at the typical corner, inside the sign-off command's 150 ps. The tree builder must keep
+every leaf at least that light.
+
+cfg_clk
+~~~~~~~
+
+The cfg_clk tree covers the north band only. Its pin stands at the west end of the register-port
+group, and its sinks are the register port's cfg_clk flops and the cfg_clk side of every
+synchronizer, all placed in the band. The tree builder builds it alone. No cfg_clk sink may lie
+outside the band.
+
+Timing plan
+-----------
+
+Every path is timed in both modes at three corners, with the SRAMs by their typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Parasitics
+     - Mainly binds
+   * - ss_100C_1v60
+     - maximum RC
+     - setup
+   * - ff_n40C_1v95
+     - minimum RC
+     - hold
+   * - tt_025C_1v80
+     - typical RC
+     - clock slew, power and IR drop
+
+Cells and nets get 5% derates, early and late. The SRAMs get 10%, because their Liberty exists at
+the typical corner only, so every SRAM figure at the other corners is an estimate. After the setup
+uncertainty, a scan flop's clock-to-output and setup (about 0.65 and 0.4 ns at the slow corner)
+and the derates, a clk stage has about 10.7 ns, which is eight full-adder delays of 1.2 ns with
+about 1 ns left for wires. Multipliers take two stages. The butterfly's read to write-back stays
+within 10 cycles.
+
+The SRAM read path has half a cycle. dout changes after the macro's falling edge (0.53 ns after it
+in the typical view, 0.58 ns with the derate) and is captured at the next rising edge by the
+read-data register beside the pin, with no logic in between. At the slow corner, after the setup
+uncertainty and the register's setup, the path has about 5.1 ns of slack, or about 4.8 ns once the
+clock lag above and the wire are taken off. The macros' address, data and mask pins carry a
+0.04 ns slew limit that no cell meets. They are held to the SDC's limit instead and listed as macro
+pins in the sign-off configuration.
+
+Port budgets count from the mean clock arrival at the registers (`at_mean_arrival` in the SDC), so
+the tree's insertion delay is not charged to a port. The port registers stand in the band under
+their pins, and the sign-off command holds them within 3% of the period or 500 ps of the mean. The
+budgets themselves are listed in the integration notes (Telluride-MTSE integration notes, Ports).
+Every crossing between clk and cfg_clk has a `set_max_delay` of at most 13 ns that ignores clock
+latency, and no hold check.
+
+Scan
+----
+
+Flops are swapped for their scan twins after the floorplan, and eight chains are stitched by
+location after the first global placement. The stitch script splits the placed flops into eight
+groups of equal count by position, and orders each group from the end nearest its scan_in pin to
+the end nearest its scan_out pin. Chain lengths differ by at most 1% of the longest.
+
+Within a chain the flops of each clock domain are grouped, so a chain changes domain at most once.
+A sky130_fd_sc_hd__dlxtn_1 lock-up latch, clocked from the launching flop's own clock net, stands
+at each change. In shift both clock pins carry one tester clock, but the two trees differ by about
+2 ns of insertion at the slow corner (plan estimate), so the latch's half period of hold margin is
+what makes the hop safe. The gated branches of clk are one domain and need no latch. Each
+synchronizer's first stage is followed in its chain by its own second stage, so no chain ends on a
+first stage and no first stage drives any other flop.
+
+scan_en drives the scan enable of every flop and the test enable of every clock gate, and
+test_mode drives the reset bypasses. Both are buffered as trees from the approved cells, within the
+fanout limit of the flow. Neither is timed at speed, because only the func and shift modes are.
