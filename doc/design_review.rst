@@ -153,7 +153,7 @@ its rows here.
    * - S2
      - high
      - The λ_k registers had no format. For tapers of time-bandwidth 4, 1 − λ_k lies between
-       about 3e-10 and 2e-5, so a 16-bit fraction rounds all four λ_k to one code. Every weight
+       about 3e-10 and 3e-5, so a 16-bit fraction rounds all four λ_k to one code. Every weight
        is then equal, and the adaptive estimate becomes a plain average.
      - LEAK0 to LEAK3 hold μ_k = 1 − λ_k as IEEE 754 single-precision values, and λ_k is
        derived from them when the clk domain takes the configuration.

@@ -243,23 +243,27 @@ Power format
 An eigenspectrum value and the noise variance use a 16-bit unsigned float with a 6-bit exponent
 E (bits 15:10) and a 10-bit fraction F (bits 9:0). E = 0 is zero. Otherwise the value is
 (1024 + F) · 2^(E − 26), that is 1.F · 2^(E − 16). There are no subnormals, infinities or NaNs.
-Conversion of a non-negative integer P scaled by 2^t truncates: with m the position of P's most
-significant one, E = m + t + 16 and F is the ten bits below that one (padded with zeros). A
+Conversion of a non-negative integer P scaled by 2^t truncates. P = 0 gives zero. Otherwise, with
+m the position of P's most significant one, E = m + t + 16 and F is the ten bits below that one (padded with zeros). A
 result with E > 63 saturates to E = 63, F = 1023, and one with E < 1 becomes zero.
 
 The eigenspectrum value of bin m for taper k is the conversion of P = I² + Q² of FFT point m with
 t = 2·e_b.
 
 The noise variance of a frame is the conversion of T = S₀ + S₁ with t = −9, where S₀ and S₁ are
-the sums of I² + Q² over the frame's two 256-sample halves (exact 40-bit sums). T = 0 gives zero.
+the sums of I² + Q² over the frame's two 256-sample halves. Each half sum is exact in 40 bits and T
+in 41 bits.
 
 Working float
 ~~~~~~~~~~~~~
 
 The weighting computes in a working float of a 16-bit significand m and a signed exponent e,
 with value m · 2^(e − 15). A non-zero value has 2^15 ≤ m < 2^16. Zero has m = 0 (e is then 0).
-The inputs' ranges keep e within ±511, and the RTL holds it in 10 bits. Every operation
-truncates.
+The exponent is held in 10 bits, from −512 to 511. Every operation truncates, and then flushes a
+non-zero result whose exponent would lie below −512 to zero and saturates one whose exponent would
+lie above 511 to m = 65535, e = 511. Unusual LEAK settings can reach these limits (μ = 0.25 for two
+tapers and 0 for the others takes intermediate weights below 2^−512); the Slepian values keep every
+exponent between about −140 and 255.
 
 - Conversion from the power format: zero stays zero, else m = (1024 + F) · 32 and e = E − 16.
 - Multiplication: zero if either operand is zero. Else p = m_a · m_b. If p ≥ 2^31, m = p >> 16 and
@@ -275,7 +279,7 @@ truncates.
 The eigenvalue registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-For unit-energy tapers of time-bandwidth product 4, 1 − λ_k is about 3e-10, 3e-8, 1e-6 and 2e-5.
+For unit-energy tapers of time-bandwidth product 4, 1 − λ_k is about 3e-10, 3e-8, 1e-6 and 3e-5.
 A 16-bit fraction would round all four λ_k to one code and make every weight equal. The
 registers LEAK0 to LEAK3 therefore hold μ_k = 1 − λ_k as IEEE 754 single-precision values, and
 λ_k is derived from them when the clk domain takes the configuration.
