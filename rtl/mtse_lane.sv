@@ -1,0 +1,374 @@
+// Adaptive weighting lane
+
+module mtse_lane (
+  input  logic        clk,
+  input  logic [4:0]  slot,
+  input  logic        new_bin,
+  input  logic [15:0] lambda_scale_mantissa,
+  input  logic [9:0]  lambda_scale_exponent,
+  input  logic [15:0] noise_mantissa,
+  input  logic [9:0]  noise_exponent,
+  input  logic [15:0] lambda_weight_mantissa,
+  input  logic [9:0]  lambda_weight_exponent,
+  input  logic [31:0] eigen_data,
+  input  logic        load_lower,
+  input  logic        load_upper,
+  input  logic        load_start,
+  output logic [15:0] estimate_mantissa,
+  output logic [9:0]  estimate_exponent
+);
+
+  logic [31:0] lower_word;
+  logic [31:0] upper_word;
+  logic [31:0] start_word;
+
+  logic [15:0] start_estimate_mantissa;
+  logic [9:0]  start_estimate_exponent;
+  logic [15:0] issue_mantissa;
+  logic [9:0]  issue_exponent;
+  logic [15:0] frame_estimate_mantissa;
+  logic [9:0]  frame_estimate_exponent;
+  logic [15:0] delayed_estimate_mantissa;
+  logic [9:0]  delayed_estimate_exponent;
+  logic [15:0] twice_delayed_estimate_mantissa;
+  logic [9:0]  twice_delayed_estimate_exponent;
+
+  logic [15:0] scaled_mantissa;
+  logic [9:0]  scaled_exponent;
+  logic [15:0] start_low_mantissa;
+  logic [9:0]  start_low_exponent;
+  logic [15:0] start_high_mantissa;
+  logic [9:0]  start_high_exponent;
+  logic [15:0] addend_a_mantissa;
+  logic [9:0]  addend_a_exponent;
+  logic [15:0] addend_b_mantissa;
+  logic [9:0]  addend_b_exponent;
+  logic [15:0] denominator_mantissa;
+  logic [9:0]  denominator_exponent;
+
+  logic [15:0] divisor_mantissa;
+  logic [9:0]  divisor_exponent;
+  logic [15:0] reciprocal_mantissa;
+  logic [9:0]  reciprocal_exponent;
+  logic [15:0] numerator_mantissa;
+  logic [9:0]  numerator_exponent;
+
+  logic [15:0] square_mantissa;
+  logic [9:0]  square_exponent;
+  logic [15:0] weight_mantissa;
+  logic [9:0]  weight_exponent;
+  logic [15:0] weight_delayed_mantissa;
+  logic [9:0]  weight_delayed_exponent;
+  logic [15:0] weight_twice_delayed_mantissa;
+  logic [9:0]  weight_twice_delayed_exponent;
+
+  logic [15:0] eigen_power;
+  logic [15:0] eigen_mantissa;
+  logic [9:0]  eigen_exponent;
+  logic [15:0] term_mantissa;
+  logic [9:0]  term_exponent;
+  logic [15:0] term_delayed_mantissa;
+  logic [9:0]  term_delayed_exponent;
+  logic [15:0] term_twice_delayed_mantissa;
+  logic [9:0]  term_twice_delayed_exponent;
+
+  logic [15:0] weight_addend_a_mantissa;
+  logic [9:0]  weight_addend_a_exponent;
+  logic [15:0] weight_addend_b_mantissa;
+  logic [9:0]  weight_addend_b_exponent;
+  logic [15:0] weight_sum_mantissa;
+  logic [9:0]  weight_sum_exponent;
+  logic [15:0] weight_sum_hold_mantissa;
+  logic [9:0]  weight_sum_hold_exponent;
+
+  logic [15:0] term_addend_a_mantissa;
+  logic [9:0]  term_addend_a_exponent;
+  logic [15:0] term_addend_b_mantissa;
+  logic [9:0]  term_addend_b_exponent;
+  logic [15:0] term_sum_mantissa;
+  logic [9:0]  term_sum_exponent;
+  logic [15:0] term_sum_hold_mantissa;
+  logic [9:0]  term_sum_hold_exponent;
+
+  // Land the eigenspectrum words
+  always_ff @(posedge clk) begin
+    if (load_lower) begin
+      lower_word <= eigen_data;
+    end
+    if (load_upper) begin
+      upper_word <= eigen_data;
+    end
+    if (load_start) begin
+      start_word <= eigen_data;
+    end
+  end
+
+  // Issue the weights of tapers 0 to 3 of one bin in slots 0 to 3 of a frame. The reciprocal
+  // takes the weight sum of the bin issued four frames earlier in the free slot, so the new
+  // estimate of a bin arrives in the very cycle in which the bin is issued again, six frames on.
+  // A new bin starts from half the sum of its first two eigenspectra.
+  always_comb begin
+    if (slot[0]) begin
+      if (new_bin) begin
+        issue_mantissa = start_estimate_mantissa;
+        issue_exponent = start_estimate_exponent;
+      end else begin
+        issue_mantissa = estimate_mantissa;
+        issue_exponent = estimate_exponent;
+      end
+    end else begin
+      issue_mantissa = frame_estimate_mantissa;
+      issue_exponent = frame_estimate_exponent;
+    end
+  end
+
+  // Keep the estimate of the last three frames for the ratio stage
+  always_ff @(posedge clk) begin
+    if (slot[0]) begin
+      frame_estimate_mantissa         <= issue_mantissa;
+      frame_estimate_exponent         <= issue_exponent;
+      delayed_estimate_mantissa       <= frame_estimate_mantissa;
+      delayed_estimate_exponent       <= frame_estimate_exponent;
+      twice_delayed_estimate_mantissa <= delayed_estimate_mantissa;
+      twice_delayed_estimate_exponent <= delayed_estimate_exponent;
+    end
+  end
+
+  // Scale the estimate by lambda
+  mtse_wf_mul u_scale (
+    .clk              (clk),
+    .a_mantissa       (lambda_scale_mantissa),
+    .a_exponent       (lambda_scale_exponent),
+    .b_mantissa       (issue_mantissa),
+    .b_exponent       (issue_exponent),
+    .product_mantissa (scaled_mantissa),
+    .product_exponent (scaled_exponent)
+  );
+
+  // Add the noise term, or in slot 1 the first two eigenspectra of the next bin
+  mtse_wf_from_power u_start_low (
+    .power    (start_word[15:0]),
+    .mantissa (start_low_mantissa),
+    .exponent (start_low_exponent)
+  );
+
+  mtse_wf_from_power u_start_high (
+    .power    (start_word[31:16]),
+    .mantissa (start_high_mantissa),
+    .exponent (start_high_exponent)
+  );
+
+  always_comb begin
+    if (slot[1]) begin
+      addend_a_mantissa = start_low_mantissa;
+      addend_a_exponent = start_low_exponent;
+      addend_b_mantissa = start_high_mantissa;
+      addend_b_exponent = start_high_exponent;
+    end else begin
+      addend_a_mantissa = scaled_mantissa;
+      addend_a_exponent = scaled_exponent;
+      addend_b_mantissa = noise_mantissa;
+      addend_b_exponent = noise_exponent;
+    end
+  end
+
+  mtse_wf_add u_denominator (
+    .clk          (clk),
+    .a_mantissa   (addend_a_mantissa),
+    .a_exponent   (addend_a_exponent),
+    .b_mantissa   (addend_b_mantissa),
+    .b_exponent   (addend_b_exponent),
+    .sum_mantissa (denominator_mantissa),
+    .sum_exponent (denominator_exponent)
+  );
+
+  // Halve that sum into the start estimate
+  always_ff @(posedge clk) begin
+    if (slot[3]) begin
+      start_estimate_mantissa <= denominator_mantissa;
+      if (denominator_mantissa == 16'd0) begin
+        start_estimate_exponent <= 10'd0;
+      end else begin
+        start_estimate_exponent <= denominator_exponent - 10'd1;
+      end
+    end
+  end
+
+  // Invert the denominator, or in slot 3 the weight sum
+  always_comb begin
+    if (slot[3]) begin
+      divisor_mantissa = weight_sum_hold_mantissa;
+      divisor_exponent = weight_sum_hold_exponent;
+    end else begin
+      divisor_mantissa = denominator_mantissa;
+      divisor_exponent = denominator_exponent;
+    end
+  end
+
+  mtse_wf_recip u_reciprocal (
+    .clk                 (clk),
+    .operand_mantissa    (divisor_mantissa),
+    .operand_exponent    (divisor_exponent),
+    .reciprocal_mantissa (reciprocal_mantissa),
+    .reciprocal_exponent (reciprocal_exponent)
+  );
+
+  // Multiply by the estimate, or in slot 3 by the weighted sum
+  always_comb begin
+    if (slot[3]) begin
+      numerator_mantissa = term_sum_hold_mantissa;
+      numerator_exponent = term_sum_hold_exponent;
+    end else if (slot[4] | slot[0]) begin
+      numerator_mantissa = delayed_estimate_mantissa;
+      numerator_exponent = delayed_estimate_exponent;
+    end else begin
+      numerator_mantissa = twice_delayed_estimate_mantissa;
+      numerator_exponent = twice_delayed_estimate_exponent;
+    end
+  end
+
+  mtse_wf_mul u_ratio (
+    .clk              (clk),
+    .a_mantissa       (numerator_mantissa),
+    .a_exponent       (numerator_exponent),
+    .b_mantissa       (reciprocal_mantissa),
+    .b_exponent       (reciprocal_exponent),
+    .product_mantissa (estimate_mantissa),
+    .product_exponent (estimate_exponent)
+  );
+
+  // Square the ratio and weight it by lambda
+  mtse_wf_mul u_square (
+    .clk              (clk),
+    .a_mantissa       (estimate_mantissa),
+    .a_exponent       (estimate_exponent),
+    .b_mantissa       (estimate_mantissa),
+    .b_exponent       (estimate_exponent),
+    .product_mantissa (square_mantissa),
+    .product_exponent (square_exponent)
+  );
+
+  mtse_wf_mul u_weight (
+    .clk              (clk),
+    .a_mantissa       (lambda_weight_mantissa),
+    .a_exponent       (lambda_weight_exponent),
+    .b_mantissa       (square_mantissa),
+    .b_exponent       (square_exponent),
+    .product_mantissa (weight_mantissa),
+    .product_exponent (weight_exponent)
+  );
+
+  // Weight the eigenspectrum value of taper k in slot k
+  always_comb begin
+    if (slot[1]) begin
+      eigen_power = lower_word[31:16];
+    end else if (slot[2]) begin
+      eigen_power = upper_word[15:0];
+    end else if (slot[3]) begin
+      eigen_power = upper_word[31:16];
+    end else begin
+      eigen_power = lower_word[15:0];
+    end
+  end
+
+  mtse_wf_from_power u_eigen (
+    .power    (eigen_power),
+    .mantissa (eigen_mantissa),
+    .exponent (eigen_exponent)
+  );
+
+  mtse_wf_mul u_term (
+    .clk              (clk),
+    .a_mantissa       (weight_mantissa),
+    .a_exponent       (weight_exponent),
+    .b_mantissa       (eigen_mantissa),
+    .b_exponent       (eigen_exponent),
+    .product_mantissa (term_mantissa),
+    .product_exponent (term_exponent)
+  );
+
+  // Delay the weights and terms for the sums
+  always_ff @(posedge clk) begin
+    weight_delayed_mantissa       <= weight_mantissa;
+    weight_delayed_exponent       <= weight_exponent;
+    weight_twice_delayed_mantissa <= weight_delayed_mantissa;
+    weight_twice_delayed_exponent <= weight_delayed_exponent;
+    term_delayed_mantissa         <= term_mantissa;
+    term_delayed_exponent         <= term_exponent;
+    term_twice_delayed_mantissa   <= term_delayed_mantissa;
+    term_twice_delayed_exponent   <= term_delayed_exponent;
+  end
+
+  // Sum the four weights in taper order: w0 + w1 in slot 1, then w2 in slot 3, then w3 in slot 0
+  always_comb begin
+    if (slot[1]) begin
+      weight_addend_a_mantissa = weight_delayed_mantissa;
+      weight_addend_a_exponent = weight_delayed_exponent;
+      weight_addend_b_mantissa = weight_mantissa;
+      weight_addend_b_exponent = weight_exponent;
+    end else if (slot[0]) begin
+      weight_addend_a_mantissa = weight_sum_mantissa;
+      weight_addend_a_exponent = weight_sum_exponent;
+      weight_addend_b_mantissa = weight_twice_delayed_mantissa;
+      weight_addend_b_exponent = weight_twice_delayed_exponent;
+    end else begin
+      weight_addend_a_mantissa = weight_sum_mantissa;
+      weight_addend_a_exponent = weight_sum_exponent;
+      weight_addend_b_mantissa = weight_delayed_mantissa;
+      weight_addend_b_exponent = weight_delayed_exponent;
+    end
+  end
+
+  mtse_wf_add u_weight_sum (
+    .clk          (clk),
+    .a_mantissa   (weight_addend_a_mantissa),
+    .a_exponent   (weight_addend_a_exponent),
+    .b_mantissa   (weight_addend_b_mantissa),
+    .b_exponent   (weight_addend_b_exponent),
+    .sum_mantissa (weight_sum_mantissa),
+    .sum_exponent (weight_sum_exponent)
+  );
+
+  always_ff @(posedge clk) begin
+    weight_sum_hold_mantissa <= weight_sum_mantissa;
+    weight_sum_hold_exponent <= weight_sum_exponent;
+  end
+
+  // Sum the four weighted terms: t0 + t1 in slot 3, then t2 in slot 0, then t3 in slot 2
+  always_comb begin
+    if (slot[3]) begin
+      term_addend_a_mantissa = term_delayed_mantissa;
+      term_addend_a_exponent = term_delayed_exponent;
+      term_addend_b_mantissa = term_mantissa;
+      term_addend_b_exponent = term_exponent;
+    end else if (slot[2]) begin
+      term_addend_a_mantissa = term_sum_mantissa;
+      term_addend_a_exponent = term_sum_exponent;
+      term_addend_b_mantissa = term_twice_delayed_mantissa;
+      term_addend_b_exponent = term_twice_delayed_exponent;
+    end else begin
+      term_addend_a_mantissa = term_sum_mantissa;
+      term_addend_a_exponent = term_sum_exponent;
+      term_addend_b_mantissa = term_delayed_mantissa;
+      term_addend_b_exponent = term_delayed_exponent;
+    end
+  end
+
+  mtse_wf_add u_term_sum (
+    .clk          (clk),
+    .a_mantissa   (term_addend_a_mantissa),
+    .a_exponent   (term_addend_a_exponent),
+    .b_mantissa   (term_addend_b_mantissa),
+    .b_exponent   (term_addend_b_exponent),
+    .sum_mantissa (term_sum_mantissa),
+    .sum_exponent (term_sum_exponent)
+  );
+
+  always_ff @(posedge clk) begin
+    if (slot[4]) begin
+      term_sum_hold_mantissa <= term_sum_mantissa;
+      term_sum_hold_exponent <= term_sum_exponent;
+    end
+  end
+
+endmodule
