@@ -143,8 +143,8 @@ def make_leakrange():
     case = make_workload()
     case["samples"] = case["samples"][:model.FRAME]
     case["leak"] = [0x00000000, 0x3E800000, 0x00000000, 0x3E800000]
-    case["note"] = ("first frame of the workload with mu = 0, 0.25, 0, 0.25, which drives the "
-                    "working-float exponent below -512")
+    case["note"] = ("first frame of the workload with mu = 0, 0.25, 0, 0.25, which decodes a zero "
+                    "register (lambda = 1) beside large leakage")
     return case
 
 

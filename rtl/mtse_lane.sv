@@ -172,25 +172,23 @@ module mtse_lane (
     end
   end
 
+  // Halve the slot 1 sum inside the adder
   mtse_wf_add u_denominator (
     .clk          (clk),
     .a_mantissa   (addend_a_mantissa),
     .a_exponent   (addend_a_exponent),
     .b_mantissa   (addend_b_mantissa),
     .b_exponent   (addend_b_exponent),
+    .halve        (slot[1]),
     .sum_mantissa (denominator_mantissa),
     .sum_exponent (denominator_exponent)
   );
 
-  // Halve that sum into the start estimate
+  // Keep the halved sum as the start estimate
   always_ff @(posedge clk) begin
     if (slot[3]) begin
       start_estimate_mantissa <= denominator_mantissa;
-      if (denominator_mantissa == 16'd0) begin
-        start_estimate_exponent <= 10'd0;
-      end else begin
-        start_estimate_exponent <= denominator_exponent - 10'd1;
-      end
+      start_estimate_exponent <= denominator_exponent;
     end
   end
 
@@ -325,6 +323,7 @@ module mtse_lane (
     .a_exponent   (weight_addend_a_exponent),
     .b_mantissa   (weight_addend_b_mantissa),
     .b_exponent   (weight_addend_b_exponent),
+    .halve        (1'b0),
     .sum_mantissa (weight_sum_mantissa),
     .sum_exponent (weight_sum_exponent)
   );
@@ -360,6 +359,7 @@ module mtse_lane (
     .a_exponent   (term_addend_a_exponent),
     .b_mantissa   (term_addend_b_mantissa),
     .b_exponent   (term_addend_b_exponent),
+    .halve        (1'b0),
     .sum_mantissa (term_sum_mantissa),
     .sum_exponent (term_sum_exponent)
   );

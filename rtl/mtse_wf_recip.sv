@@ -23,15 +23,17 @@ module mtse_wf_recip (
   logic [15:0] remainder_q [1:4];
   logic [14:0] quotient_q  [1:4];
   logic [9:0]  exponent_q  [1:4];
-  logic        zero_q      [1:4];
+  logic        saturate_q  [1:4];
   logic        power_q     [1:4];
 
-  logic        operand_zero;
-  logic        operand_power;
-  logic [15:0] remainder_start;
-  logic [16:0] step_14;
-  logic [16:0] step_13;
-  logic [16:0] step_12;
+  logic               operand_zero;
+  logic               operand_power;
+  logic        [15:0] remainder_start;
+  logic        [16:0] step_14;
+  logic        [16:0] step_13;
+  logic        [16:0] step_12;
+  logic signed [10:0] exponent_negated;
+  logic               power_over;
 
   // Classify the operand and take the first quotient bits; the leading bit is always one
   assign operand_zero    = (operand_mantissa == 16'd0);
@@ -41,16 +43,24 @@ module mtse_wf_recip (
   assign step_13         = divide_step(step_14[15:0], operand_mantissa);
   assign step_12         = divide_step(step_13[15:0], operand_mantissa);
 
+  // Negate the exponent in 11 bits. Only a power of two at e = -512 leaves the range, because
+  // -e - 1 never does.
+  assign exponent_negated = -$signed({operand_exponent[9], operand_exponent});
+  assign power_over       = operand_power & (exponent_negated > 11'sd511);
+
+  // Saturate a zero operand to e = 255 and an overflow to e = 511
   always_ff @(posedge clk) begin
     divisor_q[1]   <= operand_mantissa;
     remainder_q[1] <= step_12[15:0];
     quotient_q[1][2:0] <= {step_14[16], step_13[16], step_12[16]};
-    zero_q[1]      <= operand_zero;
+    saturate_q[1]  <= operand_zero | power_over;
     power_q[1]     <= operand_power;
     if (operand_zero) begin
       exponent_q[1] <= 10'd255;
+    end else if (power_over) begin
+      exponent_q[1] <= 10'd511;
     end else if (operand_power) begin
-      exponent_q[1] <= -operand_exponent;
+      exponent_q[1] <= exponent_negated[9:0];
     end else begin
       exponent_q[1] <= ~operand_exponent;
     end
@@ -74,13 +84,13 @@ module mtse_wf_recip (
         remainder_q[stage + 1] <= step_third[15:0];
         quotient_q[stage + 1][3 * stage + 2:0] <= quotient_next;
         exponent_q[stage + 1]  <= exponent_q[stage];
-        zero_q[stage + 1]      <= zero_q[stage];
+        saturate_q[stage + 1]  <= saturate_q[stage];
         power_q[stage + 1]     <= power_q[stage];
       end
     end else begin : g_last
       always_ff @(posedge clk) begin
         reciprocal_exponent <= exponent_q[stage];
-        if (zero_q[stage]) begin
+        if (saturate_q[stage]) begin
           reciprocal_mantissa <= 16'hFFFF;
         end else if (power_q[stage]) begin
           reciprocal_mantissa <= 16'h8000;

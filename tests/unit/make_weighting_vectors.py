@@ -14,6 +14,7 @@ import numpy as np  # noqa: E402
 import mtse_model as model  # noqa: E402
 
 BINS = 512
+LEAKRANGE = os.path.join(ROOT, "tests", "cases", "leakrange")
 
 # IEEE bits of 3e-10, 3e-8, 1e-6 and 2e-5
 SLEPIAN_LEAKS = [0x2FA4ED3F, 0x3300D959, 0x358637BD, 0x37A7C5AC]
@@ -86,7 +87,30 @@ def build_cases(rng):
     # Random leaks and full-range spectra
     cases.append(dict(leaks=[random_leak(rng) for _ in range(4)], sigma=random_power(rng, 1, 63, 0.0), mode=0,
                       bins=random_bins(rng, 1, 63, 0.05)))
+    # LEAK of 0, 0.25, 0, 0.25 on the first frame of the workload
+    cases.append(leakrange_case())
+    # Mu of 0.25 on tapers 1 and 3 against a large noise variance. Where S_0 and S_2 are zero the
+    # estimate shrinks about cubically per iteration, so weights fall below 2^-512 and are flushed.
+    deep = random_bins(rng, 1, 63, 0.02)
+    for index in range(0, BINS, 2):
+        deep[index] = [0, power(rng.randint(1, 40), rng.randint(0, 1023)), 0,
+                       power(rng.randint(1, 40), rng.randint(0, 1023))]
+    cases.append(dict(leaks=[0x00000000, 0x3E800000, 0x00000000, 0x3E800000], sigma=power(50, 0), mode=1,
+                      bins=deep))
     return cases
+
+
+def leakrange_case():
+    """The leakrange bench case, with the model's eigenspectra, noise variance and spectrum."""
+    eigen = model.read_hex(os.path.join(LEAKRANGE, "eigen.hex"))
+    sigma = model.read_hex(os.path.join(LEAKRANGE, "sigma.hex"))
+    leaks = model.read_hex(os.path.join(LEAKRANGE, "leak.hex"))
+    spectrum = model.read_hex(os.path.join(LEAKRANGE, "spectra.hex"))
+    if eigen.size != 4 * BINS or sigma.size != 1 or leaks.size != 4 or spectrum.size != BINS:
+        raise ValueError("%s: expected one frame of eigenspectra, noise variance, LEAK and spectrum" % LEAKRANGE)
+    bins = eigen.reshape(4, BINS).T.tolist()
+    return dict(leaks=[int(bits) for bits in leaks], sigma=int(sigma[0]), mode=0, bins=bins,
+                expected=[int(value) for value in spectrum])
 
 
 def case_words(case, buffer):
@@ -94,10 +118,29 @@ def case_words(case, buffer):
     words = [buffer, case["sigma"]] + list(case["leaks"]) + [case["mode"], 0]
     rams = model.eigen_memory(eigen)
     words += [int(word) for word in rams[0]] + [int(word) for word in rams[1]]
-    result = model.weight_frame(eigen, case["sigma"], case["leaks"])
-    words += [int(value) for value in result["value"]]
+    limited = 0
+    limit = model._limit
+
+    # Count the results that the model flushes or saturates
+    def counting_limit(m, e):
+        nonlocal limited
+        result = limit(m, e)
+        limited += int(np.sum((result[0] != m) | (result[1] != e)))
+        return result
+
+    model._limit = counting_limit
+    try:
+        result = model.weight_frame(eigen, case["sigma"], case["leaks"])
+    finally:
+        model._limit = limit
+    values = [int(value) for value in result["value"]]
+    if "expected" in case and values != case["expected"]:
+        bad = sum(1 for got, want in zip(values, case["expected"]) if got != want)
+        raise ValueError("model gives %d of %d values unlike the case's spectrum" % (bad, BINS))
+    words += case.get("expected", values)
     low, high = result["exponent_range"]
-    print("case on buffer %d: exponents of intermediates from %d to %d" % (buffer, low, high))
+    print("case on buffer %d: exponents of intermediates from %d to %d, %d results flushed or saturated"
+          % (buffer, low, high, limited))
     return words
 
 

@@ -7,7 +7,7 @@ module mtse_wf_tb;
   logic clk = 1'b0;
 
   logic [77:0] multiply_vectors [MAX_VECTORS];
-  logic [77:0] add_vectors      [MAX_VECTORS];
+  logic [79:0] add_vectors      [MAX_VECTORS];
   logic [51:0] recip_vectors    [MAX_VECTORS];
   logic [83:0] leak_vectors     [MAX_VECTORS];
 
@@ -22,6 +22,7 @@ module mtse_wf_tb;
   logic [9:0]  add_a_exponent;
   logic [15:0] add_b_mantissa;
   logic [9:0]  add_b_exponent;
+  logic        add_halve;
   logic [15:0] sum_mantissa;
   logic [9:0]  sum_exponent;
 
@@ -56,6 +57,7 @@ module mtse_wf_tb;
     .a_exponent   (add_a_exponent),
     .b_mantissa   (add_b_mantissa),
     .b_exponent   (add_b_exponent),
+    .halve        (add_halve),
     .sum_mantissa (sum_mantissa),
     .sum_exponent (sum_exponent)
   );
@@ -106,7 +108,8 @@ module mtse_wf_tb;
     $readmemh({vector_dir, "/add.hex"}, add_vectors, 0, vector_count - 1);
     $readmemh({vector_dir, "/recip.hex"}, recip_vectors, 0, vector_count - 1);
     $readmemh({vector_dir, "/leak.hex"}, leak_vectors, 0, vector_count - 1);
-    if ($isunknown(multiply_vectors[vector_count - 1]) || $isunknown(leak_vectors[vector_count - 1])) begin
+    if ($isunknown(multiply_vectors[vector_count - 1]) || $isunknown(add_vectors[vector_count - 1]) ||
+        $isunknown(recip_vectors[vector_count - 1]) || $isunknown(leak_vectors[vector_count - 1])) begin
       $display("BENCH FAIL: vector files in %s are missing or short", vector_dir);
       $fatal(1);
     end
@@ -116,7 +119,7 @@ module mtse_wf_tb;
       // Present vector index
       if (index < vector_count) begin
         {multiply_a_mantissa, multiply_a_exponent, multiply_b_mantissa, multiply_b_exponent} = multiply_vectors[index][77:26];
-        {add_a_mantissa, add_a_exponent, add_b_mantissa, add_b_exponent} = add_vectors[index][77:26];
+        {add_halve, add_a_mantissa, add_a_exponent, add_b_mantissa, add_b_exponent} = add_vectors[index][78:26];
         {recip_mantissa, recip_exponent} = recip_vectors[index][51:26];
         leak = leak_vectors[index][83:52];
       end
@@ -125,7 +128,8 @@ module mtse_wf_tb;
       // Check the results that have come out of each pipeline
       if (index >= 1 && index - 1 < vector_count) begin
         check("multiply", index - 1, {product_mantissa, product_exponent}, multiply_vectors[index - 1][25:0]);
-        check("add", index - 1, {sum_mantissa, sum_exponent}, add_vectors[index - 1][25:0]);
+        check(add_vectors[index - 1][78] ? "half" : "add", index - 1, {sum_mantissa, sum_exponent},
+              add_vectors[index - 1][25:0]);
         check("lambda", index - 1, {lambda_mantissa, lambda_exponent}, leak_vectors[index - 1][51:26]);
         check("mu", index - 1, {mu_mantissa, mu_exponent}, leak_vectors[index - 1][25:0]);
       end

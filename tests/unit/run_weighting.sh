@@ -8,6 +8,7 @@ out=${UNIT_OUT:-$root/build/unit/weighting}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 vectors=$out/vectors
 operator_count=40000
+case_count=8
 passed=0
 failed=0
 
@@ -86,7 +87,7 @@ for lanes in 1 2 3; do
   name=weighting_lanes$lanes
   if build "$name" --top-module mtse_weighting_tb -GLANES=$lanes "${weighting[@]}" tests/unit/mtse_weighting_tb.sv; then
     echo "unit: running $name"
-    "$out/$name/Vmtse_weighting_tb" +vectors="$vectors/weighting.hex" +cases=6 +seed=$((lanes * 7)) \
+    "$out/$name/Vmtse_weighting_tb" +vectors="$vectors/weighting.hex" +cases=$case_count +seed=$((lanes * 7)) \
       > "$out/$name.log" 2>&1
     grep -E "done after|errors" "$out/$name.log" | sed 's/^weighting bench: /  /'
     record "$name" "$out/$name.log"
