@@ -132,8 +132,8 @@ A run starts when the clk domain takes a new enable (see Clocks, resets and mode
 sample accepted in a run is run sample 0 and goes to buffer index 0. Run sample s goes to buffer
 index s mod 768, in u_capture_ram0 for indices 0 to 511 and in u_capture_ram1 at word
 index − 512 otherwise. Frame n consists of run samples 256n to 256n + 511, so its first sample
-lies at buffer index 256·(n mod 3). Frame n becomes ready on the cycle after run sample 256n + 511
-is written.
+lies at buffer index 256·(n mod 3). Frame n becomes ready five cycles after run sample 256n + 511
+is written, when its power sums are complete.
 
 A frame's FFT section then runs four taper passes, k = 0 to 3. Each pass loads the frame through
 the taper multiply, runs the FFT and unloads the 512 bins into the frame's eigenspectrum buffer.

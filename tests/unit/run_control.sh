@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# Unit testbenches of capture, register port and sequencer
+
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${UNIT_BUILD:-$root/build/unit/control}
+threads=${THREADS:-2}
+cd "$root" || exit 1
+mkdir -p "$build"
+
+passed=0
+failed=0
+
+fail() {
+  echo "FAIL $1"
+  failed=$((failed + 1))
+}
+
+# Lint the units with every warning on
+for unit in mtse_capture mtse_sequencer mtse_regs; do
+  echo "lint $unit"
+  if verilator --lint-only -Wall --top-module "$unit" "rtl/$unit.sv" rtl/mtse_sync.sv \
+       tests/unit/cells/*.v > "$build/$unit.lint.log" 2>&1; then
+    passed=$((passed + 1))
+  else
+    sed -n '1,20p' "$build/$unit.lint.log"
+    fail "lint $unit"
+  fi
+done
+
+# Draw the capture vectors from the reference
+echo "capture vectors"
+if ! python3 tests/unit/make_capture_vectors.py "$build/vectors"; then
+  fail "capture vectors"
+fi
+
+# Build one bench; the kit cells come from behavioural models
+build_bench() {
+  local name=$1
+  shift
+  echo "build mtse_${name}_tb"
+  rm -rf "${build:?}/$name"
+  if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+         --top-module "mtse_${name}_tb" -Mdir "$build/$name" "tests/unit/mtse_${name}_tb.sv" "$@" \
+         tests/unit/cells/*.v > "$build/$name.build.log" 2>&1; then
+    tail -20 "$build/$name.build.log"
+    fail "build mtse_${name}_tb"
+    return 1
+  fi
+}
+
+# Run one bench; it passes on a PASS line and no FAIL line
+run_bench() {
+  local name=$1
+  local label=$2
+  shift 2
+  local log="$build/$label.log"
+  echo "run $label"
+  if ! timeout 600 "$build/$name/Vmtse_${name}_tb" "$@" > "$log" 2>&1; then
+    tail -20 "$log"
+    fail "$label (exit code)"
+    return
+  fi
+  grep -v '^- ' "$log" | grep -v '^PASS\|^FAIL' | sed 's/^/  /'
+  if grep -q '^FAIL' "$log" || ! grep -q '^PASS' "$log"; then
+    grep '^FAIL' "$log" | head -20
+    fail "$label"
+  else
+    passed=$((passed + 1))
+  fi
+}
+
+if build_bench capture rtl/mtse_capture.sv rtl/mtse_clock_gate.sv rtl/mtse_sram512.sv \
+     rtl/mtse_sram256.sv tb/macros/*.v; then
+  for case_name in paced burst mixed; do
+    run_bench capture "capture_$case_name" "+case=$case_name" "+vectors=$build/vectors"
+  done
+fi
+
+if build_bench regs rtl/mtse_regs.sv rtl/mtse_sync.sv rtl/mtse_reset_sync.sv rtl/mtse_sram512.sv \
+     tb/macros/*.v; then
+  run_bench regs regs
+  run_bench regs regs_phase "+cfg_offset=13.7"
+fi
+
+if build_bench sequencer rtl/mtse_sequencer.sv; then
+  run_bench sequencer sequencer
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
