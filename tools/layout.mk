@@ -1,0 +1,96 @@
+# Layout rules
+
+LAYOUT_TOOL ?= laypnr
+LAYOUT_THREADS ?= 8
+LAYOUT_VIEWER ?= openroad
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/mtse.v
+LAYOUT_AREA ?= build/synth/area.txt
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_VIEWS_DIR ?= build/views
+LAYOUT_CELLS_DIR ?= build/cells
+CLOCK_CORNERS ?= slow typical fast
+PICTURE_DEF ?= $(LAYOUT_DIR)/place.def
+
+LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) AREA_REPORT=$(LAYOUT_AREA) SDC_FILE=$(LAYOUT_SDC) VIEWS_DIR=$(LAYOUT_VIEWS_DIR) \
+	CELLS_DIR=$(LAYOUT_CELLS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS)
+LAYOUT_VIEWS = $(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	$(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+LAYOUT_COMMON = flow/settings.tcl flow/common.tcl $(LAYOUT_SDC) $(LAYOUT_VIEWS) $(LAYOUT_CELLS_DIR)/approved.txt
+
+# Run one stage; on failure show the end of its log
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	if $(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(2) > $(LAYOUT_DIR)/logs/$(1).log 2>&1; then \
+		echo "layout: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# The area report comes with the netlist
+$(LAYOUT_AREA): $(LAYOUT_NETLIST) ;
+
+$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl flow/scan_cells.tcl flow/regions.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_AREA)
+	$(call layout_stage,floorplan,flow/floorplan.tcl)
+
+$(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON)
+	$(call layout_stage,pdn,flow/pdn.tcl)
+
+$(LAYOUT_DIR)/taps.odb: flow/taps.tcl $(LAYOUT_DIR)/pdn.odb $(LAYOUT_COMMON)
+	$(call layout_stage,taps,flow/taps.tcl)
+
+$(LAYOUT_DIR)/scan_swap.odb: flow/scan_swap.tcl flow/scan_cells.tcl $(LAYOUT_DIR)/taps.odb $(LAYOUT_COMMON)
+	$(call layout_stage,scan_swap,flow/scan_swap.tcl)
+
+$(LAYOUT_DIR)/global_place.odb: flow/global_place.tcl flow/pin_registers.tcl $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_COMMON)
+	$(call layout_stage,global_place,flow/global_place.tcl)
+
+$(LAYOUT_DIR)/scan_stitch.odb: flow/scan_stitch.tcl flow/scan_chains.tcl flow/scan_cells.tcl $(LAYOUT_DIR)/global_place.odb $(LAYOUT_COMMON)
+	$(call layout_stage,scan_stitch,flow/scan_stitch.tcl)
+
+$(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_COMMON)
+	$(call layout_stage,place,flow/place.tcl)
+
+$(LAYOUT_DIR)/reports/place_summary.txt: flow/place_report.tcl flow/regions.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON)
+	$(call layout_stage,place_report,flow/place_report.tcl)
+
+$(LAYOUT_DIR)/cts_trial.odb: flow/cts_trial.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON)
+	$(call layout_stage,cts_trial,flow/cts_trial.tcl)
+
+# Judge the trial tree at every corner, each in a session of its own
+$(LAYOUT_DIR)/reports/clock_cts_trial.done: scripts/clock_report.tcl $(LAYOUT_DIR)/cts_trial.odb
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		echo "clock report: $$corner"; \
+		$(LAYOUT_ENV) CLOCK_STAGE=cts_trial CLOCK_CORNER=$$corner $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+			scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \
+		grep -E '^(insertion|skew|capture|PASS|FAIL|Error)' $(LAYOUT_DIR)/logs/clock_$$corner.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock report: failed"; exit 1; fi
+	@touch $@
+
+.PHONY: floorplan global-place place place-report cts-trial check-floorplan check-floorplan-faults picture early
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+global-place: $(LAYOUT_DIR)/global_place.odb
+place: $(LAYOUT_DIR)/place.odb
+place-report: $(LAYOUT_DIR)/reports/place_summary.txt
+cts-trial: $(LAYOUT_DIR)/reports/clock_cts_trial.done
+
+check-floorplan: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.tcl
+	$(LAYOUT_ENV) FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(LAYOUT_DIR)/place.def \
+		$(LAYOUT_VIEWER) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-faults: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.tcl tests/check_floorplan_faults.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) tclsh tests/check_floorplan_faults.tcl
+
+picture: $(PICTURE_DEF) scripts/layout_picture.tcl
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(LAYOUT_DIR)/reports/layout.png \
+		$(LAYOUT_VIEWER) -no_init -exit scripts/layout_picture.tcl
+
+# The placed DEF holds the stitched scan ports that the constraints name
+early: $(LAYOUT_DIR)/place.odb
+	signoff run signoff/mtse.toml --early $(LAYOUT_DIR)/place.def
+
+$(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
