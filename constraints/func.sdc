@@ -69,11 +69,15 @@ set_output_delay {*}$cfg_clk_edge -min 0.0 $responses
 set_output_delay {*}$cfg_clk_edge -max 9.0 $responses
 
 # Scan port
-# The scan ports keep their shift budget, so that the stitched chains stay timed in this mode too.
-set_input_delay {*}$clk_edge -min 0.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_edge -max 10.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_edge -min 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_edge -max 10.0 [get_ports {scan_out[*]}]
+# The scan ports carry no data in functional operation and the specification gives them no
+# budget there, so they are bounded like the other static inputs and outputs.
+set_max_delay 13.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# scan_in is static in functional operation, so it has no hold requirement.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# scan_out is read only in shift mode, so it has no hold requirement here.
+set_max_delay 13.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# scan_out is read only in shift mode, so it has no hold requirement here.
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Resets
 # rst_n and cfg_rst_n are asserted asynchronously and released through the reset synchronizers,

@@ -1,0 +1,203 @@
+# Shared steps of the layout stages
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $layout_dir $layout_dir/reports
+
+proc stage_banner {text} {
+    puts "== $text"
+}
+
+# Read the kit and macro abstracts
+proc read_abstracts {} {
+    global tech_lef cell_lef macro_lefs
+    if {![llength $macro_lefs]} { error "no SRAM abstracts under $::views_dir" }
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs { read_lef $lef }
+}
+
+# Read Liberty for the given corners, the macros' typical view at each
+proc read_timing_views {{corner_roles slow}} {
+    global macro_libs kit_dir corners
+    if {![llength $macro_libs]} { error "no SRAM Liberty under $::views_dir" }
+    if {[llength $corner_roles] > 1} {
+        define_corners {*}$corner_roles
+        foreach role $corner_roles {
+            read_liberty -corner $role $kit_dir/lib/sky130_fd_sc_hd__[dict get $corners $role].lib
+            foreach lib $macro_libs { read_liberty -corner $role $lib }
+        }
+    } else {
+        read_liberty $kit_dir/lib/sky130_fd_sc_hd__[dict get $corners $corner_roles].lib
+        foreach lib $macro_libs { read_liberty $lib }
+    }
+}
+
+# Keep repair and the tree to the approved cells
+proc restrict_cells {} {
+    set approved [read_list $::cells_dir/approved.txt]
+    set banned {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[string match sky130_fd_sc_hd__* $name] && $name ni $approved} { lappend banned $name }
+        }
+    }
+
+    # Leave out the probe and power-domain cells too, which the approved list keeps
+    foreach pattern {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*} {
+        lappend banned {*}[lmap m [get_lib_cells -quiet */$pattern] { get_name $m }]
+    }
+    set banned [lsort -unique $banned]
+    if {[llength $banned]} { set_dont_use $banned }
+    puts "dont_use: [llength $banned] library cells outside the approved list"
+    return $approved
+}
+
+proc read_list {path} {
+    if {![file readable $path]} { error "cannot read $path" }
+    set handle [open $path]
+    set names [lsearch -all -inline -not [split [read $handle] "\n"] ""]
+    close $handle
+    if {![llength $names]} { error "$path is empty" }
+    return $names
+}
+
+# Read the constraints, and stop on any query in them that matches nothing; queries made inside
+# procedures, such as the clock-arrival helper's, are left alone
+proc read_constraints {} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename $query ::sdc_plain_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::sdc_plain_QUERY {*}$args]
+            if {[info level] == 1 && ![llength $found] && "-quiet" ni $args} {
+                error "constraint matches nothing: QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $::sdc_file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::sdc_plain_$query ::$query
+    }
+    if {$failed} { error $message }
+}
+
+# Stop on endpoints that nothing times, and on registers without a clock; a memory clock pin tied low
+# on an unused port is let pass
+proc check_constraints {} {
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+    if {[string trim $text] ne ""} {
+        puts $text
+        error "constraints leave endpoints untimed"
+    }
+    with_output_to_variable text { check_setup -verbose -no_clock }
+    set unclocked {}
+    set tied 0
+    foreach line [lrange [split [string trim $text] \n] 1 end] {
+        set name [string trim $line]
+        set inst [[ord::get_db_block] findInst [string range $name 0 [string last / $name]-1]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            incr tied
+        } else {
+            lappend unclocked $name
+        }
+    }
+    if {[llength $unclocked]} {
+        puts [join $unclocked \n]
+        error "[llength $unclocked] register clock pins have no clock"
+    }
+    puts "constraints: every endpoint is timed, every register clocked ($tied unused memory clock pins tied off)"
+}
+
+# Join every supply pin to VDD or VSS, and stop on one left open
+proc connect_supplies {} {
+    global power_net ground_net
+    clear_global_connect
+    add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB)$} -power
+    add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB)$} -ground
+    add_global_connection -net $power_net -pin_pattern {^vccd1$} -power
+    add_global_connection -net $ground_net -pin_pattern {^vssd1$} -ground
+    global_connect
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set want [expr {[$iterm getSigType] eq "POWER" ? $power_net : $ground_net}]
+            if {$net eq "NULL" || [$net getName] ne $want} {
+                if {[incr open] <= 10} { puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+            }
+        }
+    }
+    if {$open} { error "$open supply pins are not on $power_net or $ground_net" }
+    puts "supplies: every supply pin is on $power_net or $ground_net"
+}
+
+# Stop on a macro that is unplaced, off grid, outside the core or over another
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db] getTech]
+    set step [expr {[$grid hasManufacturingGrid] ? [$grid getManufacturingGrid] : 1}]
+    set core [$block getCoreArea]
+    set macros [macro_instances]
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $step || $y % $step} { lappend faults "$name at ($x $y) is off the manufacturing grid" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        foreach other $macros {
+            if {[string compare [$other getName] $name] <= 0} continue
+            set them [$other getBBox]
+            if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $macros] != [macro_count]} { lappend faults "found [llength $macros] macros, not [macro_count]" }
+    if {[llength $faults]} {
+        puts [join $faults "\n"]
+        error "illegal macro placement"
+    }
+    puts "macros: [llength $macros] placed, fixed, on grid, inside the core and apart"
+}
+
+proc macro_count {} {
+    expr {[llength [concat {*}[dict values $::macro_columns]]] / 2}
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc stage_file {name extension} {
+    return [file join $::layout_dir $name.$extension]
+}
+
+# Load a saved stage with its views and constraints
+proc open_stage {name {corner_roles slow}} {
+    read_db [stage_file $name odb]
+    read_timing_views $corner_roles
+    read_constraints
+    source $::rc_file
+    restrict_cells
+}
+
+proc save_stage {name} {
+    write_db [stage_file $name odb]
+    write_def [stage_file $name def]
+    puts "saved [stage_file $name odb]"
+}

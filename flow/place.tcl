@@ -1,0 +1,133 @@
+# Placement repair and legalization
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+stage_banner "repair and detailed placement"
+open_stage scan_stitch
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Buffer scan_en and test_mode as trees by location: sinks in groups of at most the fanout limit along a
+# Hilbert curve, each group behind a buffer at its centre, level by level up to the port's buffer
+set die [$block getDieArea]
+foreach port {scan_en test_mode} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+    if {[llength $loads] == 1 && [is_buffer_master [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+
+    # Take out the buffers that placement put on the net, gathering its sinks
+    set sinks {}
+    set removed {}
+    set frontier [list $net 0]
+    while {[llength $frontier]} {
+        set next {}
+        foreach {branch parity} $frontier {
+            foreach iterm [$branch getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[is_buffer_master $master]} {
+                    set inverting [regexp {__(clk)?inv_} $master]
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] [expr {$parity ^ $inverting}] }
+                    }
+                    lappend removed $inst
+                } else {
+                    if {$parity} { error "$port reaches [$inst getName] inverted" }
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set frontier $next
+    }
+    foreach inst $removed {
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ne $net} { odb::dbNet_destroy [$out getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    foreach iterm $sinks {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $net
+    }
+
+    # Group the sinks level by level
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend items [list [hilbert_index 1024 [expr {min(1023, $x * 1024 / [$die xMax])}] [expr {min(1023, $y * 1024 / [$die yMax])}]] $iterm $x $y]
+    }
+    set level 0
+    set count 0
+    while {[llength $items] > $max_fanout} {
+        incr level
+        set next {}
+        set items [lsort -integer -index 0 $items]
+        for {set first 0} {$first < [llength $items]} {incr first $max_fanout} {
+            set group [lrange $items $first [expr {$first + $max_fanout - 1}]]
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / double([llength $group]))}]
+            set cell [expr {$level == 1 ? $tree_leaf_buffer : $tree_buffer}]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${port}_tree_${level}_$count]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block ${port}_tree_${level}_$count]
+            [$buffer findITerm X] connect $branch
+            foreach item $group {
+                set iterm [lindex $item 1]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            lappend next [list [hilbert_index 1024 [expr {min(1023, $x * 1024 / [$die xMax])}] [expr {min(1023, $y * 1024 / [$die yMax])}]] [$buffer findITerm A] $x $y]
+            incr count
+        }
+        set items $next
+    }
+    puts "$port: $count tree buffers in $level levels"
+}
+connect_supplies
+
+# Repair slew, load and fanout; scan_en and test_mode, held constant in func, are repaired too
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Check that scan_en and test_mode now drive trees of buffers and inverters
+foreach port {scan_en test_mode} {
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    set depth 0
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        incr depth
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal]} { lappend next [$out getNet] }
+                    }
+                } else {
+                    lappend loads $inst
+                }
+            }
+            if {[llength [$net getITerms]] - 1 > $max_fanout} { error "$port: net [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads" }
+        }
+        set frontier $next
+    }
+    puts "$port: [llength $loads] loads, [expr {$depth - 1}] levels of buffers and inverters"
+}
+
+# Legalize
+detailed_placement
+check_placement -verbose
+connect_supplies
+check_macros
+save_stage place

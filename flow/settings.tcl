@@ -1,0 +1,103 @@
+# Layout settings
+
+# Inputs and outputs
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+set netlist_file [setting_from_env NETLIST build/synth/mtse.v]
+set area_report [setting_from_env AREA_REPORT build/synth/area.txt]
+set sdc_file [setting_from_env SDC_FILE constraints/func.sdc]
+set views_dir [setting_from_env VIEWS_DIR build/views]
+set cells_dir [setting_from_env CELLS_DIR build/cells]
+set layout_dir [setting_from_env LAYOUT_DIR build/layout]
+set thread_count [setting_from_env THREADS 8]
+set top_module mtse
+
+# Kit
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set macro_lefs [lsort [glob -nocomplain $views_dir/sky130_sram_*.lef]]
+set macro_libs [lsort [glob -nocomplain $views_dir/sky130_sram_*_TT_1p8V_25C.lib]]
+set rc_file $platform_dir/setRC.tcl
+set corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
+set site_name unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# Floorplan
+set standard_cell_utilization 0.46
+set utilization_tolerance 0.01
+set aspect_ratio 1.6
+set core_margin {10.88 10.88 18.40 18.40}
+set channel_min 40.0
+set band_min 40.0
+set spine_min 40.0
+set macro_grid_pitch 6.9
+set macro_grid_offset 0.8
+set channel_mouth_depth 30.0
+set macro_halo 4.0
+set row_min_height 14
+
+# Memory columns from north to south: wrapper instance and the side its port-0 data face
+set macro_columns {
+    west   {u_capture_ram0 north u_eigen_ram0 north u_eigen_ram1 north}
+    centre {u_capture_ram1 north u_fft_bank0 north u_fft_bank1 south}
+    east   {u_taper_ram north u_eigen_ram2 north u_eigen_ram3 north}
+}
+set macro_channel_below {west 0 centre 1 east 0}
+
+# Region density targets
+set region_density {band 0.45 spine 0.65 channel 0.50}
+
+# Pins from west to east, all on the north edge
+set pin_layer met2
+set pin_order {
+    smp_valid smp_i[15:0] smp_q[15:0]
+    clk rst_n
+    spec_valid spec_ready spec_bin[8:0] spec_value[31:0]
+    cfg_clk cfg_rst_n cfg_req cfg_write cfg_addr[9:0] cfg_wdata[31:0] cfg_rdata[31:0] cfg_ack
+    test_mode scan_en scan_in[7:0] scan_out[7:0]
+}
+set centre_pin clk
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.6
+set strap4_offset 13.8
+set strap5_width 1.6
+set strap5_pitch 27.2
+set strap5_first 13.6
+
+# Placement
+set tap_distance 14
+set place_density 0.62
+set max_fanout 20
+set port_buffer sky130_fd_sc_hd__buf_2
+set tree_leaf_buffer sky130_fd_sc_hd__buf_4
+set tree_buffer sky130_fd_sc_hd__buf_8
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Scan
+set scan_chains 8
+set scan_balance 0.01
+set lockup_cell sky130_fd_sc_hd__dlxtn_1
+
+# Clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_tree_cells {sky130_fd_sc_hd__clkinv_8}
+set clock_cluster_size 40
+set clock_cluster_diameter 120
+set macro_clock_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_max_insertion 3.5
+set clock_max_skew 0.7
+set capture_margin 0.05
+
+# SRAM read data
+set dout_max_capacitance 0.02756

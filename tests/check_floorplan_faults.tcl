@@ -1,0 +1,83 @@
+#!/usr/bin/env tclsh
+# Floorplan check on faulty layouts
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+cd $root
+set layout_dir [expr {[info exists env(LAYOUT_DIR)] && $env(LAYOUT_DIR) ne "" ? $env(LAYOUT_DIR) : "build/layout"}]
+set floorplan_def $layout_dir/floorplan.def
+set placed_def $layout_dir/place.def
+set work $layout_dir/check_faults
+foreach file [list $floorplan_def $placed_def] {
+    if {![file readable $file]} {
+        puts "FAIL: $file is missing; make place first"
+        exit 1
+    }
+}
+file mkdir $work
+
+proc read_file {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
+proc write_file {path text} {
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
+# Run the check on a placed layout; return its exit code and output
+proc run_check {def} {
+    global env floorplan_def
+    set env(FLOORPLAN_DEF) $floorplan_def
+    set env(PLACED_DEF) $def
+    set code [catch {exec openroad -no_init -exit scripts/check_floorplan.tcl 2>@1} output options]
+    if {$code && [lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS"} {
+        puts "FAIL: the check did not run: $output"
+        exit 1
+    }
+    return [list [expr {$code ? [lindex [dict get $options -errorcode] 2] : 0}] $output]
+}
+
+set passed 0
+set failed 0
+proc expect {name def code pattern} {
+    global passed failed
+    puts "case $name"
+    lassign [run_check $def] got output
+    if {$got == $code && [regexp -- $pattern $output]} {
+        puts "  passed: exit $got"
+        incr passed
+    } else {
+        puts "  failed: exit $got, expected $code and /$pattern/"
+        puts [join [lsearch -all -inline -regexp [split $output \n] {^(FAIL|ok|check_floorplan|Error)}] \n]
+        incr failed
+    }
+}
+
+set text [read_file $placed_def]
+
+# Move the clock pin to the die's west end
+if {![regexp {(\n\s*- clk \+ NET clk [^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) \w+ ;)} $text whole head x y tail]} {
+    puts "FAIL: no clk pin in $placed_def"
+    exit 1
+}
+set moved [string map [list $whole "$head[expr {$x / 100}] $y$tail"] $text]
+write_file $work/pin_moved.def $moved
+
+# Turn an eigenspectrum memory's data pins away from its channel
+if {![regexp {(\n\s*- u_eigen_ram0[./]u_macro sky130_sram_\S+ \+ FIXED \( -?\d+ -?\d+ \) )(\w+)( ;)} $text whole head orient tail]} {
+    puts "FAIL: no u_eigen_ram0 macro in $placed_def"
+    exit 1
+}
+set flipped_orient [dict get {N FS FS N S FN FN S} $orient]
+write_file $work/macro_flipped.def [string map [list $whole "$head$flipped_orient$tail"] $text]
+
+expect "placed layout as built" $placed_def 0 {check_floorplan: all checks passed}
+expect "clock pin moved west" $work/pin_moved.def 1 {FAIL: port clk stands west of|FAIL: clk is not at the die's centre line}
+expect "memory flipped" $work/macro_flipped.def 1 {FAIL: u_eigen_ram0 turns its data pins}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
