@@ -58,9 +58,24 @@
       "tb/mtse_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 9,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=cases +cases=dc3,noise1,noise2 +seed=2",
+      "+test=cases +cases=noise4,zeros,minus1 +seed=3",
+      "+test=cases +cases=step,strongtone +seed=4",
+      "+test=drops +seed=5",
+      "+test=config +phases=3 +seed=6",
+      "+test=config +phases=12 +seed=7",
+      "+test=reset_clk +seed=8",
+      "+test=reset_cfg +seed=9",
+      "+test=reset_both +seed=10 +verilator+rand+reset+2",
+      "+test=reset_sweep +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mtse_model.py",

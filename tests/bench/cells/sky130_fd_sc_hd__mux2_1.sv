@@ -1,0 +1,12 @@
+// Simulation model of sky130_fd_sc_hd__mux2_1
+
+module sky130_fd_sc_hd__mux2_1 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
