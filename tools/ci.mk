@@ -1,0 +1,40 @@
+# Checks that CI runs on every landing
+
+.PHONY: ci ci-function ci-layout ci-own
+
+SIGNOFF_CONFIG := signoff/mtse.toml
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# Netlist of the placed design for the equivalence check
+$(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb flow/write_netlist.tcl
+	$(LAYOUT_ENV) STAGE=place laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/write_netlist.tcl \
+		> $(LAYOUT_DIR)/logs/write_netlist.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/write_netlist.log; exit 1; }
+
+# Function: lock, design, bench and mutants on the RTL
+ci-function:
+	@echo "ci: function checks $(CI_FUNCTION_CHECKS)"
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function -j 4
+
+# Layout: synthesis through placement, the trial tree, equivalence, early sign-off, floorplan check
+ci-layout:
+	@echo "ci: layout through placement"
+	$(MAKE) --no-print-directory cells views synth
+	$(MAKE) --no-print-directory place place-report cts-trial
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-faults
+	$(MAKE) --no-print-directory $(LAYOUT_DIR)/place.v
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(LAYOUT_DIR)/place.v
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out build/signoff/ci-early
+
+# Own checks: model, unit benches, and each own check failing on a bad input
+ci-own:
+	@echo "ci: model and unit benches"
+	python3 model/selftest.py
+	python3 model/mtse_model.py tests/cases/*
+	bash tests/unit/run_control.sh
+	bash tests/unit/run_engine.sh
+	bash tests/unit/run_weighting.sh
+	bash tests/check_own_faults.sh
+
+ci:
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-own
+	@echo "ci: every check passed"
