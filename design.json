@@ -61,13 +61,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 9,
+    "seconds": 14,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=cases +cases=dc3,noise1,noise2 +seed=2",
-      "+test=cases +cases=noise4,zeros,minus1 +seed=3",
-      "+test=cases +cases=step,strongtone +seed=4",
+      "+test=cases +cases=dc3,noise1,noise2,tiny +seed=2",
+      "+test=cases +cases=noise4,zeros,minus1,fullscale +seed=3",
+      "+test=cases +cases=step,strongtone,leakorder,leakcodes,leakrange +seed=4",
       "+test=drops +seed=5",
       "+test=config +phases=3 +seed=6",
       "+test=config +phases=12 +seed=7",

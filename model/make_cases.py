@@ -22,6 +22,7 @@ MINUS1_TAPER = 3
 MINUS1_INDEX = 100
 STRONG_BIN = 100.25
 QUIET_BIN = 356
+FULL_SCALE_BIN = 37
 
 
 def quantize(values):
@@ -148,6 +149,49 @@ def make_leakrange():
     return case
 
 
+def make_tiny():
+    i = np.zeros(6 * model.HALF, dtype=np.int64)
+    q = np.zeros_like(i)
+
+    # place unit samples so that T = S0 + S1 is 1, 2, 3, 2 and 1 in frames 0 to 4
+    i[230] = 1
+    i[2 * model.HALF + 20] = -1
+    q[2 * model.HALF + 20] = 1
+    q[3 * model.HALF + 40] = -1
+    i[4 * model.HALF + 150] = 1
+    return standard_case(model.join_words(i, q),
+                         "all zero but unit samples, so that T = 1, 2, 3, 2, 1 in frames 0 to 4")
+
+
+def make_fullscale():
+    n = np.arange(model.FRAME)
+    signal = 32767.0 * np.exp(1j * (2 * np.pi * FULL_SCALE_BIN * n / model.FRAME + 0.2))
+    i = np.concatenate([np.full(model.FRAME, -32768), quantize(signal.real)])
+    q = np.concatenate([np.full(model.FRAME, -32768), quantize(signal.imag)])
+    return standard_case(model.join_words(i, q),
+                         "I = Q = -32768 for samples 0 to 511 (T = 2^40), then a full-scale tone "
+                         "on bin %d" % FULL_SCALE_BIN)
+
+
+def leak_signal():
+    rng = np.random.default_rng(7007)
+    return words_of(tone(model.FRAME, 1000.0, 80.4, 0.7) + complex_noise(rng, model.FRAME, 8.0))
+
+
+def make_leakorder():
+    return {"samples": leak_signal(), "taper": tapers.taper_words(),
+            "leak": [0x3F000000, 0x3E800000, 0x3A83126F, 0x00000000],
+            "note": "tone of 1000 LSB and 8 LSB rms noise with mu = 0.5, 0.25, 1e-3, 0, so that "
+                    "later tapers carry the larger weights in noise bins"}
+
+
+def make_leakcodes():
+    return {"samples": leak_signal(), "taper": tapers.taper_words(),
+            "leak": [0x3F800000, 0x7F800000, 0x2F000000, 0xB8D1B717],
+            "note": "tone of 1000 LSB and 8 LSB rms noise with LEAK = 1.0, infinity, 2^-33 and "
+                    "-1e-4 (mu = 1, 1, 2^-33 with lambda = 1, and 1e-4 with the sign ignored)"}
+
+
 BUILDERS = {
     "workload": make_workload,
     "dc3": make_dc3,
@@ -160,6 +204,10 @@ BUILDERS = {
     "strongtone": make_strongtone,
     "short": make_short,
     "leakrange": make_leakrange,
+    "tiny": make_tiny,
+    "fullscale": make_fullscale,
+    "leakorder": make_leakorder,
+    "leakcodes": make_leakcodes,
 }
 
 
@@ -191,6 +239,33 @@ def step_sensitivity(case):
     results = model.run(case["samples"], case["taper"], case["leak"])
     wrong = model.weight_frame(results[0]["eigen"], results[1]["sigma"], case["leak"])["value"]
     return int(np.sum(wrong != results[0]["spectrum"]))
+
+
+def rising_weights(case):
+    """Additions W + w of the weighting in which w has the larger exponent and W is not zero."""
+    result = model.spectrum(case["samples"][:model.FRAME], case["taper"], case["leak"])
+    codes = np.asarray(result["eigen"])
+    spectra = [model.wf_from_power16(codes[k]) for k in range(model.TAPERS)]
+    var = model.wf_from_power16(np.full(codes.shape[1], int(result["sigma"]), dtype=np.int64))
+    decoded = [model.leak_decode(b) for b in case["leak"]]
+    estimate = model.wf_half(model.wf_add(spectra[0], spectra[1]))
+    count = 0
+    for _ in range(model.ITERATIONS):
+        total_w = (0, 0)
+        total_n = (0, 0)
+        for k, (mu, lam) in enumerate(decoded):
+            d = model.wf_add(model.wf_mul(lam, estimate), model.wf_mul(mu, var))
+            u = model.wf_mul(estimate, model.wf_recip(d))
+            w = model.wf_mul(lam, model.wf_mul(u, u))
+            count += int(np.sum((np.asarray(total_w[0]) != 0) & (w[0] != 0) & (w[1] > total_w[1])))
+            total_w = model.wf_add(total_w, w)
+            total_n = model.wf_add(total_n, model.wf_mul(w, spectra[k]))
+        scaled = model.wf_mul(total_n, model.wf_recip(total_w))
+        zero = total_w[0] == 0
+        estimate = (np.where(zero, 0, scaled[0]), np.where(zero, 0, scaled[1]))
+    if not np.array_equal(model.wf_to_ieee(estimate), result["spectrum"]):
+        raise RuntimeError("the weighting replay differs from the model")
+    return count
 
 
 def main():
@@ -240,6 +315,29 @@ def main():
             changed = step_sensitivity(case)
             print("  frame 0 with frame 1's noise variance changes %d bins" % changed)
             if changed == 0:
+                failures += 1
+
+        if name == "tiny":
+            totals = [sum(model.frame_sums(f)) for f in model.cut_frames(case["samples"])]
+            print("  T per frame: %s" % ", ".join(str(t) for t in totals))
+            if not {1, 2, 3} <= set(totals):
+                failures += 1
+
+        if name == "fullscale":
+            results = model.run(case["samples"], case["taper"], case["leak"])
+            top = max(int(np.max(r["eigen"])) >> 10 for r in results)
+            total = sum(results[0]["sums"])
+            print("  frame 0: T = 2^%d, noise variance E = %d; largest eigenspectrum E = %d"
+                  % (total.bit_length() - 1, results[0]["sigma"] >> 10, top))
+            if total != 1 << 40:
+                failures += 1
+
+        if name in ("leakorder", "leakcodes"):
+            print("  LEAK decodes to lambda = %s" % ", ".join(
+                "%.6g" % model.wf_value(model.leak_decode(b)[1]) for b in case["leak"]))
+            rising = rising_weights(case)
+            print("  %d weight sums add a weight of larger exponent" % rising)
+            if name == "leakorder" and rising == 0:
                 failures += 1
 
         if name == "strongtone":

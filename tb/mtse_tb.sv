@@ -621,6 +621,21 @@ module mtse_tb;
     for (int k = 0; k < 4; k++) expect_register(LEAK0 + k, leak_now[k], '1, "LEAK after a run");
   endtask
 
+  // Switch test mode only while both resets have long ended, so that moving each reset from
+  // its synchronizer to its port does not pulse it
+  task automatic enter_test_mode();
+    while (!rst_n || !cfg_rst_n || clk_edges_since_release < 4 || cfg_edges_since_release < 4) @(negedge cfg_clk);
+    @(negedge cfg_clk);
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+  endtask
+
+  task automatic leave_test_mode();
+    while (!rst_n || !cfg_rst_n || clk_edges_since_release < 4 || cfg_edges_since_release < 4) @(negedge cfg_clk);
+    @(negedge cfg_clk);
+    test_mode = 1'b0;
+  endtask
+
   // Runs
   task automatic start_run();
     frames_fed = 0;
@@ -845,17 +860,39 @@ module mtse_tb;
       fail($sformatf("%0d spectra left around the dropped frame, %0d expected", spectra_done, expected_after));
     expect_register(DROPS, 32'h1, '1, "DROPS after the drop");
 
-    // Check that a clk-domain reset clears DROPS but keeps the sticky flag
+    // Reset the clk domain in test mode, where rst_n acts without its synchronizer
+    enter_test_mode();
     @(negedge clk);
-    clk_reset_now(2);
+    rst_n = 1'b0;
+    flush_expected();
+    repeat (8) @(negedge cfg_clk);
+    read_status(status);
+    if (status[CLK_RESET] !== 1'b1) fail($sformatf("STATUS bit 4 is not 1 during rst_n in test mode: 0x%08x", status));
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (6) @(negedge cfg_clk);
+    read_status(status);
+    if (status[CLK_RESET] !== 1'b0) fail($sformatf("STATUS bit 4 is still 1 after rst_n in test mode: 0x%08x", status));
+
+    // Check that the reset cleared DROPS but kept the sticky flag
     repeat (40) @(negedge cfg_clk);
-    expect_register(DROPS, 32'h0, '1, "DROPS after a clk-domain reset");
+    expect_register(DROPS, 32'h0, '1, "DROPS after a clk-domain reset in test mode");
     read_status(status);
     if (status[DROPPED] !== 1'b1) fail("a clk-domain reset cleared STATUS.dropped");
     write_register(STATUS, 32'h1 << DROPPED);
     read_status(status);
     if (status[DROPPED] !== 1'b0) fail("writing 1 to STATUS.dropped did not clear it");
     $display("drops: %0d spectra exact around dropped frame %0d", spectra_done, dropped_frame);
+
+    // Run one frame in test mode with scan_en low, which works as in functional mode
+    load_case("short");
+    program_case();
+    ready_mode = READY_RANDOM;
+    spectra_done = 0;
+    run_frames(1, "run in test mode");
+    if (spectra_done != 1) fail($sformatf("%0d spectra in test mode, 1 expected", spectra_done));
+    leave_test_mode();
+    $display("drops: rst_n in test mode cleared DROPS, one spectrum exact in test mode");
     check_quiet(200);
   endtask
 
@@ -1123,7 +1160,27 @@ module mtse_tb;
     expect_register(TAPER + 7, 32'h1357_9BDF, '1, "taper word written on edge 3");
     pulse_cfg_reset(2);
     expect_register(TAPER + 7, 32'h1357_9BDF, '1, "taper word read on edge 3");
-    $display("reset_cfg: run ended by cfg_rst_n with 2 spectra exact, edge-2 request ignored, edge-3 requests taken");
+
+    // Configure and start a run, then set the sticky flag with a rejected LEAK write
+    enter_test_mode();
+    for (int k = 0; k < 4; k++) begin
+      write_register(LEAK0 + k, 32'h3F00_0000 + k);
+      leak_now[k] = 32'h3F00_0000 + k;
+    end
+    start_run();
+    write_register(LEAK0, 32'h3E00_0000);
+    wait_status(REJECTED, 1'b1, 32, "rejected LEAK write in test mode");
+
+    // Reset the register port in test mode, where cfg_rst_n acts without its synchronizer
+    pulse_cfg_reset(2);
+    foreach (leak_now[k]) leak_now[k] = '0;
+    expect_register(CTRL, 32'h0, '1, "CTRL after cfg_rst_n in test mode");
+    for (int k = 0; k < 4; k++) expect_register(LEAK0 + k, 32'h0, '1, "LEAK after cfg_rst_n in test mode");
+    read_status(status);
+    if (status[REJECTED] !== 1'b0) fail($sformatf("STATUS.rejected not cleared by cfg_rst_n in test mode: 0x%08x", status));
+    wait_idle("run ended by cfg_rst_n in test mode");
+    leave_test_mode();
+    $display("reset_cfg: run ended by cfg_rst_n with 2 spectra exact, edge-2 request ignored, edge-3 requests taken, test mode reset");
   endtask
 
   // Both resets together at their minimum length in mid-spectrum, then a taper write cut by both
