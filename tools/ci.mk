@@ -3,7 +3,7 @@
 .PHONY: ci ci-function ci-layout ci-own
 
 SIGNOFF_CONFIG := signoff/mtse.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Netlist of the placed design for the equivalence check
 $(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb flow/write_netlist.tcl
