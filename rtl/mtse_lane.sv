@@ -3,6 +3,7 @@
 module mtse_lane (
   input  logic        clk,
   input  logic [4:0]  slot,
+  input  logic [4:0]  slot_next,
   input  logic        new_bin,
   input  logic [15:0] lambda_scale_mantissa,
   input  logic [9:0]  lambda_scale_exponent,
@@ -17,6 +18,32 @@ module mtse_lane (
   output logic [15:0] estimate_mantissa,
   output logic [9:0]  estimate_exponent
 );
+
+  logic        issue_first_q;
+  logic        issue_new_q;
+  logic        history_shift_q;
+  logic        start_sum_q;
+  logic        start_halve_q;
+  logic        start_keep_q;
+  logic [2:0]  divide_weights_q;
+  logic        ratio_sum_q;
+  logic        ratio_delayed_q;
+  logic [3:1]  eigen_slot_q;
+  logic [15:0] eigen_operand_mantissa;
+  logic [9:0]  eigen_operand_exponent;
+  logic        weight_first_a_q;
+  logic        weight_first_b_q;
+  logic        weight_last_b_q;
+  logic        term_first_a_q;
+  logic        term_first_b_q;
+  logic        term_last_b_q;
+  logic        term_keep_q;
+  logic [15:0] lambda_scale_mantissa_q;
+  logic [9:0]  lambda_scale_exponent_q;
+  logic [15:0] noise_mantissa_q;
+  logic [9:0]  noise_exponent_q;
+  logic [15:0] lambda_weight_mantissa_q;
+  logic [9:0]  lambda_weight_exponent_q;
 
   logic [31:0] lower_word;
   logic [31:0] upper_word;
@@ -90,7 +117,39 @@ module mtse_lane (
   logic [15:0] term_sum_hold_mantissa;
   logic [9:0]  term_sum_hold_exponent;
 
-  // Land the eigenspectrum words
+  // Copy the shared slot and constants into the lane, so the lane runs one cycle behind the
+  // shared logic and no path leaves the shared registers for the arithmetic. The slot is copied
+  // once for each group of multiplexers, so that no copy drives more than about 30 loads, and
+  // slot_next gives the lane's slot one cycle ahead.
+  always_ff @(posedge clk) begin
+    issue_first_q            <= slot[0];
+    issue_new_q              <= new_bin;
+    history_shift_q          <= slot[0];
+    start_sum_q              <= slot[1];
+    start_halve_q            <= slot[1];
+    start_keep_q             <= slot[3];
+    divide_weights_q         <= {3{slot[3]}};
+    ratio_sum_q              <= slot[3];
+    ratio_delayed_q          <= slot[4] | slot[0];
+    eigen_slot_q             <= slot_next[3:1];
+    weight_first_a_q         <= slot[1];
+    weight_first_b_q         <= slot[1];
+    weight_last_b_q          <= slot[0];
+    term_first_a_q           <= slot[3];
+    term_first_b_q           <= slot[3];
+    term_last_b_q            <= slot[2];
+    term_keep_q              <= slot[4];
+    lambda_scale_mantissa_q  <= lambda_scale_mantissa;
+    lambda_scale_exponent_q  <= lambda_scale_exponent;
+    noise_mantissa_q         <= noise_mantissa;
+    noise_exponent_q         <= noise_exponent;
+    lambda_weight_mantissa_q <= lambda_weight_mantissa;
+    lambda_weight_exponent_q <= lambda_weight_exponent;
+  end
+
+  // Land the eigenspectrum words straight from the shared read register, one cycle earlier than
+  // the lane's slots would place them. The value of each slot is chosen and converted one slot
+  // ahead to match, and the start word is next read at least two cycles after it lands.
   always_ff @(posedge clk) begin
     if (load_lower) begin
       lower_word <= eigen_data;
@@ -108,8 +167,8 @@ module mtse_lane (
   // estimate of a bin arrives in the very cycle in which the bin is issued again, six frames on.
   // A new bin starts from half the sum of its first two eigenspectra.
   always_comb begin
-    if (slot[0]) begin
-      if (new_bin) begin
+    if (issue_first_q) begin
+      if (issue_new_q) begin
         issue_mantissa = start_estimate_mantissa;
         issue_exponent = start_estimate_exponent;
       end else begin
@@ -124,7 +183,7 @@ module mtse_lane (
 
   // Keep the estimate of the last three frames for the ratio stage
   always_ff @(posedge clk) begin
-    if (slot[0]) begin
+    if (history_shift_q) begin
       frame_estimate_mantissa         <= issue_mantissa;
       frame_estimate_exponent         <= issue_exponent;
       delayed_estimate_mantissa       <= frame_estimate_mantissa;
@@ -137,8 +196,8 @@ module mtse_lane (
   // Scale the estimate by lambda
   mtse_wf_mul u_scale (
     .clk              (clk),
-    .a_mantissa       (lambda_scale_mantissa),
-    .a_exponent       (lambda_scale_exponent),
+    .a_mantissa       (lambda_scale_mantissa_q),
+    .a_exponent       (lambda_scale_exponent_q),
     .b_mantissa       (issue_mantissa),
     .b_exponent       (issue_exponent),
     .product_mantissa (scaled_mantissa),
@@ -159,7 +218,7 @@ module mtse_lane (
   );
 
   always_comb begin
-    if (slot[1]) begin
+    if (start_sum_q) begin
       addend_a_mantissa = start_low_mantissa;
       addend_a_exponent = start_low_exponent;
       addend_b_mantissa = start_high_mantissa;
@@ -167,8 +226,8 @@ module mtse_lane (
     end else begin
       addend_a_mantissa = scaled_mantissa;
       addend_a_exponent = scaled_exponent;
-      addend_b_mantissa = noise_mantissa;
-      addend_b_exponent = noise_exponent;
+      addend_b_mantissa = noise_mantissa_q;
+      addend_b_exponent = noise_exponent_q;
     end
   end
 
@@ -179,26 +238,35 @@ module mtse_lane (
     .a_exponent   (addend_a_exponent),
     .b_mantissa   (addend_b_mantissa),
     .b_exponent   (addend_b_exponent),
-    .halve        (slot[1]),
+    .halve        (start_halve_q),
     .sum_mantissa (denominator_mantissa),
     .sum_exponent (denominator_exponent)
   );
 
   // Keep the halved sum as the start estimate
   always_ff @(posedge clk) begin
-    if (slot[3]) begin
+    if (start_keep_q) begin
       start_estimate_mantissa <= denominator_mantissa;
       start_estimate_exponent <= denominator_exponent;
     end
   end
 
-  // Invert the denominator, or in slot 3 the weight sum
+  // Invert the denominator, or in slot 3 the weight sum. Each mantissa byte and the exponent have
+  // a select of their own, because the first division steps follow in the same cycle.
   always_comb begin
-    if (slot[3]) begin
-      divisor_mantissa = weight_sum_hold_mantissa;
+    if (divide_weights_q[0]) begin
+      divisor_mantissa[7:0] = weight_sum_hold_mantissa[7:0];
+    end else begin
+      divisor_mantissa[7:0] = denominator_mantissa[7:0];
+    end
+    if (divide_weights_q[1]) begin
+      divisor_mantissa[15:8] = weight_sum_hold_mantissa[15:8];
+    end else begin
+      divisor_mantissa[15:8] = denominator_mantissa[15:8];
+    end
+    if (divide_weights_q[2]) begin
       divisor_exponent = weight_sum_hold_exponent;
     end else begin
-      divisor_mantissa = denominator_mantissa;
       divisor_exponent = denominator_exponent;
     end
   end
@@ -213,10 +281,10 @@ module mtse_lane (
 
   // Multiply by the estimate, or in slot 3 by the weighted sum
   always_comb begin
-    if (slot[3]) begin
+    if (ratio_sum_q) begin
       numerator_mantissa = term_sum_hold_mantissa;
       numerator_exponent = term_sum_hold_exponent;
-    end else if (slot[4] | slot[0]) begin
+    end else if (ratio_delayed_q) begin
       numerator_mantissa = delayed_estimate_mantissa;
       numerator_exponent = delayed_estimate_exponent;
     end else begin
@@ -236,7 +304,9 @@ module mtse_lane (
   );
 
   // Square the ratio and weight it by lambda
-  mtse_wf_mul u_square (
+  mtse_wf_mul #(
+    .SQUARE (1'b1)
+  ) u_square (
     .clk              (clk),
     .a_mantissa       (estimate_mantissa),
     .a_exponent       (estimate_exponent),
@@ -248,21 +318,21 @@ module mtse_lane (
 
   mtse_wf_mul u_weight (
     .clk              (clk),
-    .a_mantissa       (lambda_weight_mantissa),
-    .a_exponent       (lambda_weight_exponent),
+    .a_mantissa       (lambda_weight_mantissa_q),
+    .a_exponent       (lambda_weight_exponent_q),
     .b_mantissa       (square_mantissa),
     .b_exponent       (square_exponent),
     .product_mantissa (weight_mantissa),
     .product_exponent (weight_exponent)
   );
 
-  // Weight the eigenspectrum value of taper k in slot k
+  // Weight the eigenspectrum value of taper k in slot k, chosen and converted in the slot before
   always_comb begin
-    if (slot[1]) begin
+    if (eigen_slot_q[1]) begin
       eigen_power = lower_word[31:16];
-    end else if (slot[2]) begin
+    end else if (eigen_slot_q[2]) begin
       eigen_power = upper_word[15:0];
-    end else if (slot[3]) begin
+    end else if (eigen_slot_q[3]) begin
       eigen_power = upper_word[31:16];
     end else begin
       eigen_power = lower_word[15:0];
@@ -275,12 +345,17 @@ module mtse_lane (
     .exponent (eigen_exponent)
   );
 
+  always_ff @(posedge clk) begin
+    eigen_operand_mantissa <= eigen_mantissa;
+    eigen_operand_exponent <= eigen_exponent;
+  end
+
   mtse_wf_mul u_term (
     .clk              (clk),
     .a_mantissa       (weight_mantissa),
     .a_exponent       (weight_exponent),
-    .b_mantissa       (eigen_mantissa),
-    .b_exponent       (eigen_exponent),
+    .b_mantissa       (eigen_operand_mantissa),
+    .b_exponent       (eigen_operand_exponent),
     .product_mantissa (term_mantissa),
     .product_exponent (term_exponent)
   );
@@ -299,19 +374,20 @@ module mtse_lane (
 
   // Sum the four weights in taper order: w0 + w1 in slot 1, then w2 in slot 3, then w3 in slot 0
   always_comb begin
-    if (slot[1]) begin
+    if (weight_first_a_q) begin
       weight_addend_a_mantissa = weight_delayed_mantissa;
       weight_addend_a_exponent = weight_delayed_exponent;
-      weight_addend_b_mantissa = weight_mantissa;
-      weight_addend_b_exponent = weight_exponent;
-    end else if (slot[0]) begin
-      weight_addend_a_mantissa = weight_sum_mantissa;
-      weight_addend_a_exponent = weight_sum_exponent;
-      weight_addend_b_mantissa = weight_twice_delayed_mantissa;
-      weight_addend_b_exponent = weight_twice_delayed_exponent;
     end else begin
       weight_addend_a_mantissa = weight_sum_mantissa;
       weight_addend_a_exponent = weight_sum_exponent;
+    end
+    if (weight_first_b_q) begin
+      weight_addend_b_mantissa = weight_mantissa;
+      weight_addend_b_exponent = weight_exponent;
+    end else if (weight_last_b_q) begin
+      weight_addend_b_mantissa = weight_twice_delayed_mantissa;
+      weight_addend_b_exponent = weight_twice_delayed_exponent;
+    end else begin
       weight_addend_b_mantissa = weight_delayed_mantissa;
       weight_addend_b_exponent = weight_delayed_exponent;
     end
@@ -335,19 +411,20 @@ module mtse_lane (
 
   // Sum the four weighted terms: t0 + t1 in slot 3, then t2 in slot 0, then t3 in slot 2
   always_comb begin
-    if (slot[3]) begin
+    if (term_first_a_q) begin
       term_addend_a_mantissa = term_delayed_mantissa;
       term_addend_a_exponent = term_delayed_exponent;
-      term_addend_b_mantissa = term_mantissa;
-      term_addend_b_exponent = term_exponent;
-    end else if (slot[2]) begin
-      term_addend_a_mantissa = term_sum_mantissa;
-      term_addend_a_exponent = term_sum_exponent;
-      term_addend_b_mantissa = term_twice_delayed_mantissa;
-      term_addend_b_exponent = term_twice_delayed_exponent;
     end else begin
       term_addend_a_mantissa = term_sum_mantissa;
       term_addend_a_exponent = term_sum_exponent;
+    end
+    if (term_first_b_q) begin
+      term_addend_b_mantissa = term_mantissa;
+      term_addend_b_exponent = term_exponent;
+    end else if (term_last_b_q) begin
+      term_addend_b_mantissa = term_twice_delayed_mantissa;
+      term_addend_b_exponent = term_twice_delayed_exponent;
+    end else begin
       term_addend_b_mantissa = term_delayed_mantissa;
       term_addend_b_exponent = term_delayed_exponent;
     end
@@ -365,7 +442,7 @@ module mtse_lane (
   );
 
   always_ff @(posedge clk) begin
-    if (slot[4]) begin
+    if (term_keep_q) begin
       term_sum_hold_mantissa <= term_sum_mantissa;
       term_sum_hold_exponent <= term_sum_exponent;
     end

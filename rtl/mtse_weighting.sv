@@ -499,6 +499,7 @@ module mtse_weighting #(
     mtse_lane u_lane (
       .clk                    (pipeline_clk),
       .slot                   (slot),
+      .slot_next              (slot_next),
       .new_bin                (descriptor_new[3]),
       .lambda_scale_mantissa  (lambda_scale_mantissa),
       .lambda_scale_exponent  (lambda_scale_exponent),
@@ -515,7 +516,8 @@ module mtse_weighting #(
     );
   end
 
-  // Take the finished bins of all lanes and pass them on one per step, in bin order
+  // Take the finished bins of all lanes and pass them on one per step, in bin order. A lane runs
+  // one cycle behind the slot count, so its estimate is taken in slot 1.
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       serial_count   <= 2'd0;
@@ -527,7 +529,7 @@ module mtse_weighting #(
       output_count   <= 10'd0;
       result_valid_q <= 1'b0;
       done_q         <= 1'b0;
-    end else if (running & slot[0] & descriptor_emit[3]) begin
+    end else if (running & slot[1] & descriptor_emit[3]) begin
       serial_count   <= 2'(LANES);
       result_valid_q <= 1'b0;
       done_q         <= 1'b0;
@@ -548,7 +550,7 @@ module mtse_weighting #(
   end
 
   always_ff @(posedge pipeline_clk) begin
-    if (slot[0] & descriptor_emit[3]) begin
+    if (slot[1] & descriptor_emit[3]) begin
       for (int lane = 0; lane < LANES; lane++) begin
         serial_mantissa[lane] <= lane_estimate_mantissa[lane];
         serial_exponent[lane] <= lane_estimate_exponent[lane];

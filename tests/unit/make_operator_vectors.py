@@ -153,6 +153,16 @@ def add_cases(rng, count):
     return cases
 
 
+def square_cases(rng, count):
+    edges = [(0, 0), (ONE, 0), (TOP, 0), (0xB504, 0), (0xB505, 0), (ONE, 255), (ONE, 256), (TOP, 255),
+             (ONE, -256), (ONE, -257), (TOP, -257), (TOP, 511), (ONE, -512)]
+    cases = list(edges)
+    cases.extend((m, rng.randint(LOWEST, HIGHEST)) for m in range(ONE, TOP + 1))
+    while len(cases) < count:
+        cases.append(random_float(rng, LOWEST, HIGHEST))
+    return cases
+
+
 def recip_cases(rng, count):
     edges = [(0, 0), (ONE, 0), (ONE, 510), (ONE, -510), (TOP, 0), (0x8001, 0),
              (TOP, -511), (TOP, 510), (0x8001, -511), (0xAAAA, 17), (0xC000, -3),
@@ -201,6 +211,12 @@ def main():
             tally.note("multiply", model.wf_mul, a, b)
             handle.write("%020x\n" % pack(*float_fields(a), *float_fields(b), *float_fields(product)))
 
+    # Write the squares
+    with open(os.path.join(args.out, "square.hex"), "w") as handle:
+        for a in square_cases(rng, args.count)[:args.count]:
+            tally.note("square", model.wf_mul, a, a)
+            handle.write("%013x\n" % pack(*float_fields(a), *float_fields(model.wf_mul(a, a))))
+
     # Write the sums, with the halving flag in bit 78
     with open(os.path.join(args.out, "add.hex"), "w") as handle:
         for a, b, halve in add_cases(rng, args.count)[:args.count]:
@@ -225,7 +241,8 @@ def main():
             handle.write("%021x\n" % pack((bits, 32), *float_fields(lam), *float_fields(mu)))
 
     # Require a result beyond each limit that the operation can reach
-    needed = {"multiply": ("below", "above"), "add": ("above",), "half": ("below",), "recip": ("above",)}
+    needed = {"multiply": ("below", "above"), "square": ("below", "above"), "add": ("above",), "half": ("below",),
+              "recip": ("above",)}
     if tally.report(needed):
         return 1
     print("operator vectors: %d per operator in %s" % (args.count, args.out))

@@ -7,6 +7,7 @@ module mtse_wf_tb;
   logic clk = 1'b0;
 
   logic [77:0] multiply_vectors [MAX_VECTORS];
+  logic [51:0] square_vectors   [MAX_VECTORS];
   logic [79:0] add_vectors      [MAX_VECTORS];
   logic [51:0] recip_vectors    [MAX_VECTORS];
   logic [83:0] leak_vectors     [MAX_VECTORS];
@@ -17,6 +18,11 @@ module mtse_wf_tb;
   logic [9:0]  multiply_b_exponent;
   logic [15:0] product_mantissa;
   logic [9:0]  product_exponent;
+
+  logic [15:0] square_a_mantissa;
+  logic [9:0]  square_a_exponent;
+  logic [15:0] square_mantissa;
+  logic [9:0]  square_exponent;
 
   logic [15:0] add_a_mantissa;
   logic [9:0]  add_a_exponent;
@@ -49,6 +55,18 @@ module mtse_wf_tb;
     .b_exponent       (multiply_b_exponent),
     .product_mantissa (product_mantissa),
     .product_exponent (product_exponent)
+  );
+
+  mtse_wf_mul #(
+    .SQUARE (1'b1)
+  ) u_square (
+    .clk              (clk),
+    .a_mantissa       (square_a_mantissa),
+    .a_exponent       (square_a_exponent),
+    .b_mantissa       (square_a_mantissa),
+    .b_exponent       (square_a_exponent),
+    .product_mantissa (square_mantissa),
+    .product_exponent (square_exponent)
   );
 
   mtse_wf_add u_add (
@@ -105,10 +123,12 @@ module mtse_wf_tb;
       $fatal(1);
     end
     $readmemh({vector_dir, "/multiply.hex"}, multiply_vectors, 0, vector_count - 1);
+    $readmemh({vector_dir, "/square.hex"}, square_vectors, 0, vector_count - 1);
     $readmemh({vector_dir, "/add.hex"}, add_vectors, 0, vector_count - 1);
     $readmemh({vector_dir, "/recip.hex"}, recip_vectors, 0, vector_count - 1);
     $readmemh({vector_dir, "/leak.hex"}, leak_vectors, 0, vector_count - 1);
-    if ($isunknown(multiply_vectors[vector_count - 1]) || $isunknown(add_vectors[vector_count - 1]) ||
+    if ($isunknown(multiply_vectors[vector_count - 1]) || $isunknown(square_vectors[vector_count - 1]) ||
+        $isunknown(add_vectors[vector_count - 1]) ||
         $isunknown(recip_vectors[vector_count - 1]) || $isunknown(leak_vectors[vector_count - 1])) begin
       $display("BENCH FAIL: vector files in %s are missing or short", vector_dir);
       $fatal(1);
@@ -119,6 +139,7 @@ module mtse_wf_tb;
       // Present vector index
       if (index < vector_count) begin
         {multiply_a_mantissa, multiply_a_exponent, multiply_b_mantissa, multiply_b_exponent} = multiply_vectors[index][77:26];
+        {square_a_mantissa, square_a_exponent} = square_vectors[index][51:26];
         {add_halve, add_a_mantissa, add_a_exponent, add_b_mantissa, add_b_exponent} = add_vectors[index][78:26];
         {recip_mantissa, recip_exponent} = recip_vectors[index][51:26];
         leak = leak_vectors[index][83:52];
@@ -128,6 +149,7 @@ module mtse_wf_tb;
       // Check the results that have come out of each pipeline
       if (index >= 1 && index - 1 < vector_count) begin
         check("multiply", index - 1, {product_mantissa, product_exponent}, multiply_vectors[index - 1][25:0]);
+        check("square", index - 1, {square_mantissa, square_exponent}, square_vectors[index - 1][25:0]);
         check(add_vectors[index - 1][78] ? "half" : "add", index - 1, {sum_mantissa, sum_exponent},
               add_vectors[index - 1][25:0]);
         check("lambda", index - 1, {lambda_mantissa, lambda_exponent}, leak_vectors[index - 1][51:26]);
@@ -142,7 +164,7 @@ module mtse_wf_tb;
     end
 
     if (errors == 0) begin
-      $display("operator bench: all %0d vectors of five results exact", vector_count);
+      $display("operator bench: all %0d vectors of six results exact", vector_count);
       $display("BENCH PASS");
     end else begin
       $display("operator bench: %0d mismatches", errors);

@@ -72,7 +72,7 @@ if ! python3 tests/unit/make_operator_vectors.py --out "$vectors" --count "$oper
   exit 1
 fi
 
-# Operators against the model; the reciprocal takes every mantissa
+# Operators against the model; the reciprocal and the square take every mantissa
 if build operators --top-module mtse_wf_tb "${operators[@]}" tests/unit/mtse_wf_tb.sv; then
   echo "unit: running operators"
   "$out/operators/Vmtse_wf_tb" +vectors="$vectors" +count="$operator_count" > "$out/operators.log" 2>&1
