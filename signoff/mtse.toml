@@ -73,3 +73,9 @@ scheme = "qualified"
 from = ["u_regs.transfer_write", "u_regs.transfer_addr", "u_regs.transfer_wdata", "u_regs.transfer_rdata",
         "u_regs.drops_held", "u_regs.leak*"]
 reason = "The taper access, drop count and configuration are held in registers without reset and captured in the receiving domain under an enable that follows from a synchronized handshake or run request."
+
+# Scan lock-up latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lock-up latch clocked by the launching domain stands where a scan chain passes from one clock domain to the other, so the chain does not depend on the two clock pins switching together"

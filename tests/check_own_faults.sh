@@ -55,5 +55,118 @@ bench_case() {
 }
 expect_failure bench_case bench_case
 
+# Expect a command to fail, and on the fault that was put in
+expect_failure_on() {
+  local name=$1
+  local reason=$2
+  shift 2
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "FAIL  $name: the check passed a bad input"
+    failed=$((failed + 1))
+  elif ! grep -q -E "$reason" "$out/$name.log"; then
+    echo "FAIL  $name: the check failed, but not on the fault, see $out/$name.log"
+    failed=$((failed + 1))
+  else
+    echo "ok    $name: the check failed as it should"
+    passed=$((passed + 1))
+  fi
+}
+
+# Checks of the final layout, on copies of its netlist
+layout=${LAYOUT_DIR:-build/layout}
+netlist=$layout/final.v
+if [ ! -r "$netlist" ] || [ ! -r build/cells/approved.txt ]; then
+  echo "skip  final layout checks: $netlist or build/cells/approved.txt is missing (make final cells)"
+else
+  mkdir -p "$out/final"
+
+  # Give one instance a strength that the approved list removes
+  sed '0,/^ sky130_fd_sc_hd__buf_2 /s// sky130_fd_sc_hd__buf_12 /' "$netlist" > "$out/final/off_list.v"
+  expect_failure_on cells_off_list 'not approved: sky130_fd_sc_hd__buf_12, 1 instances' \
+    python3 scripts/check_cells.py --netlist "$out/final/off_list.v"
+
+  # Put a statement into the netlist that is no cell, and name a missing list
+  sed '0,/^endmodule/s//  defparam u_regs.width = 3;\nendmodule/' "$netlist" > "$out/final/not_understood.v"
+  expect_failure_on cells_not_understood 'line [0-9]+: not understood' \
+    python3 scripts/check_cells.py --netlist "$out/final/not_understood.v"
+  expect_failure_on cells_missing_list 'cannot check' \
+    python3 scripts/check_cells.py --approved "$out/final/approved.txt" --netlist "$netlist"
+
+  # Add hold buffers of a tenth of the cell area
+  python3 - "$netlist" "$out/final/hold_heavy.v" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+cells = "".join(" sky130_fd_sc_hd__buf_8 hold%d (.A(extra_in_%d), .X(extra_out_%d));\n" % (900000 + n, n, n) for n in range(4000))
+head, tail = text.rsplit("endmodule", 1)
+open(sys.argv[2], "w").write(head + cells + "endmodule" + tail)
+PY
+  expect_failure_on hold_over_limit 'standard cells, [0-9.]+% \(limit under 8%\)' \
+    python3 scripts/check_hold_buffers.py --netlist "$out/final/hold_heavy.v" \
+    --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef" \
+    --lef build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef --lef build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+  # Give a logic cell a hold buffer's name, and leave out a log of hold repair
+  sed '0,/^ sky130_fd_sc_hd__nand2_1 [^ ]* /s// sky130_fd_sc_hd__nand2_1 hold999999 /' "$netlist" > "$out/final/hold_named_gate.v"
+  expect_failure_on hold_named_gate 'named as a hold buffer but is a sky130_fd_sc_hd__nand2_1' \
+    python3 scripts/check_hold_buffers.py --netlist "$out/final/hold_named_gate.v" \
+    --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef" \
+    --lef build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef --lef build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+  expect_failure_on hold_missing_log 'cannot read' \
+    make --no-print-directory check-hold HOLD_LOGS="$out/final/route.log"
+
+  # Swap the scan inputs of two flops of chain 0, which cuts a loop out of the chain
+  python3 - "$netlist" "$out/final/scan_swapped.v" <<'PY'
+import os
+import re
+import sys
+sys.path[:0] = ["scripts", "tests/scan"]
+from check_cells import read_netlist
+from check_hold_buffers import read_lef
+from trace_chains import Design, trace
+lefs = [os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef",
+        "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"]
+text = open(sys.argv[1]).read()
+module = next(iter(read_netlist(sys.argv[1]).values()))
+flops = [item for kind, item, _ in trace(Design(module, read_lef(lefs)), 1)[0] if kind == "flop"]
+first, second = flops[100], flops[300]
+spans = [(flop.position, text.index(";", flop.position)) for flop in (first, second)]
+inputs = [re.search(r"\.SCD\((.*?)\)\s*[,)]", text[start:end], re.S).group(1) for start, end in spans]
+for (start, end), net in sorted(zip(spans, reversed(inputs)), reverse=True):
+    statement = re.sub(r"\.SCD\((.*?)\)(\s*[,)])", lambda match: ".SCD(%s)%s" % (net, match.group(2)), text[start:end], count=1, flags=re.S)
+    text = text[:start] + statement + text[end:]
+open(sys.argv[2], "w").write(text)
+print("swapped the scan inputs of %s and %s" % (first.name, second.name))
+PY
+  expect_failure_on scan_swapped 'chains trace to [0-9 ]+ flops, the stitch stage recorded' \
+    make --no-print-directory scan-sim SCAN_NETLIST="$out/final/scan_swapped.v" CHECK_DIR="$out/final/checks"
+
+  # Invert the scan input of chain 3, which only the shift simulation sees
+  python3 - "$netlist" "$out/final/scan_inverted.v" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"sky130_fd_sc_hd__buf_[0-9]+ (scan_in_buffer_3 \(\.A\(scan_in\[3\]\),\s*)\.X\(",
+                      r"sky130_fd_sc_hd__inv_2 \1.Y(", text, count=1)
+if count != 1:
+    sys.exit("no buffer on scan_in[3]")
+open(sys.argv[2], "w").write(text)
+PY
+  expect_failure_on scan_inverted 'scan: chain 3: .* [1-9][0-9]* of [0-9]+ bits wrong' \
+    make --no-print-directory scan-sim SCAN_NETLIST="$out/final/scan_inverted.v" CHECK_DIR="$out/final/checks"
+
+  # Take the reset off the flop that drives cfg_ack
+  python3 - "$netlist" "$out/final/ack_no_reset.v" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(\\u_regs\.cfg_ack\S*\s*\([^;]*?)\.RESET_B\([^)]*\)", r"\1.RESET_B(1'b1)", text, count=1)
+if count != 1:
+    sys.exit("no cfg_ack flop with a reset")
+open(sys.argv[2], "w").write(text)
+PY
+  expect_failure_on xcheck_no_reset 'cfg_ack is x' \
+    make --no-print-directory xcheck XCHECK_NETLIST="$out/final/ack_no_reset.v" CHECK_DIR="$out/final/checks"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
