@@ -12,7 +12,17 @@ LAYOUT_CELLS_DIR ?= build/cells
 CLOCK_CORNERS ?= slow typical fast
 PICTURE_DEF ?= $(LAYOUT_DIR)/place.def
 
-LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) AREA_REPORT=$(LAYOUT_AREA) SDC_FILE=$(LAYOUT_SDC) VIEWS_DIR=$(LAYOUT_VIEWS_DIR) \
+LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
+GDS_TOOL ?= klayout
+LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
+LAYOUT_TECH_LEF ?= $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
+LAYOUT_CELL_LEF ?= $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+LAYOUT_CELL_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+LAYOUT_MACRO_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+LAYOUT_LAYER_MAP ?= $(LAYOUT_PLATFORM)/sky130hd.lyt
+
+LAYOUT_ENV = SHIFT_SDC_FILE=$(LAYOUT_SHIFT_SDC) NETLIST=$(LAYOUT_NETLIST) AREA_REPORT=$(LAYOUT_AREA) SDC_FILE=$(LAYOUT_SDC) VIEWS_DIR=$(LAYOUT_VIEWS_DIR) \
 	CELLS_DIR=$(LAYOUT_CELLS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS)
 LAYOUT_VIEWS = $(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -71,7 +81,46 @@ $(LAYOUT_DIR)/reports/clock_cts_trial.done: scripts/clock_report.tcl $(LAYOUT_DI
 	if [ $$status -ne 0 ]; then echo "clock report: failed"; exit 1; fi
 	@touch $@
 
-.PHONY: floorplan global-place place place-report cts-trial check-floorplan check-floorplan-faults picture early
+$(LAYOUT_DIR)/cts.odb: flow/cts.tcl flow/scan_cells.tcl flow/regions.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON)
+	$(call layout_stage,cts,flow/cts.tcl)
+
+$(LAYOUT_DIR)/post_cts.odb: flow/post_cts.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC)
+	$(call layout_stage,post_cts,flow/post_cts.tcl)
+
+$(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_DIR)/post_cts.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC)
+	$(call layout_stage,route,flow/route.tcl)
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC)
+	$(call layout_stage,finish,flow/finish.tcl)
+
+$(LAYOUT_DIR)/final.gds: scripts/stream_gds.py $(LAYOUT_DIR)/final.odb
+	@echo "layout: gds"
+	@$(GDS_TOOL) -b -r scripts/stream_gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ \
+		-rd tech_lef=$(LAYOUT_TECH_LEF) -rd cell_lef=$(LAYOUT_CELL_LEF) -rd macro_lefs="$(wildcard $(LAYOUT_VIEWS_DIR)/sky130_sram_*.lef)" \
+		-rd cell_gds=$(LAYOUT_CELL_GDS) -rd macro_gds="$(LAYOUT_MACRO_GDS)" -rd layer_map=$(LAYOUT_LAYER_MAP) \
+		> $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/gds.log; echo "layout: gds failed, see $(LAYOUT_DIR)/logs/gds.log"; exit 1; }
+	@grep -E '^stream_gds:' $(LAYOUT_DIR)/logs/gds.log
+
+# Judge a stage's clock tree at every corner, each in a session of its own
+$(LAYOUT_DIR)/reports/clock_%.done: scripts/clock_report.tcl $(LAYOUT_DIR)/%.odb
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		echo "clock report of $*: $$corner"; \
+		$(LAYOUT_ENV) CLOCK_STAGE=$* CLOCK_CORNER=$$corner $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+			scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_$*_$$corner.log 2>&1 || status=1; \
+		grep -E '^(insertion|skew|capture|PASS|FAIL|Error)' $(LAYOUT_DIR)/logs/clock_$*_$$corner.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock report of $*: failed"; exit 1; fi
+	@touch $@
+
+.PHONY: floorplan global-place place place-report cts-trial check-floorplan check-floorplan-faults picture early \
+	cts post-cts route final gds clock-cts clock-final
+cts: $(LAYOUT_DIR)/cts.odb
+post-cts: $(LAYOUT_DIR)/post_cts.odb
+route: $(LAYOUT_DIR)/route.odb
+final: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+clock-cts: $(LAYOUT_DIR)/reports/clock_cts.done
+clock-final: $(LAYOUT_DIR)/reports/clock_final.done
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 global-place: $(LAYOUT_DIR)/global_place.odb
 place: $(LAYOUT_DIR)/place.odb
