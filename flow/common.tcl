@@ -65,7 +65,8 @@ proc read_list {path} {
 
 # Read the constraints, and stop on any query in them that matches nothing; queries made inside
 # procedures, such as the clock-arrival helper's, are left alone
-proc read_constraints {} {
+proc read_constraints {{file ""}} {
+    if {$file eq ""} { set file $::sdc_file }
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename $query ::sdc_plain_$query
@@ -77,7 +78,7 @@ proc read_constraints {} {
             return $found
         }]
     }
-    set failed [catch {read_sdc $::sdc_file} message]
+    set failed [catch {read_sdc $file} message]
     foreach query $queries {
         rename ::$query {}
         rename ::sdc_plain_$query ::$query
@@ -86,12 +87,27 @@ proc read_constraints {} {
 }
 
 # Stop on endpoints that nothing times, and on registers without a clock; a memory clock pin tied low
-# on an unused port is let pass
+# on an unused port is let pass. An endpoint with a setup bound whose hold check is false by an
+# exception, such as a chain's first scan input behind scan_in, is timed as the constraints mean.
 proc check_constraints {} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
-    if {[string trim $text] ne ""} {
-        puts $text
-        error "constraints leave endpoints untimed"
+    set untimed {}
+    set hold_free 0
+    foreach line [lrange [split [string trim $text] \n] 1 end] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        set pins [get_pins -quiet $name]
+        if {![llength $pins]} { set pins [get_ports -quiet $name] }
+        set slack [expr {[llength $pins] ? [get_property [lindex $pins 0] slack_max] : "INF"}]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            incr hold_free
+        } else {
+            lappend untimed $name
+        }
+    }
+    if {[llength $untimed]} {
+        puts [join $untimed \n]
+        error "constraints leave [llength $untimed] endpoints untimed"
     }
     with_output_to_variable text { check_setup -verbose -no_clock }
     set unclocked {}
@@ -109,7 +125,7 @@ proc check_constraints {} {
         puts [join $unclocked \n]
         error "[llength $unclocked] register clock pins have no clock"
     }
-    puts "constraints: every endpoint is timed, every register clocked ($tied unused memory clock pins tied off)"
+    puts "constraints: every endpoint is timed, every register clocked ($tied unused memory clock pins tied off, $hold_free endpoints bounded for setup alone)"
 }
 
 # Join every supply pin to VDD or VSS, and stop on one left open
@@ -194,6 +210,94 @@ proc open_stage {name {corner_roles slow}} {
     read_constraints
     source $::rc_file
     restrict_cells
+    pad_cells
+}
+
+# Keep a site free beside the cells whose poly cut layer (npc) lies too near their edge for some
+# neighbours: the sign-off's DRC found npc.2 between conb_1, and2_0, buf_1 or clkbuf_1 and the cell
+# abutting them
+proc pad_cells {} {
+    foreach master $::padded_cells {
+        set_placement_padding -masters $master -left 1 -right 1
+    }
+}
+
+# Load a stage with its clock tree built, timed in func and shift at the slow and fast corners; func
+# stays the mode of commands. The shift scenes are made before their constraints are read, so that the
+# port budgets there count from that mode's own clock arrival.
+proc open_stage_modes {name} {
+    global corners
+    read_db [stage_file $name odb]
+    read_timing_views {slow fast}
+    set ::clock_tree_built 1
+    set_mode func
+    read_constraints
+    set macro_names [lsort -unique [lmap lib [get_libs sky130_sram_*] { get_name $lib }]]
+    set_mode shift
+    foreach role {slow fast} {
+        define_scene shift_$role -mode shift -liberty [list sky130_fd_sc_hd__[dict get $corners $role] {*}$macro_names]
+    }
+    read_constraints $::shift_sdc_file
+    set_mode func
+    source $::rc_file
+    restrict_cells
+    pad_cells
+}
+
+# Area of the standard cells, without taps and fill
+proc standard_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+    return $area
+}
+
+# Lift or restore the case analysis of scan_en and test_mode in both modes. The sign-off holds their trees
+# to the slew and load limits, though both modes hold them constant, and the timer gives constant nets no
+# wires, so repairs of those limits run with the case analysis lifted.
+proc free_static_ports {free} {
+    set ports [get_ports {scan_en test_mode}]
+    foreach {mode value} {shift 1 func 0} {
+        set_mode $mode
+        if {$free} { unset_case_analysis $ports } else { set_case_analysis $value $ports }
+    }
+}
+
+# The buffers and inverters of the scan_en and test_mode trees
+proc static_tree_cells {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach port {scan_en test_mode} {
+        set frontier [list [[$block findBTerm $port] getNet]]
+        while {[llength $frontier]} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {![regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                    lappend cells $inst
+                }
+            }
+            set frontier $next
+        }
+    }
+    return $cells
+}
+
+# Worst setup and hold slack of each scene
+proc report_scenes {label} {
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        puts [format "%s: %-11s setup %8.3f ns (TNS %9.3f), hold %7.3f ns" $label $name \
+            [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] [worst_slack -min -scene $name]]
+    }
 }
 
 proc save_stage {name} {

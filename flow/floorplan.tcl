@@ -202,20 +202,23 @@ set band_line [expr {max($band_line, [tcl::mathfunc::max {*}[dict values $lowest
 set band_line [expr {min($band_line, [grid_top [expr {$core_y1 - $band_min}] down])}]
 
 # Stack the rest of each column from the south: side columns on the south edge, the centre over a
-# channel. Each top edge goes to the grid line nearest an even spread, within the bounds that keep
-# every channel at its minimum below and above it.
+# channel held at its minimum. Each top edge goes to the grid line nearest an even spread of the rest
+# over the channels between memories, within the bounds that keep every channel at its minimum below
+# and above it. The channels between the centre memories carry the routes between the half-spines as
+# well as the banks' data, and overflowed at global routing when they shared the spare height evenly
+# with the channel below.
 foreach {column entries} $macro_columns {
     set stack [lreverse $entries]
     set wrappers [lmap {data_side wrapper} $stack { set wrapper }]
     set heights [lmap wrapper $wrappers { set macro_height($wrapper) }]
     set below [dict get $macro_channel_below $column]
-    set gap [expr {($band_line - [tcl::mathop::+ {*}$heights] - $core_y0) / ([llength $heights] - 1 + $below)}]
+    set gap [expr {($band_line - [tcl::mathop::+ {*}$heights] - $core_y0 - ($below ? $channel_min : 0.0)) / ([llength $heights] - 1)}]
     set highest [list $band_line]
     for {set i [expr {[llength $wrappers] - 2}]} {$i >= 0} {incr i -1} {
         set above [expr {[lindex $highest 0] - [lindex $heights $i+1] - $channel_min}]
         set highest [linsert $highest 0 [grid_top $above down]]
     }
-    set bottom [expr {$core_y0 + ($below ? $gap : 0.0)}]
+    set bottom [expr {$core_y0 + ($below ? $channel_min : 0.0)}]
     set floor [expr {$core_y0 + ($below ? $channel_min : 0.0)}]
     foreach {data_side wrapper} $stack limit $highest {
         set inst $macro($wrapper)

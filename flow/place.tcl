@@ -75,7 +75,7 @@ foreach port {scan_en test_mode} {
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${port}_tree_${level}_$count]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            set branch [odb::dbNet_create $block ${port}_tree_${level}_$count]
+            set branch [odb::dbNet_create $block ${port}_tree_${level}_${count}_net]
             [$buffer findITerm X] connect $branch
             foreach item $group {
                 set iterm [lindex $item 1]

@@ -8,6 +8,7 @@ proc setting_from_env {name default} {
 set netlist_file [setting_from_env NETLIST build/synth/mtse.v]
 set area_report [setting_from_env AREA_REPORT build/synth/area.txt]
 set sdc_file [setting_from_env SDC_FILE constraints/func.sdc]
+set shift_sdc_file [setting_from_env SHIFT_SDC_FILE constraints/shift.sdc]
 set views_dir [setting_from_env VIEWS_DIR build/views]
 set cells_dir [setting_from_env CELLS_DIR build/cells]
 set layout_dir [setting_from_env LAYOUT_DIR build/layout]
@@ -26,6 +27,7 @@ set corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set site_name unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 
 # Floorplan
 set standard_cell_utilization 0.46
@@ -76,7 +78,8 @@ set strap5_first 13.6
 
 # Placement
 set tap_distance 14
-set place_density 0.62
+set place_density 0.58
+set place_route_demand 0.85
 set max_fanout 20
 set port_buffer sky130_fd_sc_hd__buf_2
 set tree_leaf_buffer sky130_fd_sc_hd__buf_4
@@ -90,14 +93,51 @@ set scan_balance 0.01
 set lockup_cell sky130_fd_sc_hd__dlxtn_1
 
 # Clock tree
+set clock_port clk
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_trunk_cell sky130_fd_sc_hd__clkinv_8
+set clock_branch_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_*
+set clock_taps_per_spine 4
+set clock_gate_group_min 24
+set clock_pad_cell sky130_fd_sc_hd__clkbuf_2
+set clock_balance_goal 0.40
+set clock_trunk_bias 0.13
+set clock_pad_delay 0.15
+set clock_pad_limit 120
 set clock_tree_cells {sky130_fd_sc_hd__clkinv_8}
 set clock_cluster_size 40
 set clock_cluster_diameter 120
+set clock_branch_root sky130_fd_sc_hd__clkinv_8
+set clock_branch_diameter 140
+set clock_sink_slew 0.21
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_2
+set macro_clock_weak_buffer sky130_fd_sc_hd__clkbuf_1
+set clock_macro_lag 0.08
 set clock_max_insertion 3.5
 set clock_max_skew 0.7
 set capture_margin 0.05
+
+# Timing repair
+set setup_margin 0.0
+set hold_margin 0.1
+set recover_share 100
+set route_setup_margin 0.25
+set design_slew_margin 25
+set design_cap_margin 10
+set design_wire_length 1000
+set routed_setup_margin 0.1
+set routed_hold_margin 0.05
+set hold_buffer_share 0.08
+
+# Routing
+set route_layer_adjustments {}
+set route_congestion_iterations 100
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+
+# Fill with plain fill cells: decap cells beside some logic cells broke npc.2 in the sign-off's DRC
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # SRAM read data
 set dout_max_capacitance 0.02756

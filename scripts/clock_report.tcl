@@ -10,7 +10,16 @@ stage_banner "clock $clock_name of $stage at the $corner corner ([dict get $corn
 open_stage $stage $corner
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Time a routed stage on its extracted wires, an earlier one on estimates from the placement
+if {[design_is_routed]} {
+    set_extraction_rules_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -for_timing
+    puts "parasitics: extracted from the routed wires"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics: estimated from the placement"
+}
 
 # Arrivals are taken midway between early and late, as the sign-off helper takes them, so the derates cancel
 proc arrival {pin} {
