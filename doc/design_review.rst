@@ -3,9 +3,9 @@ Telluride-MTSE design review
 
 The plan was reviewed against the requirements before design work began. Each finding is a case
 that the review worked through and showed to fail. Rows R1 to R13 come from that review and rows
-S1 to S4 from a second reading of the plan. A row is open until the test or run that covers it
-passes in this repository. A later change to the architecture is reviewed the same way and adds
-its rows here.
+S1 to S4 from a second reading of the plan. A row is closed when the test or run that covers it
+passes in this repository, and open while it fails or has not run. A later change to the
+architecture is reviewed the same way and adds its rows here.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ its rows here.
        exponent starts at −3.
      - testbench runs dc3, noise1, noise2 and noise4, bit for bit with the model, and the model
        against a double-precision estimate
-     - open
+     - closed
    * - R2
      - medium
      - An all-zero frame gives σ² = 0 and S_k = 0, so every weight is 0/0 and every bin comes
@@ -34,7 +34,7 @@ its rows here.
      - The output is +0 where the first estimate or Σd_k² is zero, and the reciprocal saturates
        for a zero input.
      - testbench runs zeros and dc3
-     - open
+     - closed
    * - R3
      - medium
      - The weighting of a frame runs until about 18,100 cycles after its last sample, but the
@@ -43,7 +43,7 @@ its rows here.
      - Two σ² registers, paired with the eigenspectrum buffers and latched when a frame's FFT
        section starts.
      - testbench runs step and drops
-     - open
+     - closed
    * - R4
      - medium
      - A taper write during a load gives port 0 of the taper memory two users, and one spectrum
@@ -52,7 +52,7 @@ its rows here.
        acknowledged, dropped and flagged. Clearing the enable lets started spectra finish. The
        clk domain works from a copy of the configuration taken when a run starts.
      - testbench run: configuration during a run
-     - open
+     - closed
    * - R5
      - high
      - A reset of one domain alone while a request or acknowledge is inside a synchronizer lets
@@ -62,7 +62,7 @@ its rows here.
        a request that needs the clk domain is not acknowledged while that domain is seen in
        reset.
      - testbench run: resets
-     - open
+     - closed
    * - R6
      - medium
      - The limits' entry for the register port also matched cfg_clk and cfg_rst_n, which gave an
@@ -73,7 +73,7 @@ its rows here.
        half, and the count is reported against 38,000. Insertion delay and skew are measured by
        the project's clock script, because the requirement counts the SRAM clock pins.
      - signoff run --early in CI, and scripts/clock_report.tcl on every layout
-     - open
+     - closed
    * - R7
      - medium
      - A stored coefficient of 0x8000 (−1.0) in an antisymmetric taper mirrors to +1.0, which
@@ -81,7 +81,7 @@ its rows here.
        from −53 dB to −38 dB.
      - The sign is applied to the full product, and the rounded product saturates to ±32767.
      - testbench run minus1
-     - open
+     - closed
    * - R8
      - medium
      - A sample in the first cycle after rst_n rises is still inside the two-stage release and
@@ -90,7 +90,7 @@ its rows here.
        before that edge are ignored, as the interface description states.
      - testbench run: resets, with the first sample and the first register access on that edge
        and one cycle before it
-     - open
+     - closed
    * - R9
      - high
      - Three-high macro columns need about 1,420 µm of core height with 60 µm channels and a
@@ -100,7 +100,7 @@ its rows here.
        area. Channels and band may shrink to 40 µm, every memory faces its data pins north, and
        the floorplan script checks the fit and stops when it fails.
      - the floorplan stage on every synthesis, and scripts/check_floorplan in CI
-     - open
+     - closed
    * - R10
      - high
      - An SRAM dout pin may drive 27.56 fF, about 120 µm of wire. A select between two memories,
@@ -122,7 +122,7 @@ its rows here.
        on the first floorplan. The plan now estimates about 2.9 ns.
      - scripts/clock_report.tcl on the trial tree and every layout after it, and the
        approved-cell script for the tree's cells
-     - open
+     - closed
    * - R12
      - medium
      - Capture, taper multiply, output and the register port come to about 92,500 µm², as much
@@ -130,14 +130,14 @@ its rows here.
      - The band holds only port registers, pin buffers and the register port. Capture and taper
        multiply sit at the top of the half-spines, and each region has a density ceiling.
      - scripts/check_floorplan (region densities) after placement
-     - open
+     - closed
    * - R13
      - medium
      - The unit estimates summed to 35,500 cells at two lanes, not 38,000.
      - The estimate now includes the flow's buffers and clock tree (2,500 cells). The first
        synthesis replaces the estimates.
      - the synthesis cell count recorded in runs/
-     - open
+     - closed
    * - S1
      - high
      - The read-data register beside a macro captures dout at the rising edge after the
@@ -149,7 +149,7 @@ its rows here.
        the macro's arrival at every corner. The macro's clock pin hangs one clock buffer below
        the leaf of its own read-data registers.
      - scripts/clock_report.tcl at every corner on every layout
-     - open
+     - closed
    * - S2
      - high
      - The λ_k registers had no format. For tapers of time-bandwidth 4, 1 − λ_k lies between
@@ -159,7 +159,7 @@ its rows here.
        derived from them when the clk domain takes the configuration.
      - testbench run strongtone, bit for bit with the model, and the model against a
        double-precision estimate
-     - open
+     - closed
    * - S3
      - medium
      - Setting CTRL.enable again before the engine is idle could be read as a rejected
@@ -169,7 +169,7 @@ its rows here.
        begins a new first frame.
      - testbench run: configuration during a run, with the enable cleared and set again in each
        phase
-     - open
+     - closed
    * - S4
      - medium
      - A scan chain that passes between a clk flop and a cfg_clk flop is timed in shift with only
@@ -179,4 +179,4 @@ its rows here.
        the launching domain stands at each change of domain.
      - scripts/check_floorplan (chain order and lock-up latches), and the shift mode of signoff
        run
-     - open
+     - closed

@@ -38,6 +38,15 @@ foreach region [layout_regions] {
     lappend channel_blockages [create_blockage -region $box -soft]
     puts [format "%s: kept free of logic from %.2f to %.2f um" $name $y0 $y1]
 }
+# Hold the band to its density ceiling while the placer spreads the cells: the capture logic follows
+# the capture memory's data pins, which face the band, and filled it past its ceiling. The blockage
+# goes with the others before legalization.
+foreach region [layout_regions] {
+    lassign $region kind name box mouths
+    if {$kind ne "band"} continue
+    lappend channel_blockages [create_blockage -region $box -max_density [expr {round(100 * [dict get $region_density band]) - 5}]]
+    puts [format "%s: density held to %d%% during global placement" $name [expr {round(100 * [dict get $region_density band]) - 5}]]
+}
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0 \
     -routability_target_rc_metric $place_route_demand
 foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
