@@ -48,25 +48,25 @@ tried as well and gave 3.70 ns, far above the routed figure.
    * - ss_100C_1v60
      - 3.342 insertion, 0.600 skew
      - 3.503, 0.720
-     - 3.086, 0.556
-     - 0.072
+     - 3.198, 0.496
+     - 0.071
    * - tt_025C_1v80
      - 1.952, 0.352
      - 2.015, 0.418
-     - 1.789, 0.316
-     - not recorded
+     - 1.825, 0.304
+     - 0.036
    * - ff_n40C_1v95
      - 1.355, 0.239
      - 1.396, 0.285
-     - 1.250, 0.227
-     - 0.024
+     - 1.268, 0.226
+     - 0.021
 
 The trial tree was measured on the netlist of 03:53, the first trunk on that of 04:43 and the kept
-one on that of 05:13, so the columns compare flows more than netlists. The kept figures are from
-`make clock-final`, with parasitics extracted from the routed wires. The trunk is 46 cells, the branches take 59 balancing buffers, and
-cfg_clk nine. The largest register clock-pin slew at the typical corner is 147 ps. The capture
-margin at the fast corner is thin, 24 ps beyond the specification's 5%, because a clkbuf_2 lags by
+one on that of 06:18, so the columns compare flows more than netlists. The kept figures are from
+`make clock-final`, with parasitics extracted from the routed wires. The trunk is 46 cells, the branches take 73 balancing buffers, and
+cfg_clk eight. The largest register clock-pin slew at the typical corner is 122 ps. The capture
+margin at the fast corner is thin, 21 ps beyond the specification's 5%, because a clkbuf_2 lags by
 about 7% of the arrival there.
 
-Not checked: the trunk on another netlist beyond those of 04:43 and 05:13, and the balance against
+Not checked: the trunk on netlists other than those of 04:43, 05:13 and 06:18, and the balance against
 the sign-off's own extraction, which takes maximum RC at the slow corner.

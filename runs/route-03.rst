@@ -61,6 +61,12 @@ conb_1, and2_0, buf_1 and clkbuf_1 keep a site free on each side at every legali
      - 15
      - 0
      - 0.062 / 0.105
+   * - 5
+     - 06:18
+     - rtl, record
+     - 0
+     - 0
+     - 0.064 / 0.106
 
 The fourth run, on the netlist of 06:18 with the kept flow of route-01, passed DRC, structure,
 slack, clocks, routing, LVS and equivalence. Fifteen pins on the scan_en tree stayed over the slew
@@ -70,3 +76,21 @@ with the case analysis lifted, and routes the change. The rtl check failed on 19
 u_weighting (`tag_ram`, `tag_valid` and others) whose next states differ from the RTL; the
 equivalence of the final netlist with the synthesized one passed, so this lies between synthesis
 and the RTL. The record check has no row in runs/signoff.csv yet.
+
+The fifth run, on the layout with that repair, passed 28 checks, electrical and DRC among them,
+and failed only rtl (the same 197 registers) and record:
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed, 266 s
+    PASS  drc          3 of 3 items passed, 680 s
+    SIGNOFF FAIL mtse (not signed off): 28 passed; failed: rtl, record; not applicable: frozen, rebuilt, levels, faults
+
+Its figures: setup slack 0.064 ns (func, ss_100C_1v60), hold slack 0.106 ns (ff_n40C_1v95), clock
+latency 3.029 ns, clock slew 112 ps, IR drop 0.24%, power 83.2 mW. Its own clock_skew_ns reads
+0.732 ns; that figure takes early against late arrivals with the derates between registers joined by
+a path, and leaves the memory clock pins out, so the target is held to the project's clock script
+(0.496 ns at the slow corner on the same layout).
+
+Not checked: the rtl failure itself, which needs the synthesis or the RTL of u_weighting looked at,
+and a run with --record.
