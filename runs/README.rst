@@ -49,7 +49,84 @@ area without the tap cells.
      - not run
      - not run
      - 423,168 before the tree
+   * - `route-01`_, placement as it was (netlist 03:53)
+     - global route, overflow
+     - −0.481
+     - −3.360
+     - 0.031 (ff)
+     - 279 tracks
+     - not run
+     - 480,650
+   * - `route-01`_, centre channels kept free in placement (04:10)
+     - fill
+     - +0.779
+     - 0
+     - +0.104 (ff)
+     - 0
+     - 0 (router)
+     - 532,244
+   * - `route-02`_, first trunk, routed (04:43)
+     - fill
+     - +0.073
+     - 0
+     - +0.090 (ff)
+     - 0
+     - 0 (router)
+     - about 518,000
+   * - `route-03`_, sign-off run 2 (05:13)
+     - sign-off
+     - +0.492
+     - 0
+     - +0.102
+     - 0
+     - 35 (npc.2)
+     - 519,718
+   * - `route-03`_, sign-off run 3 (05:13)
+     - sign-off
+     - +0.106
+     - 0
+     - +0.081
+     - 0
+     - 8 (npc.2)
+     - 508,640
+   * - `route-03`_, sign-off run 4 (06:18)
+     - sign-off
+     - +0.062
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 522,232
+   * - `route-03`_, sign-off run 5 (06:18)
+     - sign-off, fails rtl and record
+     - +0.064
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 522,632
+   * - `synth-lanes-01`_ (877735d)
+     - synthesis at one, two and three lanes
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 394,456 at scan area (two lanes)
+   * - `layout-place-02`_ (frozen RTL 6d53546)
+     - detailed placement, 8 threads
+     - −2.264
+     - −32.089
+     - not run
+     - not run
+     - not run
+     - 411,544 at scan area synthesized
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
 .. _layout-cts-trial-01: layout-cts-trial-01.rst
+.. _route-01: route-01.rst
+.. _route-02: route-02.rst
+.. _route-03: route-03.rst
+.. _synth-lanes-01: synth-lanes-01.rst
+.. _layout-place-02: layout-place-02.rst
