@@ -3,6 +3,7 @@
 .PHONY: ci ci-function ci-layout ci-own
 
 SIGNOFF_CONFIG := signoff/mtse.toml
+LAYOUT_DIR ?= build/layout
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Netlist of the placed design for the equivalence check
