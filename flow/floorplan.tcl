@@ -98,6 +98,12 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {$macro_area + $scan_cell_area / $standard_cell_utilization}]
 set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+# Keep the outline fixed since RTL freeze; the utilization check below then catches a netlist that
+# has moved away from it
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+    puts [format "core: held at the frozen outline of %.2f x %.2f um" $core_width $core_height]
+}
 set utilization [expr {$scan_cell_area / ($core_width * $core_height - $macro_area)}]
 puts [format "core: %.2f x %.2f um, macros %.0f um2, utilization %.2f%%" $core_width $core_height $macro_area [expr {100 * $utilization}]]
 if {abs($utilization - $standard_cell_utilization) > $utilization_tolerance} {
