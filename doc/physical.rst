@@ -357,6 +357,19 @@ so single inverters are used along the trunk. The leaf stage above gives 128 ps 
 clock pins at the typical corner, inside the sign-off command's 150 ps. The tree builder must keep
 every leaf at least that light.
 
+The tree as built differs from this estimate in its shape. Below the pin, one clkinv_8 for each
+half of the die drives the head of its half-spine and a band driver. Each half-spine's trunk
+reaches four taps, every one four inverters from the pin, and the band has two more. At each tap
+stand a copy of each unit's clock gate for the unit's registers there and a clkbuf_8 for the
+ungated registers, 26 branches in all, and the tree builder works below each branch alone. All
+read-data registers of a memory go to the tap nearest its clock pin, and the memory's clock pin
+hangs on the leaf of the nearest of them through a clkbuf_2, with one more buffer where the lag
+would fall under 8% of the arrival. Early branches are padded with clkbuf_2 cells, and cfg_clk is
+delayed to the mean arrival of clk, because shift mode times both pins as one tester clock. The
+routed tree measures 3.20 ns of insertion and 0.50 ns of skew at the slow corner, 1.83 and 0.30 ns
+at the typical corner and 1.27 and 0.23 ns at the fast corner (runs/route-02.rst and
+`make clock-final`; estimates, since the SRAM clock pins rest on typical-only models).
+
 cfg_clk
 ~~~~~~~
 
