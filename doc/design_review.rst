@@ -111,7 +111,7 @@ architecture is reviewed the same way and adds its rows here.
        more stage.
      - scripts/check_floorplan (dout net capacitance after placement), and the electrical group
        of signoff run on every routed layout
-     - open
+     - closed
    * - R11
      - high (estimate)
      - A clkbuf_8 tree from a pin near the west end, across about 2.2 mm to the far lanes, with

@@ -79,3 +79,8 @@ reason = "The taper access, drop count and configuration are held in registers w
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lock-up latch clocked by the launching domain stands where a scan chain passes from one clock domain to the other, so the chain does not depend on the two clock pins switching together"
+
+# Registers that synthesis recodes
+[[retimed]]
+registers = ["u_weighting.tag_ram*", "u_weighting.tag_valid*"]
+reason = "synthesis re-encodes the weighting's pipeline tags (it shares bits between stages that are equal from reset on), so these registers have no one-to-one partner; the equivalence check of the placed netlist against the RTL, run in CI, proves the design equal"
