@@ -33,11 +33,11 @@ The rtl check finds 197 registers of the weighting's tag pipeline without a part
 next state, because synthesis re-encodes them. The equivalence check of the placed netlist against
 the RTL, run by CI on every landing, proves the design equal, so the tag registers are listed
 under [[retimed]] in the sign-off configuration. The rtl check, run again on its own on the same
-layout (`signoff run signoff/mtse.toml --only rtl`, 23 minutes), then passed:
+layout (`signoff run signoff/mtse.toml --only rtl`, 5 minutes), then passed:
 
 .. code-block:: text
 
-    PASS  rtl          6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
             note: not a full proof: 517 of 20322 compare points rest on 20000 random cycles
 
 Own checks on the same layout: `make clock-final` gave 3.079 ns of insertion and 0.605 ns of skew
