@@ -109,7 +109,7 @@ architecture is reviewed the same way and adds its rows here.
      - Every dout bit is registered beside its pin and selects come after. The address, control
        and write-data registers also sit beside the pins. Load and butterfly latencies take one
        more stage.
-     - scripts/check_floorplan (dout net capacitance after placement), and the electrical group
+     - the placement report of flow/place_report.tcl (dout net capacitance), and the electrical group
        of signoff run on every routed layout
      - closed
    * - R11
