@@ -128,7 +128,7 @@ strap ends within the remaining 2%.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. `make views` builds them all.
+The views are built from a clean checkout. The table says which make targets exist so far.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ The Makefile builds every view from a clean checkout. `make views` builds them a
    * - GDS
      - make gds
      - the routed block, merged with the kit's cells and the SRAM macros
-     - not yet
+     - yes, build/layout/final.gds
    * - LEF
      - make lef
      - outline, met2 pins on the north edge, met5 supply straps, obstructions on met1 to met4
@@ -150,9 +150,9 @@ The Makefile builds every view from a clean checkout. `make views` builds them a
      - a timing view at each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
      - not yet
    * - Netlist
-     - make netlist
+     - make final
      - the routed Verilog netlist, scan chains included
-     - not yet
+     - yes, build/layout/final.v
    * - SPEF
      - make spef
      - extracted parasitics at each corner
