@@ -1,6 +1,6 @@
 # Checks that CI runs on every landing
 
-.PHONY: ci ci-function ci-layout ci-own
+.PHONY: ci ci-function ci-layout ci-own tools-present
 
 SIGNOFF_CONFIG := signoff/mtse.toml
 LAYOUT_DIR ?= build/layout
@@ -36,6 +36,12 @@ ci-own:
 	bash tests/unit/run_weighting.sh
 	bash tests/check_own_faults.sh
 
-ci:
+# Stop at once if a tool of the flow is missing
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad klayout; do \
+		command -v $$tool >/dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
+	done
+
+ci: tools-present
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-own
 	@echo "ci: every check passed"
