@@ -28,20 +28,40 @@ module mtse_wf_recip (
 
   logic               operand_zero;
   logic               operand_power;
-  logic        [15:0] remainder_start;
-  logic        [16:0] step_14;
-  logic        [16:0] step_13;
-  logic        [16:0] step_12;
+  logic        [15:9] at_least;
+  logic        [15:8] first_select;
+  logic        [15:0] first_remainder;
+  logic        [2:0]  first_bits;
   logic signed [10:0] exponent_negated;
   logic               power_over;
 
-  // Classify the operand and take the first quotient bits; the leading bit is always one
-  assign operand_zero    = (operand_mantissa == 16'd0);
-  assign operand_power   = (operand_mantissa == 16'h8000);
-  assign remainder_start = ~operand_mantissa + 16'd1;
-  assign step_14         = divide_step(remainder_start, operand_mantissa);
-  assign step_13         = divide_step(step_14[15:0], operand_mantissa);
-  assign step_12         = divide_step(step_13[15:0], operand_mantissa);
+  // Classify the operand and take the leading quotient bit and the next three at once. With the
+  // operand m normalized, Q = floor(2^19 / m) lies in 8 to 15, and Q >= k exactly where
+  // m <= floor(2^19 / k). The remainder 2^19 - Q·m is below 2^16, so it equals the low 16 bits of
+  // -Q·m. Both are what the three restoring steps from the remainder 2^16 - m give, but the eight
+  // candidate remainders are formed side by side with the comparisons instead of one after
+  // another. For m = 2^15 (Q = 16) and m = 0 every comparison holds, and Q = 15 with the
+  // remainder m leaves the registers as the restoring steps would; the output is saturated or
+  // set to a power of two in both cases.
+  assign operand_zero  = (operand_mantissa == 16'd0);
+  assign operand_power = (operand_mantissa == 16'h8000);
+
+  always_comb begin
+    for (int k = 9; k <= 15; k++) begin
+      at_least[k] = (operand_mantissa <= 16'((32'd1 << 19) / k));
+    end
+    first_select[8] = ~at_least[9];
+    for (int k = 9; k <= 14; k++) begin
+      first_select[k] = at_least[k] & ~at_least[k + 1];
+    end
+    first_select[15] = at_least[15];
+    first_remainder = 16'd0;
+    first_bits      = 3'd0;
+    for (int k = 8; k <= 15; k++) begin
+      first_remainder = first_remainder | ({16{first_select[k]}} & 16'(-(k * operand_mantissa)));
+      first_bits      = first_bits | ({3{first_select[k]}} & 3'(k - 8));
+    end
+  end
 
   // Negate the exponent in 11 bits. Only a power of two at e = -512 leaves the range, because
   // -e - 1 never does.
@@ -51,8 +71,8 @@ module mtse_wf_recip (
   // Saturate a zero operand to e = 255 and an overflow to e = 511
   always_ff @(posedge clk) begin
     divisor_q[1]   <= operand_mantissa;
-    remainder_q[1] <= step_12[15:0];
-    quotient_q[1][2:0] <= {step_14[16], step_13[16], step_12[16]};
+    remainder_q[1] <= first_remainder;
+    quotient_q[1][2:0] <= first_bits;
     saturate_q[1]  <= operand_zero | power_over;
     power_q[1]     <= operand_power;
     if (operand_zero) begin
