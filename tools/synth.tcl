@@ -58,6 +58,13 @@ puts "synth: [llength $units] units, [llength $gates] clock gates"
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Keep room for what layout loses on top of the constraints' own 5% derates: the tool keeps no margin
+# of its own, and its manual reports that a late derate 5% over the layout's met more clocks in
+# layouts for about 1% of area. Without it the reciprocal's first stage was built with ripple adders
+# that the estimate thought fast enough, and placement found it 1.37 ns short.
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -net_delay 1.10
+
 # Synthesize, with the stages that guide the equivalence check
 synthesize -stages $out/stages
 write_netlist -flat -paths $out/mtse.v
