@@ -143,3 +143,8 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 
 # SRAM read data
 set dout_max_capacitance 0.02756
+
+# ECO on the sign-off's parasitics
+set eco_setup_margin 0.1
+set eco_hold_margin 0.03
+set eco_slew_margin 10

@@ -6,10 +6,15 @@ design = "design.json"
 # The two shift clocks come from one tester clock, and the shift SDC times them together.
 related_clocks = [["scan_clk", "scan_cfg_clk"]]
 
+# The signed-off layout is the one after the ECO on the sign-off's parasitics; the ECO's input is
+# judged as -D layout=final
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/synth/mtse.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/layout/$layout.def"
+gds = "build/layout/$layout.gds"
 
 # Modes
 [[mode]]
