@@ -11,6 +11,8 @@ LAYOUT_VIEWS_DIR ?= build/views
 LAYOUT_CELLS_DIR ?= build/cells
 CLOCK_CORNERS ?= slow typical fast
 PICTURE_DEF ?= $(LAYOUT_DIR)/place.def
+# The stage that the sign-off judges: the ECO on the sign-off's parasitics, after fill
+SIGNED_STAGE ?= eco
 
 LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 GDS_TOOL ?= klayout
@@ -23,7 +25,7 @@ LAYOUT_MACRO_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_s
 LAYOUT_LAYER_MAP ?= $(LAYOUT_PLATFORM)/sky130hd.lyt
 
 LAYOUT_ENV = SHIFT_SDC_FILE=$(LAYOUT_SHIFT_SDC) NETLIST=$(LAYOUT_NETLIST) AREA_REPORT=$(LAYOUT_AREA) SDC_FILE=$(LAYOUT_SDC) VIEWS_DIR=$(LAYOUT_VIEWS_DIR) \
-	CELLS_DIR=$(LAYOUT_CELLS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS)
+	CELLS_DIR=$(LAYOUT_CELLS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_INPUT_DIR)/parasitics
 LAYOUT_VIEWS = $(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 LAYOUT_COMMON = flow/settings.tcl flow/common.tcl $(LAYOUT_SDC) $(LAYOUT_VIEWS) $(LAYOUT_CELLS_DIR)/approved.txt
@@ -93,13 +95,35 @@ $(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_DIR)/post_cts.odb $(LAYOUT_COMM
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC)
 	$(call layout_stage,finish,flow/finish.tcl)
 
-$(LAYOUT_DIR)/final.gds: scripts/stream_gds.py $(LAYOUT_DIR)/final.odb
+$(LAYOUT_DIR)/%.gds: scripts/stream_gds.py $(LAYOUT_DIR)/%.odb
 	@echo "layout: gds"
-	@$(GDS_TOOL) -b -r scripts/stream_gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ \
+	@$(GDS_TOOL) -b -r scripts/stream_gds.py -rd def_file=$(LAYOUT_DIR)/$*.def -rd gds_file=$@ \
 		-rd tech_lef=$(LAYOUT_TECH_LEF) -rd cell_lef=$(LAYOUT_CELL_LEF) -rd macro_lefs="$(wildcard $(LAYOUT_VIEWS_DIR)/sky130_sram_*.lef)" \
 		-rd cell_gds=$(LAYOUT_CELL_GDS) -rd macro_gds="$(LAYOUT_MACRO_GDS)" -rd layer_map=$(LAYOUT_LAYER_MAP) \
 		> $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/gds.log; echo "layout: gds failed, see $(LAYOUT_DIR)/logs/gds.log"; exit 1; }
 	@grep -E '^stream_gds:' $(LAYOUT_DIR)/logs/gds.log
+
+# The ECO's input: the sign-off's parasitics of the finished layout, from a run of the timing checks
+# alone. That run fails where the ECO has work to do, so its verdict is shown and only a run that
+# could not extract (no parasitics, or an error in the configuration) stops the build.
+ECO_INPUT_DIR ?= build/signoff/eco-input
+ECO_SPEFS = $(ECO_INPUT_DIR)/parasitics/ss_100C_1v60.spef $(ECO_INPUT_DIR)/parasitics/ff_n40C_1v95.spef
+$(ECO_SPEFS) &: $(LAYOUT_DIR)/final.odb signoff/mtse.toml $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
+	@echo "eco: timing the finished layout on the sign-off's parasitics, log in $(ECO_INPUT_DIR).log"
+	@signoff run signoff/mtse.toml --only slack,electrical -D layout=final --out $(ECO_INPUT_DIR) -j 4 \
+		> $(ECO_INPUT_DIR).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR) |^ +fail |^SIGNOFF' $(ECO_INPUT_DIR).log; \
+	if [ $$status -gt 1 ]; then echo "eco: the timing run ended with exit $$status"; exit 1; fi
+	@for spef in $(ECO_SPEFS); do test -s $$spef || { echo "eco: no parasitics in $$spef"; exit 1; }; done
+
+$(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_DIR)/final.odb $(ECO_SPEFS) $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC)
+	$(call layout_stage,eco,flow/eco.tcl)
+
+# The netlist of the signed-off layout, without fill, decap and tap cells
+$(LAYOUT_DIR)/eco.v: $(LAYOUT_DIR)/eco.odb flow/write_netlist.tcl
+	@$(LAYOUT_ENV) STAGE=eco NETLIST_PHYSICAL=0 $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/write_netlist.tcl \
+		> $(LAYOUT_DIR)/logs/write_eco_netlist.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/write_eco_netlist.log; exit 1; }
+	@grep '^netlist:' $(LAYOUT_DIR)/logs/write_eco_netlist.log
 
 # Judge a stage's clock tree at every corner, each in a session of its own
 $(LAYOUT_DIR)/reports/clock_%.done: scripts/clock_report.tcl $(LAYOUT_DIR)/%.odb
@@ -113,14 +137,15 @@ $(LAYOUT_DIR)/reports/clock_%.done: scripts/clock_report.tcl $(LAYOUT_DIR)/%.odb
 	@touch $@
 
 .PHONY: floorplan global-place place place-report cts-trial check-floorplan check-floorplan-faults picture early \
-	cts post-cts route final gds clock-cts clock-final
+	cts post-cts route final eco gds clock-cts clock-final
 cts: $(LAYOUT_DIR)/cts.odb
 post-cts: $(LAYOUT_DIR)/post_cts.odb
 route: $(LAYOUT_DIR)/route.odb
 final: $(LAYOUT_DIR)/final.odb
-gds: $(LAYOUT_DIR)/final.gds
+eco: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.v
+gds: $(LAYOUT_DIR)/$(SIGNED_STAGE).gds
 clock-cts: $(LAYOUT_DIR)/reports/clock_cts.done
-clock-final: $(LAYOUT_DIR)/reports/clock_final.done
+clock-final: $(LAYOUT_DIR)/reports/clock_$(SIGNED_STAGE).done
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 global-place: $(LAYOUT_DIR)/global_place.odb
 place: $(LAYOUT_DIR)/place.odb

@@ -4,11 +4,11 @@
 
 SIGNOFF_RUN_CONFIG ?= signoff/mtse.toml
 CHECK_DIR ?= build/checks
-CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
-CHECK_DEF ?= $(LAYOUT_DIR)/final.def
+CHECK_NETLIST ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).v
+CHECK_DEF ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).def
 CHECK_LEFS ?= $(LAYOUT_CELL_LEF) $(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-HOLD_LOGS ?= $(LAYOUT_DIR)/logs/post_cts.log $(LAYOUT_DIR)/logs/route.log
+HOLD_LOGS ?= $(LAYOUT_DIR)/logs/post_cts.log $(LAYOUT_DIR)/logs/route.log $(LAYOUT_DIR)/logs/eco.log
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 SCAN_RECORD ?= $(LAYOUT_DIR)/logs/scan_stitch.log
 SCAN_CHAINS ?= 8
@@ -72,7 +72,7 @@ signoff-run:
 # Rebuild to GDS, then run the sign-off command and every own check, and fail if any failed
 signoff:
 	@$(MAKE) --no-print-directory cells views synth
-	@$(MAKE) --no-print-directory final gds
+	@$(MAKE) --no-print-directory eco gds
 	@failed=""; \
 	for check in signoff-run check-cells check-hold check-floorplan scan-sim xcheck clock-final; do \
 		echo "signoff: $$check"; \
