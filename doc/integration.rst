@@ -128,7 +128,10 @@ strap ends within the remaining 2%.
 Hand-off views
 --------------
 
-The views are built from a clean checkout. The table says which make targets exist so far.
+`make handoff` builds every view from a clean checkout into build/handoff/, from the layout that
+the sign-off judges (the ECO's layout). The timing models and SPEF rest on the sign-off command's
+own extraction of that layout: maximum RC at ss_100C_1v60, minimum RC at ff_n40C_1v95 and typical
+RC at tt_025C_1v80, from a run of its timing checks alone, which must pass.
 
 .. list-table::
    :header-rows: 1
@@ -136,31 +139,36 @@ The views are built from a clean checkout. The table says which make targets exi
    * - View
      - Target
      - Contents
-     - Available
    * - GDS
      - make gds
-     - the routed block, merged with the kit's cells and the SRAM macros
-     - yes, build/layout/final.gds
+     - mtse.gds: the routed block, merged with the kit's cells and the SRAM macros
    * - LEF
      - make lef
-     - outline, met2 pins on the north edge, met5 supply straps, obstructions on met1 to met4
-     - not yet
+     - mtse.lef: outline, met2 pins on the north edge, met5 supply straps as VDD and VSS pins, and
+       every layer from the wells to met5 blocked over the die outside the pins
    * - Liberty
      - make lib
-     - a timing view at each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - not yet
+     - mtse_ss_100C_1v60.lib, mtse_tt_025C_1v80.lib, mtse_ff_n40C_1v95.lib: one cell with the
+       port checks, clock-to-output arcs, clock tree delays, pin loads and limits at each corner
    * - Netlist
-     - make final
-     - the routed Verilog netlist, scan chains included
-     - yes, build/layout/final.v
+     - make eco
+     - mtse.v: the routed Verilog netlist, scan chains included, without fill, decap and tap cells
    * - SPEF
      - make spef
-     - extracted parasitics at each corner
-     - not yet
+     - mtse_CORNER.spef: the sign-off's parasitics at each corner
    * - SDC
-     - make sdc
-     - the func and shift constraints
-     - sources in constraints/ (func.sdc, shift.sdc), target not yet
+     - make handoff
+     - mtse_func.sdc and mtse_shift.sdc, copies of constraints/func.sdc and shift.sdc
+
+Each corner's timing model is written in a session of its own with that corner's Liberty alone,
+because with several corners loaded a fast view can take the slow corner's clock-to-output delays
+and hide hold misses at your level. The models are written from the functional constraints
+without their set_driving_cell and set_load lines, so that your own drivers and loads apply and
+no driving cell is counted into every arc. The writer leaves out path exceptions that name
+-through or -to points, which in the functional constraints are the bound and the hold exemption
+of scan_out and the bounds between the two clocks, so a model can be tighter than the block's own
+constraints at those points; time them flat with the netlist and SPEF where that matters. The
+SRAM arcs inside the models are estimates (see Estimates).
 
 The approved-cell script (scripts/approved_cells.py) derives the yield-approved cell list from the
 installed kit, and the routed netlist holds no cell outside it.
