@@ -168,3 +168,59 @@ early: $(LAYOUT_DIR)/place.odb
 	signoff run signoff/mtse.toml --early $(LAYOUT_DIR)/place.def
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+
+# Hand-off views of the signed-off layout. The timing models and SPEF rest on the sign-off's own
+# parasitics of that layout, from a run of its timing checks alone; each corner's model is written
+# in a session of its own.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_INPUT_DIR ?= build/signoff/handoff-input
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_INPUT_DIR)/parasitics/%.spef)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/mtse.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/mtse_%.lib) \
+	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/mtse_%.spef) $(HANDOFF_DIR)/mtse.v $(HANDOFF_DIR)/mtse.gds \
+	$(HANDOFF_DIR)/mtse_func.sdc $(HANDOFF_DIR)/mtse_shift.sdc
+
+$(HANDOFF_SPEFS) &: $(LAYOUT_DIR)/$(SIGNED_STAGE).odb signoff/mtse.toml $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
+	@mkdir -p $(dir $(HANDOFF_INPUT_DIR))
+	@echo "handoff: timing the signed-off layout on the sign-off's parasitics, log in $(HANDOFF_INPUT_DIR).log"
+	@signoff run signoff/mtse.toml --only slack,electrical -D layout=$(SIGNED_STAGE) --out $(HANDOFF_INPUT_DIR) -j 4 \
+		> $(HANDOFF_INPUT_DIR).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN) |^ +fail |^SIGNOFF' $(HANDOFF_INPUT_DIR).log; \
+	if [ $$status -ne 0 ]; then echo "handoff: the signed-off layout fails its timing checks (exit $$status)"; exit 1; fi
+	@for spef in $(HANDOFF_SPEFS); do test -s $$spef || { echo "handoff: no parasitics in $$spef"; exit 1; }; done
+
+$(HANDOFF_DIR)/mtse.lef: $(LAYOUT_DIR)/$(SIGNED_STAGE).odb flow/views.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
+	@$(LAYOUT_ENV) VIEW=lef VIEW_STAGE=$(SIGNED_STAGE) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) \
+		-no_splash -exit flow/views.tcl > $(LAYOUT_DIR)/logs/view_lef.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/logs/view_lef.log; echo "handoff: LEF failed"; exit 1; }
+	@grep '^views:' $(LAYOUT_DIR)/logs/view_lef.log
+
+$(HANDOFF_DIR)/mtse_%.lib: $(LAYOUT_DIR)/$(SIGNED_STAGE).odb $(HANDOFF_INPUT_DIR)/parasitics/%.spef flow/views.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
+	@$(LAYOUT_ENV) VIEW=$* VIEW_STAGE=$(SIGNED_STAGE) VIEW_DIR=$(HANDOFF_DIR) VIEW_PARASITICS=$(HANDOFF_INPUT_DIR)/parasitics \
+		$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/views.tcl > $(LAYOUT_DIR)/logs/view_$*.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/logs/view_$*.log; echo "handoff: Liberty at $* failed"; exit 1; }
+	@grep '^views:' $(LAYOUT_DIR)/logs/view_$*.log
+
+$(HANDOFF_DIR)/mtse_%.spef: $(HANDOFF_INPUT_DIR)/parasitics/%.spef
+	@mkdir -p $(HANDOFF_DIR) && cp $< $@
+
+$(HANDOFF_DIR)/mtse.v: $(LAYOUT_DIR)/$(SIGNED_STAGE).v
+	@mkdir -p $(HANDOFF_DIR) && cp $< $@
+
+$(HANDOFF_DIR)/mtse.gds: $(LAYOUT_DIR)/$(SIGNED_STAGE).gds
+	@mkdir -p $(HANDOFF_DIR) && cp $< $@
+
+$(HANDOFF_DIR)/mtse_func.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(HANDOFF_DIR) && cp $< $@
+
+$(HANDOFF_DIR)/mtse_shift.sdc: $(LAYOUT_SHIFT_SDC)
+	@mkdir -p $(HANDOFF_DIR) && cp $< $@
+
+.PHONY: handoff lef lib spef
+handoff: $(HANDOFF_VIEWS)
+	@echo "handoff: views of the $(SIGNED_STAGE) layout in $(HANDOFF_DIR)"
+lef: $(HANDOFF_DIR)/mtse.lef
+lib: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/mtse_%.lib)
+spef: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/mtse_%.spef)

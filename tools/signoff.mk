@@ -1,6 +1,6 @@
 # Sign-off and the project's own checks of the final layout
 
-.PHONY: signoff signoff-run check-cells check-hold scan-sim xcheck
+.PHONY: signoff signoff-run check-cells check-hold scan-sim xcheck own-faults
 
 SIGNOFF_RUN_CONFIG ?= signoff/mtse.toml
 CHECK_DIR ?= build/checks
@@ -65,6 +65,10 @@ scan-sim:
 xcheck:
 	$(call gate_sim,xcheck,$(XCHECK_NETLIST) tests/xcheck/mtse_xcheck_tb.sv --top mtse_xcheck_tb,XCHECK,^(xcheck:|XCHECK))
 
+# Each own check failing on a bad input, the layout's checks included
+own-faults:
+	@REQUIRE_LAYOUT=1 SIGNED_STAGE=$(SIGNED_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) bash tests/check_own_faults.sh
+
 # The whole sign-off run
 signoff-run:
 	signoff run $(SIGNOFF_RUN_CONFIG) -j $(THREADS)
@@ -74,7 +78,7 @@ signoff:
 	@$(MAKE) --no-print-directory cells views synth
 	@$(MAKE) --no-print-directory eco gds
 	@failed=""; \
-	for check in signoff-run check-cells check-hold check-floorplan scan-sim xcheck clock-final; do \
+	for check in signoff-run check-cells check-hold check-floorplan scan-sim xcheck clock-final own-faults; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
