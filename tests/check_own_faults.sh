@@ -72,11 +72,17 @@ expect_failure_on() {
   fi
 }
 
-# Checks of the final layout, on copies of its netlist
+# Checks of the signed-off layout, on copies of its netlist. CI builds no routed layout, so there
+# they are skipped and say so; `make signoff` runs them on the layout that it builds.
 layout=${LAYOUT_DIR:-build/layout}
-netlist=$layout/final.v
+netlist=$layout/${SIGNED_STAGE:-eco}.v
 if [ ! -r "$netlist" ] || [ ! -r build/cells/approved.txt ]; then
-  echo "skip  final layout checks: $netlist or build/cells/approved.txt is missing (make final cells)"
+  if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
+    echo "FAIL  final layout checks: $netlist or build/cells/approved.txt is missing"
+    failed=$((failed + 1))
+  else
+    echo "skip  final layout checks: $netlist or build/cells/approved.txt is missing (make eco cells)"
+  fi
 else
   mkdir -p "$out/final"
 

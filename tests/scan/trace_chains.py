@@ -138,7 +138,7 @@ def read_record(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains and write their lengths as plusargs")
-    parser.add_argument("--netlist", default="build/layout/final.v")
+    parser.add_argument("--netlist", default="build/layout/eco.v")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' pin directions")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--record", help="the stitch stage's log, whose chain lengths must match")
