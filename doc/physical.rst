@@ -366,9 +366,10 @@ read-data registers of a memory go to the tap nearest its clock pin, and the mem
 hangs on the leaf of the nearest of them through a clkbuf_2, with one more buffer where the lag
 would fall under 8% of the arrival. Early branches are padded with clkbuf_2 cells, and cfg_clk is
 delayed to the mean arrival of clk, because shift mode times both pins as one tester clock. The
-routed tree measures 3.20 ns of insertion and 0.50 ns of skew at the slow corner, 1.83 and 0.30 ns
-at the typical corner and 1.27 and 0.23 ns at the fast corner (runs/route-02.rst and
-`make clock-final`; estimates, since the SRAM clock pins rest on typical-only models).
+routed tree of the signed-off layout measures 3.093 ns of insertion and 0.487 ns of skew at the
+slow corner, 1.787 and 0.319 ns at the typical corner and 1.249 and 0.242 ns at the fast corner
+(`make clock-final` on the layout of runs/signoff-02.rst; estimates, since the SRAM clock pins rest
+on typical-only models).
 
 cfg_clk
 ~~~~~~~
@@ -420,6 +421,28 @@ their pins, and the sign-off command holds them within 3% of the period or 500 p
 budgets themselves are listed in the integration notes (Telluride-MTSE integration notes, Ports).
 Every crossing between clk and cfg_clk has a `set_max_delay` of at most 13 ns that ignores clock
 latency, and no hold check.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Closure runs in four places, each on better wires than the one before:
+
+1. Synthesis times with a late derate of 1.10 on cells and wires, 5% over the constraints' own,
+   to leave room for the wires and buffers that layout adds. Without it the reciprocal's first
+   stage was built from ripple adders and placement found it 1.37 ns short
+   (runs/layout-place-03.rst).
+2. After the clock tree, repair of slew and load, setup at both corners, area recovery and hold
+   repair with a 0.1 ns margin, on placement estimates.
+3. During routing, repair on the global routes with a 0.25 ns setup margin, and after detailed
+   routing on the flow's own extraction with 0.1 ns for setup and 0.05 ns for hold.
+4. An ECO on the finished layout (flow/eco.tcl). The flow's extraction reads less RC than the
+   sign-off's slow corner, which takes maximum RC, so a path with a long wire can meet timing in the
+   flow and miss it in the sign-off (0.88 ns on one path of the first routed layout,
+   runs/signoff-01.rst). The ECO reads the parasitics that a sign-off run of the timing checks alone
+   extracted from the finished layout, repairs slew and load with a 10% margin, setup with a
+   0.1 ns margin and without sizing any cell down, slew and load again and then hold. It legalizes
+   only new and resized cells, routes the touched nets again, repairs antennas and fills the rows.
+   The sign-off judges the ECO's layout.
 
 Scan
 ----

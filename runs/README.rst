@@ -121,6 +121,46 @@ area without the tap cells.
      - not run
      - not run
      - 411,544 at scan area synthesized
+   * - `signoff-01`_ (frozen RTL 6d53546)
+     - sign-off, fails slack, electrical and rtl
+     - −0.763
+     - −7.867
+     - +0.070
+     - 0
+     - 0
+     - 523,757
+   * - `layout-place-03`_, reciprocal by comparison (50e721d)
+     - detailed placement, 8 threads
+     - −1.370
+     - −10.866
+     - not run
+     - not run
+     - not run
+     - 414,052 at scan area synthesized
+   * - `layout-place-03`_, synthesis derate (8d970cd)
+     - detailed placement, 4 and 8 threads
+     - −0.001
+     - −0.001
+     - not run
+     - not run
+     - not run
+     - 413,129 at scan area synthesized
+   * - `signoff-02`_, ECO input (sign-off timing checks on the filled layout)
+     - fill
+     - −0.091
+     - −0.245
+     - +0.092
+     - 0
+     - 0 (router)
+     - not recorded
+   * - `signoff-02`_, ECO and whole sign-off
+     - SIGNOFF PASS
+     - +0.025
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 531,280
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
@@ -130,3 +170,6 @@ area without the tap cells.
 .. _route-03: route-03.rst
 .. _synth-lanes-01: synth-lanes-01.rst
 .. _layout-place-02: layout-place-02.rst
+.. _signoff-01: signoff-01.rst
+.. _layout-place-03: layout-place-03.rst
+.. _signoff-02: signoff-02.rst

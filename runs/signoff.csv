@@ -2,16 +2,16 @@ name,figure,value
 mtse,bench_cycles,120082
 mtse,bench_spectrum_interval_cycles,15351
 mtse,bench_spectrum_latency_cycles,17913
-mtse,cell_area_um2,523757
+mtse,cell_area_um2,531280
 mtse,core_area_um2,3.17515e+06
 mtse,die_area_um2,3.27684e+06
-mtse,excepted_endpoints,438
+mtse,excepted_endpoints,442
 mtse,exceptions,14
-mtse,hold_slack_ns,0.070188
+mtse,hold_slack_ns,0.091954
 mtse,max_delays_ns,13
 mtse,period_ns,13.02
-mtse,power_mw,84.2209
-mtse,setup_slack_ns,-0.76319
-mtse,synth_cells,36738
+mtse,power_mw,84.0982
+mtse,setup_slack_ns,0.024793
+mtse,synth_cells,36761
 mtse,timed_endpoints,31499
-mtse,wire_length_um,2.43283e+06
+mtse,wire_length_um,2.45309e+06
