@@ -7,7 +7,7 @@ LAYOUT_DIR ?= build/layout
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Netlist of the placed design for the equivalence check
-$(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb flow/write_netlist.tcl
+$(LAYOUT_DIR)/place.v: $(call content,$(LAYOUT_DIR)/place.odb flow/write_netlist.tcl)
 	$(LAYOUT_ENV) STAGE=place laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/write_netlist.tcl \
 		> $(LAYOUT_DIR)/logs/write_netlist.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/write_netlist.log; exit 1; }
 

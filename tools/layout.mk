@@ -45,35 +45,35 @@ endef
 # The area report comes with the netlist
 $(LAYOUT_AREA): $(LAYOUT_NETLIST) ;
 
-$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl flow/scan_cells.tcl flow/regions.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_AREA)
+$(LAYOUT_DIR)/floorplan.odb: $(call content,flow/floorplan.tcl flow/scan_cells.tcl flow/regions.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_AREA))
 	$(call layout_stage,floorplan,flow/floorplan.tcl)
 
-$(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/pdn.odb: $(call content,flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON))
 	$(call layout_stage,pdn,flow/pdn.tcl)
 
-$(LAYOUT_DIR)/taps.odb: flow/taps.tcl $(LAYOUT_DIR)/pdn.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/taps.odb: $(call content,flow/taps.tcl $(LAYOUT_DIR)/pdn.odb $(LAYOUT_COMMON))
 	$(call layout_stage,taps,flow/taps.tcl)
 
-$(LAYOUT_DIR)/scan_swap.odb: flow/scan_swap.tcl flow/scan_cells.tcl $(LAYOUT_DIR)/taps.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/scan_swap.odb: $(call content,flow/scan_swap.tcl flow/scan_cells.tcl $(LAYOUT_DIR)/taps.odb $(LAYOUT_COMMON))
 	$(call layout_stage,scan_swap,flow/scan_swap.tcl)
 
-$(LAYOUT_DIR)/global_place.odb: flow/global_place.tcl flow/pin_registers.tcl $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/global_place.odb: $(call content,flow/global_place.tcl flow/pin_registers.tcl $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_COMMON))
 	$(call layout_stage,global_place,flow/global_place.tcl)
 
-$(LAYOUT_DIR)/scan_stitch.odb: flow/scan_stitch.tcl flow/scan_chains.tcl flow/scan_cells.tcl $(LAYOUT_DIR)/global_place.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/scan_stitch.odb: $(call content,flow/scan_stitch.tcl flow/scan_chains.tcl flow/scan_cells.tcl $(LAYOUT_DIR)/global_place.odb $(LAYOUT_COMMON))
 	$(call layout_stage,scan_stitch,flow/scan_stitch.tcl)
 
-$(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/place.odb: $(call content,flow/place.tcl $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_COMMON))
 	$(call layout_stage,place,flow/place.tcl)
 
-$(LAYOUT_DIR)/reports/place_summary.txt: flow/place_report.tcl flow/regions.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/reports/place_summary.txt: $(call content,flow/place_report.tcl flow/regions.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON))
 	$(call layout_stage,place_report,flow/place_report.tcl)
 
-$(LAYOUT_DIR)/cts_trial.odb: flow/cts_trial.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/cts_trial.odb: $(call content,flow/cts_trial.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON))
 	$(call layout_stage,cts_trial,flow/cts_trial.tcl)
 
 # Judge the trial tree at every corner, each in a session of its own
-$(LAYOUT_DIR)/reports/clock_cts_trial.done: scripts/clock_report.tcl $(LAYOUT_DIR)/cts_trial.odb
+$(LAYOUT_DIR)/reports/clock_cts_trial.done: $(call content,scripts/clock_report.tcl $(LAYOUT_DIR)/cts_trial.odb)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 		echo "clock report: $$corner"; \
 		$(LAYOUT_ENV) CLOCK_STAGE=cts_trial CLOCK_CORNER=$$corner $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
@@ -83,19 +83,19 @@ $(LAYOUT_DIR)/reports/clock_cts_trial.done: scripts/clock_report.tcl $(LAYOUT_DI
 	if [ $$status -ne 0 ]; then echo "clock report: failed"; exit 1; fi
 	@touch $@
 
-$(LAYOUT_DIR)/cts.odb: flow/cts.tcl flow/scan_cells.tcl flow/regions.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/cts.odb: $(call content,flow/cts.tcl flow/scan_cells.tcl flow/regions.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON))
 	$(call layout_stage,cts,flow/cts.tcl)
 
-$(LAYOUT_DIR)/post_cts.odb: flow/post_cts.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC)
+$(LAYOUT_DIR)/post_cts.odb: $(call content,flow/post_cts.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
 	$(call layout_stage,post_cts,flow/post_cts.tcl)
 
-$(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_DIR)/post_cts.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC)
+$(LAYOUT_DIR)/route.odb: $(call content,flow/route.tcl $(LAYOUT_DIR)/post_cts.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
 	$(call layout_stage,route,flow/route.tcl)
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC)
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(call content,flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
 	$(call layout_stage,finish,flow/finish.tcl)
 
-$(LAYOUT_DIR)/%.gds: scripts/stream_gds.py $(LAYOUT_DIR)/%.odb
+$(LAYOUT_DIR)/%.gds: $(call content,scripts/stream_gds.py $(LAYOUT_DIR)/%.odb)
 	@echo "layout: gds"
 	@$(GDS_TOOL) -b -r scripts/stream_gds.py -rd def_file=$(LAYOUT_DIR)/$*.def -rd gds_file=$@ \
 		-rd tech_lef=$(LAYOUT_TECH_LEF) -rd cell_lef=$(LAYOUT_CELL_LEF) -rd macro_lefs="$(wildcard $(LAYOUT_VIEWS_DIR)/sky130_sram_*.lef)" \
@@ -108,7 +108,8 @@ $(LAYOUT_DIR)/%.gds: scripts/stream_gds.py $(LAYOUT_DIR)/%.odb
 # could not extract (no parasitics, or an error in the configuration) stops the build.
 ECO_INPUT_DIR ?= build/signoff/eco-input
 ECO_SPEFS = $(ECO_INPUT_DIR)/parasitics/ss_100C_1v60.spef $(ECO_INPUT_DIR)/parasitics/ff_n40C_1v95.spef
-$(ECO_SPEFS) &: $(LAYOUT_DIR)/final.odb signoff/mtse.toml $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
+$(ECO_SPEFS) &: $(call content,$(LAYOUT_DIR)/final.odb signoff/mtse.toml $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
+	@mkdir -p $(dir $(ECO_INPUT_DIR))
 	@echo "eco: timing the finished layout on the sign-off's parasitics, log in $(ECO_INPUT_DIR).log"
 	@signoff run signoff/mtse.toml --only slack,electrical -D layout=final --out $(ECO_INPUT_DIR) -j 4 \
 		> $(ECO_INPUT_DIR).log 2>&1; status=$$?; \
@@ -116,17 +117,17 @@ $(ECO_SPEFS) &: $(LAYOUT_DIR)/final.odb signoff/mtse.toml $(LAYOUT_SDC) $(LAYOUT
 	if [ $$status -gt 1 ]; then echo "eco: the timing run ended with exit $$status"; exit 1; fi
 	@for spef in $(ECO_SPEFS); do test -s $$spef || { echo "eco: no parasitics in $$spef"; exit 1; }; done
 
-$(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_DIR)/final.odb $(ECO_SPEFS) $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC)
+$(LAYOUT_DIR)/eco.odb: $(call content,flow/eco.tcl $(LAYOUT_DIR)/final.odb $(ECO_SPEFS) $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
 	$(call layout_stage,eco,flow/eco.tcl)
 
 # The netlist of the signed-off layout, without fill, decap and tap cells
-$(LAYOUT_DIR)/eco.v: $(LAYOUT_DIR)/eco.odb flow/write_netlist.tcl
+$(LAYOUT_DIR)/eco.v: $(call content,$(LAYOUT_DIR)/eco.odb flow/write_netlist.tcl)
 	@$(LAYOUT_ENV) STAGE=eco NETLIST_PHYSICAL=0 $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/write_netlist.tcl \
 		> $(LAYOUT_DIR)/logs/write_eco_netlist.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/write_eco_netlist.log; exit 1; }
 	@grep '^netlist:' $(LAYOUT_DIR)/logs/write_eco_netlist.log
 
 # Judge a stage's clock tree at every corner, each in a session of its own
-$(LAYOUT_DIR)/reports/clock_%.done: scripts/clock_report.tcl $(LAYOUT_DIR)/%.odb
+$(LAYOUT_DIR)/reports/clock_%.done: $(call content,scripts/clock_report.tcl $(LAYOUT_DIR)/%.odb)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 		echo "clock report of $*: $$corner"; \
 		$(LAYOUT_ENV) CLOCK_STAGE=$* CLOCK_CORNER=$$corner $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
@@ -180,7 +181,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/mtse.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/mtse_
 	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/mtse_%.spef) $(HANDOFF_DIR)/mtse.v $(HANDOFF_DIR)/mtse.gds \
 	$(HANDOFF_DIR)/mtse_func.sdc $(HANDOFF_DIR)/mtse_shift.sdc
 
-$(HANDOFF_SPEFS) &: $(LAYOUT_DIR)/$(SIGNED_STAGE).odb signoff/mtse.toml $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
+$(HANDOFF_SPEFS) &: $(call content,$(LAYOUT_DIR)/$(SIGNED_STAGE).odb signoff/mtse.toml $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC))
 	@mkdir -p $(dir $(HANDOFF_INPUT_DIR))
 	@echo "handoff: timing the signed-off layout on the sign-off's parasitics, log in $(HANDOFF_INPUT_DIR).log"
 	@signoff run signoff/mtse.toml --only slack,electrical -D layout=$(SIGNED_STAGE) --out $(HANDOFF_INPUT_DIR) -j 4 \
@@ -189,14 +190,14 @@ $(HANDOFF_SPEFS) &: $(LAYOUT_DIR)/$(SIGNED_STAGE).odb signoff/mtse.toml $(LAYOUT
 	if [ $$status -ne 0 ]; then echo "handoff: the signed-off layout fails its timing checks (exit $$status)"; exit 1; fi
 	@for spef in $(HANDOFF_SPEFS); do test -s $$spef || { echo "handoff: no parasitics in $$spef"; exit 1; }; done
 
-$(HANDOFF_DIR)/mtse.lef: $(LAYOUT_DIR)/$(SIGNED_STAGE).odb flow/views.tcl $(LAYOUT_COMMON)
+$(HANDOFF_DIR)/mtse.lef: $(call content,$(LAYOUT_DIR)/$(SIGNED_STAGE).odb flow/views.tcl $(LAYOUT_COMMON))
 	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
 	@$(LAYOUT_ENV) VIEW=lef VIEW_STAGE=$(SIGNED_STAGE) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) \
 		-no_splash -exit flow/views.tcl > $(LAYOUT_DIR)/logs/view_lef.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/view_lef.log; echo "handoff: LEF failed"; exit 1; }
 	@grep '^views:' $(LAYOUT_DIR)/logs/view_lef.log
 
-$(HANDOFF_DIR)/mtse_%.lib: $(LAYOUT_DIR)/$(SIGNED_STAGE).odb $(HANDOFF_INPUT_DIR)/parasitics/%.spef flow/views.tcl $(LAYOUT_COMMON)
+$(HANDOFF_DIR)/mtse_%.lib: $(call content,$(LAYOUT_DIR)/$(SIGNED_STAGE).odb $(HANDOFF_INPUT_DIR)/parasitics/%.spef flow/views.tcl $(LAYOUT_COMMON))
 	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
 	@$(LAYOUT_ENV) VIEW=$* VIEW_STAGE=$(SIGNED_STAGE) VIEW_DIR=$(HANDOFF_DIR) VIEW_PARASITICS=$(HANDOFF_INPUT_DIR)/parasitics \
 		$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/views.tcl > $(LAYOUT_DIR)/logs/view_$*.log 2>&1 \

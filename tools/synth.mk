@@ -12,12 +12,12 @@ SRAM_LIBS := $(SRAMS:%=build/views/%_TT_1p8V_25C.lib)
 
 # Approved cells
 CELL_LISTS := build/cells/approved.txt build/cells/dont_use.txt
-$(CELL_LISTS) &: scripts/approved_cells.py
+$(CELL_LISTS) &: $(call content,scripts/approved_cells.py)
 	python3 scripts/approved_cells.py --out build/cells
 cells: $(CELL_LISTS)
 
 # Run-time SRAM views
-$(SRAM_LEFS) $(SRAM_LIBS) &: scripts/make_views.py
+$(SRAM_LEFS) $(SRAM_LIBS) &: $(call content,scripts/make_views.py)
 	python3 scripts/make_views.py --out build/views
 views: $(SRAM_LEFS) $(SRAM_LIBS)
 
@@ -36,8 +36,8 @@ endif
 
 # Synthesis
 SYNTH_NETLIST := build/synth/mtse.v
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(DESIGN_FILES) $(wildcard $(DESIGN_JSON)) \
-		build/cells/dont_use.txt $(SRAM_LEFS) $(SRAM_LIBS)
+$(SYNTH_NETLIST): $(call content,tools/synth.tcl constraints/func.sdc $(DESIGN_FILES) $(wildcard $(DESIGN_JSON)) \
+		build/cells/dont_use.txt $(SRAM_LEFS) $(SRAM_LIBS))
 	@test -n "$(DESIGN_TOP)" -a -n "$(DESIGN_FILES)" || { echo "synth: no top or sources in $(DESIGN_JSON)"; exit 1; }
 	@rm -rf build/synth/stages && mkdir -p build/synth
 	@echo "synth: $(DESIGN_TOP) from $(words $(DESIGN_FILES)) files on $(THREADS) threads, log in build/synth/synth.log"
