@@ -35,6 +35,7 @@ ci-own:
 	bash tests/unit/run_engine.sh
 	bash tests/unit/run_weighting.sh
 	bash tests/check_own_faults.sh
+	bash tests/mutants/run.sh
 
 # Stop at once if a tool of the flow is missing
 tools-present:
