@@ -56,3 +56,8 @@ With both changes the placed worst slack is −0.001 ns at four and at eight thr
 −0.65 ns target, and `make check-floorplan` passes on the placement (band density 0.283,
 half-spines 0.625 and 0.640, every channel at or below 0.452, eight chains of 821 to 822 flops).
 The read-data nets' worst load is 7.85 fF against 27.56 fF.
+
+The clock trunk that CI builds on this placement (`make clock-cts`, from a clean clone at commit
+aafcdb2) measured 2.952 ns of insertion and 0.443 ns of skew at the slow corner, 1.668 and
+0.227 ns at the typical and 1.165 and 0.163 ns at the fast corner, with no read-data register
+clocked after its memory. The trial tree of runs/layout-cts-trial-01.rst was not built again.

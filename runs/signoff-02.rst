@@ -70,3 +70,9 @@ insertion and 0.487 ns of skew at the slow corner, 1.787 and 0.319 ns at the typ
 and 0.242 ns at the fast corner, no read-data register clocked after its memory.
 
 The mutants that survive are listed in the README with the reason each is left.
+
+Reproduction. `make signoff` from a clean clone at commit 2e063f9, with only PATH set in the
+environment, rebuilt everything from synthesis to the ECO and GDS (the ECO's input verdict was the
+same −0.090637 ns on 5 endpoints), and ended in SIGNOFF PASS with 30 checks passed, the record
+check among them (18 of 18 figures within its bounds of runs/signoff.csv), and then every own
+check passed. It took 50 minutes, side by side with a CI run.
