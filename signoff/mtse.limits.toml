@@ -92,3 +92,8 @@ max = 15360
 [[goal]]
 figure = "bench_spectrum_latency_cycles"
 max = 30720
+
+# Outline at RTL freeze: 46% standard-cell utilization in the core outside the macros, 1.6:1, long edge north
+[[goal]]
+figure = "die_area_um2"
+max = 3276836
