@@ -15,9 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# Scan shift and the reset bypass are off in functional operation.
+# Hold test mode low, which keeps the reset bypass off.
 set_case_analysis 0 [get_ports test_mode]
-# Scan shift and the clock gates' test enable are off in functional operation.
+# Hold scan enable low, which keeps shift and the clock gates' test enable off.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
@@ -70,11 +70,11 @@ set_output_delay {*}$cfg_clk_edge -max 9.0 $responses
 
 # Scan port
 # The scan ports carry no data in functional operation and the specification gives them no
-# budget there, so they are bounded like the other static inputs and outputs.
+# budget there, so scan_in is bounded like the other static inputs.
 set_max_delay 13.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # scan_in is static in functional operation, so it has no hold requirement.
 set_false_path -hold -from [get_ports {scan_in[*]}]
-# scan_out is read only in shift mode, so it has no hold requirement here.
+# Bound scan_out like the other static outputs.
 set_max_delay 13.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # scan_out is read only in shift mode, so it has no hold requirement here.
 set_false_path -hold -to [get_ports {scan_out[*]}]
@@ -90,10 +90,9 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # clk and cfg_clk are asynchronous. Every path from clk to cfg_clk ends in a synchronizer or in
 # a held register loaded under a synchronized enable, so it is bounded to one clk period.
 set_max_delay 13.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-# Every path from cfg_clk to clk ends in a synchronizer or in a held register loaded under a
-# synchronized enable, so it is bounded to one clk period.
+# Bound the paths from cfg_clk to clk the same way, for the same reason.
 set_max_delay 13.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # A hold check between asynchronous clocks has no meaning, and the handshakes hold the data stable.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-# A hold check between asynchronous clocks has no meaning, and the handshakes hold the data stable.
+# Drop the hold check from cfg_clk to clk too.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
