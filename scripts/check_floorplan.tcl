@@ -109,21 +109,55 @@ foreach {column entries} $macro_columns {
 }
 if {[llength $faults] == $macro_faults} { pass "[macro_count] macros in their columns, order and orientation, top edges on the grid" }
 
-# Pins: all on the north edge, on the pin layer, in order, the clock pin by the centre line
+# Pins: all on the north edge, on the pin layer, group by group in the specification's order, the
+# clock pin by the centre line. The order is written out here rather than taken from the flow's
+# pin_order, so that a wrong setting fails the check instead of moving the pins and the check together.
+set specified_groups {
+    samples           {smp_valid smp_i[15:0] smp_q[15:0]}
+    {clock and reset} {clk rst_n}
+    spectrum          {spec_valid spec_ready spec_bin[8:0] spec_value[31:0]}
+    {register port}   {cfg_clk cfg_rst_n cfg_req cfg_write cfg_addr[9:0] cfg_wdata[31:0] cfg_rdata[31:0] cfg_ack}
+    scan              {test_mode scan_en scan_in[7:0] scan_out[7:0]}
+}
+proc expand_ports {entries} {
+    set bits {}
+    foreach entry $entries {
+        if {[regexp {^(\w+)\[([0-9]+):([0-9]+)\]$} $entry -> base high low]} {
+            for {set bit $high} {$bit >= $low} {incr bit -1} { lappend bits "$base\[$bit\]" }
+        } else {
+            lappend bits $entry
+        }
+    }
+    return $bits
+}
 set die [$block getDieArea]
 set pins {}
-foreach entry $pin_order {
-    if {[regexp {^(\w+)\[([0-9]+):([0-9]+)\]$} $entry -> base high low]} {
-        for {set bit $high} {$bit >= $low} {incr bit -1} { lappend pins "$base\[$bit\]" }
-    } else {
-        lappend pins $entry
+set group_of {}
+foreach {group entries} $specified_groups {
+    foreach pin [expand_ports $entries] {
+        lappend pins $pin
+        dict set group_of $pin $group
     }
 }
 set pin_faults [llength $faults]
+
+# Compare the flow's order with the specification's
+set flow_pins [expand_ports $pin_order]
+if {$flow_pins ne $pins} {
+    set index 0
+    while {[lindex $flow_pins $index] eq [lindex $pins $index]} { incr index }
+    set flow_pin [expr {$index < [llength $flow_pins] ? [lindex $flow_pins $index] : "nothing"}]
+    set specified_pin [expr {$index < [llength $pins] ? [lindex $pins $index] : "nothing"}]
+    fault "the flow's pin order differs from the specification's at position [expr {$index + 1}]: $flow_pin, not $specified_pin"
+}
+
+# Check each pin's shape and its place east of the one before
 set previous_x ""
 set previous_pin ""
 set places {}
+set spans {}
 foreach pin $pins {
+    set group [dict get $group_of $pin]
     set bterm [$block findBTerm $pin]
     if {$bterm eq "NULL"} { fault "port $pin is missing"; continue }
     set shapes {}
@@ -133,8 +167,16 @@ foreach pin $pins {
     if {[[$shape getTechLayer] getName] ne $pin_layer} { fault "port $pin is on [[$shape getTechLayer] getName], not $pin_layer" }
     if {[$shape yMax] != [$die yMax]} { fault "port $pin is not on the north edge" }
     set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-    if {$previous_x ne "" && $x <= $previous_x} { fault "port $pin stands west of $previous_pin" }
+    if {$previous_x ne "" && $x <= $previous_x} {
+        set previous_group [dict get $group_of $previous_pin]
+        if {$previous_group eq $group} {
+            fault "port $pin stands west of $previous_pin in $group"
+        } else {
+            fault "port $pin stands west of $previous_pin, so $group does not follow $previous_group"
+        }
+    }
     dict set places $pin $x
+    dict lappend spans $group $x
     set previous_x $x
     set previous_pin $pin
 }
@@ -146,7 +188,13 @@ if {[dict exists $places $centre_pin]} {
     set gap [expr {max(abs([dict get $places $centre_pin] - [dict get $places [lindex $pins $index-1]]), abs([dict get $places [lindex $pins $index+1]] - [dict get $places $centre_pin]))}]
     if {abs(2 * [dict get $places $centre_pin] - [$die xMin] - [$die xMax]) > 2 * $gap} { fault "$centre_pin is not at the die's centre line" }
 }
-if {[llength $faults] == $pin_faults} { pass "[llength $pins] pins on $pin_layer along the north edge in order, $centre_pin on the centre line" }
+if {[llength $faults] == $pin_faults} {
+    foreach {group entries} $specified_groups {
+        set xs [dict get $spans $group]
+        pass [format "%s: %d pins west to east from x = %.2f to %.2f um" $group [llength $xs] [um [lindex $xs 0]] [um [lindex $xs end]]]
+    }
+    pass "[llength $pins] pins on $pin_layer along the north edge in the specification's order, $centre_pin on the centre line"
+}
 
 # Keep-outs: a soft blockage over each channel mouth
 set regions [layout_regions]
