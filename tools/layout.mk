@@ -25,10 +25,11 @@ LAYOUT_MACRO_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_s
 LAYOUT_LAYER_MAP ?= $(LAYOUT_PLATFORM)/sky130hd.lyt
 
 LAYOUT_ENV = SHIFT_SDC_FILE=$(LAYOUT_SHIFT_SDC) NETLIST=$(LAYOUT_NETLIST) AREA_REPORT=$(LAYOUT_AREA) SDC_FILE=$(LAYOUT_SDC) VIEWS_DIR=$(LAYOUT_VIEWS_DIR) \
-	CELLS_DIR=$(LAYOUT_CELLS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_INPUT_DIR)/parasitics
+	CELLS_DIR=$(LAYOUT_CELLS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_INPUT_DIR)/parasitics \
+	EXTRACTION_SETUP=tools/extraction.tcl
 LAYOUT_VIEWS = $(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-LAYOUT_COMMON = flow/settings.tcl flow/common.tcl $(LAYOUT_SDC) $(LAYOUT_VIEWS) $(LAYOUT_CELLS_DIR)/approved.txt
+LAYOUT_COMMON = flow/settings.tcl flow/common.tcl flow/wire_rc.tcl tools/extraction.tcl $(LAYOUT_SDC) $(LAYOUT_VIEWS) $(LAYOUT_CELLS_DIR)/approved.txt
 
 # Run one stage; on failure show the end of its log
 define layout_stage
@@ -57,7 +58,10 @@ $(LAYOUT_DIR)/taps.odb: $(call content,flow/taps.tcl $(LAYOUT_DIR)/pdn.odb $(LAY
 $(LAYOUT_DIR)/scan_swap.odb: $(call content,flow/scan_swap.tcl flow/scan_cells.tcl $(LAYOUT_DIR)/taps.odb $(LAYOUT_COMMON))
 	$(call layout_stage,scan_swap,flow/scan_swap.tcl)
 
-$(LAYOUT_DIR)/global_place.odb: $(call content,flow/global_place.tcl flow/pin_registers.tcl $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_COMMON))
+$(LAYOUT_DIR)/spares.odb: $(call content,flow/spares.tcl flow/regions.tcl $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_COMMON))
+	$(call layout_stage,spares,flow/spares.tcl)
+
+$(LAYOUT_DIR)/global_place.odb: $(call content,flow/global_place.tcl flow/pin_registers.tcl flow/regions.tcl $(LAYOUT_DIR)/spares.odb $(LAYOUT_COMMON))
 	$(call layout_stage,global_place,flow/global_place.tcl)
 
 $(LAYOUT_DIR)/scan_stitch.odb: $(call content,flow/scan_stitch.tcl flow/scan_chains.tcl flow/scan_cells.tcl $(LAYOUT_DIR)/global_place.odb $(LAYOUT_COMMON))
@@ -137,7 +141,7 @@ $(LAYOUT_DIR)/reports/clock_%.done: $(call content,scripts/clock_report.tcl $(LA
 	if [ $$status -ne 0 ]; then echo "clock report of $*: failed"; exit 1; fi
 	@touch $@
 
-.PHONY: floorplan global-place place place-report cts-trial check-floorplan check-floorplan-faults picture early \
+.PHONY: floorplan spares global-place place place-report cts-trial check-floorplan check-floorplan-faults picture early \
 	cts post-cts route final eco gds clock-cts clock-final
 cts: $(LAYOUT_DIR)/cts.odb
 post-cts: $(LAYOUT_DIR)/post_cts.odb
@@ -148,6 +152,7 @@ gds: $(LAYOUT_DIR)/$(SIGNED_STAGE).gds
 clock-cts: $(LAYOUT_DIR)/reports/clock_cts.done
 clock-final: $(LAYOUT_DIR)/reports/clock_$(SIGNED_STAGE).done
 floorplan: $(LAYOUT_DIR)/floorplan.odb
+spares: $(LAYOUT_DIR)/spares.odb
 global-place: $(LAYOUT_DIR)/global_place.odb
 place: $(LAYOUT_DIR)/place.odb
 place-report: $(LAYOUT_DIR)/reports/place_summary.txt
@@ -220,7 +225,7 @@ $(HANDOFF_DIR)/mtse_shift.sdc: $(LAYOUT_SHIFT_SDC)
 	@mkdir -p $(HANDOFF_DIR) && cp $< $@
 
 .PHONY: handoff lef lib spef
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/mtse_pins.csv $(HANDOFF_DIR)/mtse_approved_cells.txt $(HANDOFF_DIR)/approved_cells.py
 	@echo "handoff: views of the $(SIGNED_STAGE) layout in $(HANDOFF_DIR)"
 lef: $(HANDOFF_DIR)/mtse.lef
 lib: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/mtse_%.lib)
