@@ -115,7 +115,7 @@ proc check_constraints {} {
     foreach line [lrange [split [string trim $text] \n] 1 end] {
         set name [string trim $line]
         set inst [[ord::get_db_block] findInst [string range $name 0 [string last / $name]-1]]
-        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        if {$inst ne "NULL" && ([[$inst getMaster] isBlock] || [is_spare $inst])} {
             incr tied
         } else {
             lappend unclocked $name
@@ -125,7 +125,7 @@ proc check_constraints {} {
         puts [join $unclocked \n]
         error "[llength $unclocked] register clock pins have no clock"
     }
-    puts "constraints: every endpoint is timed, every register clocked ($tied unused memory clock pins tied off, $hold_free endpoints bounded for setup alone)"
+    puts "constraints: every endpoint is timed, every register clocked ($tied unused memory and spare clock pins tied off, $hold_free endpoints bounded for setup alone)"
 }
 
 # Join every supply pin to VDD or VSS, and stop on one left open
@@ -208,7 +208,7 @@ proc open_stage {name {corner_roles slow}} {
     read_db [stage_file $name odb]
     read_timing_views $corner_roles
     read_constraints
-    source $::rc_file
+    uplevel #0 [list source $::rc_file]
     restrict_cells
     pad_cells
 }
@@ -239,17 +239,32 @@ proc open_stage_modes {name} {
     }
     read_constraints $::shift_sdc_file
     set_mode func
-    source $::rc_file
+    uplevel #0 [list source $::rc_file]
     restrict_cells
     pad_cells
 }
 
-# Area of the standard cells, without taps and fill
+# Spare cells are named spare_CLUSTER_ROLE
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
+# Area of the standard cells, without taps, fill and spares
 proc standard_cell_area {} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [is_spare $inst]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+    return $area
+}
+
+proc spare_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_spare $inst]} continue
+        set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
     }
     return $area
@@ -304,4 +319,124 @@ proc save_stage {name} {
     write_db [stage_file $name odb]
     write_def [stage_file $name def]
     puts "saved [stage_file $name odb]"
+}
+
+# Extract the routed wires at one corner with the kit's rules for that corner, the same rules and via
+# resistances as the sign-off's extraction, and return the SPEF written
+proc extract_corner {role} {
+    global corners extraction_rules via_resistance
+    if {![dict exists $corners $role]} { error "no corner $role" }
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $via_resistance { [$tech findLayer $layer] setResistance $ohms }
+    if {![info exists ::process_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::process_corner_defined 1
+    }
+    set rules [dict get $extraction_rules $role]
+    if {![file readable $rules]} { error "no extraction rules for the $role corner: $rules" }
+    set spef [file join $::layout_dir parasitics [dict get $corners $role].spef]
+    file mkdir [file dirname $spef]
+    set setup [setting_from_env EXTRACTION_SETUP ""]
+    if {$setup ne ""} { uplevel #0 [list source $setup] }
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    return $spef
+}
+
+# Time each scene on its own corner's extraction
+proc extract_routed {} {
+    set spefs {}
+    set scenes [lmap scene [get_scenes] { get_name $scene }]
+    foreach scene $scenes {
+        set role [lindex [split $scene _] end]
+        if {![dict exists $spefs $role]} { dict set spefs $role [extract_corner $role] }
+        read_spef -corner $scene [dict get $spefs $role]
+    }
+    # Put the wire values back for the estimates of changed nets, which otherwise follow the last rules extracted
+    uplevel #0 [list source $::rc_file]
+    puts "parasitics: extracted at [join [dict keys $spefs] {, }] for [join $scenes {, }]"
+}
+
+# Each cell's master, location and placement status, to find what a repair adds, resizes or moves
+proc note_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    return $cells
+}
+
+# Legalize only the cells that are new or resized since the note: the others are locked where they stand
+proc legalize_changes {before label} {
+    set block [ord::get_db_block]
+    set changed 0
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            incr changed
+        }
+    }
+    set removed 0
+    foreach name [dict keys $before] {
+        if {[$block findInst $name] eq "NULL"} { incr removed }
+    }
+    puts "$label: $changed cells new or resized, $removed removed"
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+    return [list $changed $removed]
+}
+
+# Remove the wires of every net whose pins changed or moved since the note, for the router to route again
+proc unroute_changes {before label} {
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "$label: [dict size $touched] nets to route again"
+    return [dict size $touched]
+}
+
+# Repair antenna violations and route again, for up to three rounds; returns the routing markers and the
+# nets still over the ratio
+proc antenna_rounds {label drc_report} {
+    global antenna_diode antenna_ratio_margin signal_layers
+    set bottom [lindex [split $signal_layers -] 0]
+    set top [lindex [split $signal_layers -] 1]
+    set markers [detailed_route_num_drvs]
+    for {set round 1} {$round <= 3} {incr round} {
+        check_antennas -report_file [file join $::layout_dir reports ${label}_antenna.rpt]
+        set antennas [ant::antenna_violation_count]
+        puts "$label: antenna round $round, $antennas nets over the ratio"
+        if {!$antennas} break
+        global_route -start_incremental
+        repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+        detailed_placement
+        check_placement
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc_report
+        set markers [detailed_route_num_drvs]
+        puts "$label: detailed route left $markers markers"
+    }
+    return [list $markers $antennas]
 }

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 
 stage_banner "global placement"
-open_stage scan_swap
+open_stage spares
 check_constraints
 check_macros
 connect_supplies
@@ -23,30 +23,7 @@ source [file join [file dirname [info script]] pin_registers.tcl]
 # of the cell area as buffer chains on high-fanout nets and pushed the half-spines over their ceiling.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Keep logic out of the whole length of each centre channel between two memories while the placer spreads
-# the cells. Their width goes to the memory pins' registers and to the routes that cross between the
-# half-spines; logic that the placer put there overflowed the channels' mouths at global routing. The
-# blockages go again before legalization, which would push the pin registers out of the channels.
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set channel_blockages {}
-foreach region [layout_regions] {
-    lassign $region kind name box mouths
-    if {$kind ne "channel" || [llength $mouths] != 2} continue
-    lassign $box x0 y0 x1 y1
-    if {$y0 <= double([[$block getCoreArea] yMin]) / $dbu + 1e-3} continue
-    lappend channel_blockages [create_blockage -region $box -soft]
-    puts [format "%s: kept free of logic from %.2f to %.2f um" $name $y0 $y1]
-}
-# Hold the band to its density ceiling while the placer spreads the cells: the capture logic follows
-# the capture memory's data pins, which face the band, and filled it past its ceiling. The blockage
-# goes with the others before legalization.
-foreach region [layout_regions] {
-    lassign $region kind name box mouths
-    if {$kind ne "band"} continue
-    lappend channel_blockages [create_blockage -region $box -max_density [expr {round(100 * [dict get $region_density band]) - 5}]]
-    puts [format "%s: density held to %d%% during global placement" $name [expr {round(100 * [dict get $region_density band]) - 5}]]
-}
+set channel_blockages [place_blockages]
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0 \
     -routability_target_rc_metric $place_route_demand
 foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }

@@ -71,8 +71,20 @@ foreach region [layout_regions] {
 }
 write_report place_density.rpt "[join $lines \n]\n"
 
-set summary [format "setup (func, ss_100C_1v60): worst slack %.3f ns, total negative slack %.3f ns\nread data: worst load %.2f fF against %.2f fF, %d pins over\n" \
-    $wns $tns [expr {1000 * $worst_load}] [expr {1000 * $dout_max_capacitance}] $over]
+# Report the cell area and the spares apart
+set spare_count 0
+foreach inst [$block getInsts] { if {[is_spare $inst]} { incr spare_count } }
+set core [$block getCoreArea]
+set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    set free [expr {$free - double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set cell_area [standard_cell_area]
+
+set summary [format "setup (func, ss_100C_1v60): worst slack %.3f ns, total negative slack %.3f ns\nread data: worst load %.2f fF against %.2f fF, %d pins over\ncells: %.0f um2, %.2f%% of the free core area, taps and spares left out\nspares: %d cells, %.0f um2, %.2f%% of the cell area\n" \
+    $wns $tns [expr {1000 * $worst_load}] [expr {1000 * $dout_max_capacitance}] $over \
+    $cell_area [expr {100 * $cell_area / $free}] $spare_count [spare_cell_area] [expr {100 * [spare_cell_area] / $cell_area}]]
 write_report place_summary.txt $summary
 puts $summary
 puts [join $lines \n]

@@ -103,3 +103,28 @@ proc region_densities {regions} {
     }
     return $result
 }
+
+# Keep logic out of the whole length of each centre channel between two memories while the placer spreads
+# the cells. Their width goes to the memory pins' registers and to the routes that cross between the
+# half-spines; logic that the placer put there overflowed the channels' mouths at global routing. Hold the
+# band to its density ceiling too: the capture logic follows the capture memory's data pins, which face the
+# band, and filled it past its ceiling. The caller removes the blockages before legalization, which would
+# otherwise push the pin registers out of the channels.
+proc place_blockages {} {
+    set block [ord::get_db_block]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set blockages {}
+    foreach region [layout_regions] {
+        lassign $region kind name box mouths
+        lassign $box x0 y0 x1 y1
+        if {$kind eq "channel" && [llength $mouths] == 2 && $y0 > double([[$block getCoreArea] yMin]) / $dbu + 1e-3} {
+            lappend blockages [create_blockage -region $box -soft]
+            puts [format "%s: kept free of logic from %.2f to %.2f um" $name $y0 $y1]
+        } elseif {$kind eq "band"} {
+            set ceiling [expr {round(100 * [dict get $::region_density band]) - 5}]
+            lappend blockages [create_blockage -region $box -max_density $ceiling]
+            puts [format "%s: density held to %d%% during global placement" $name $ceiling]
+        }
+    }
+    return $blockages
+}

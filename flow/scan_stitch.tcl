@@ -16,7 +16,7 @@ set units {}
 set flop_count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![is_scan_flop_master $master]} continue
+    if {![is_scan_flop_master $master] || [is_spare $inst]} continue
     incr flop_count
     set stage [synchronizer_stage [$inst getName]]
     if {$stage == 2} continue

@@ -22,7 +22,7 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set macro_lefs [lsort [glob -nocomplain $views_dir/sky130_sram_*.lef]]
 set macro_libs [lsort [glob -nocomplain $views_dir/sky130_sram_*_TT_1p8V_25C.lib]]
-set rc_file $platform_dir/setRC.tcl
+set rc_file [file join [file dirname [info script]] wire_rc.tcl]
 set corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set site_name unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -90,6 +90,23 @@ set tree_buffer sky130_fd_sc_hd__buf_8
 set signal_layers met1-met4
 set clock_layers met3-met4
 
+# Spare cells: about 1% of the cell area, in clusters that can build a small logic change
+set spare_area_share 0.01
+set spare_cluster {
+    tie sky130_fd_sc_hd__conb_1
+    nand2_a sky130_fd_sc_hd__nand2_1
+    nand2_b sky130_fd_sc_hd__nand2_1
+    nor2_a sky130_fd_sc_hd__nor2_1
+    nor2_b sky130_fd_sc_hd__nor2_1
+    inv_a sky130_fd_sc_hd__inv_1
+    inv_b sky130_fd_sc_hd__inv_2
+    mux2 sky130_fd_sc_hd__mux2_1
+    and_or sky130_fd_sc_hd__a21o_1
+    buf_a sky130_fd_sc_hd__buf_2
+    buf_b sky130_fd_sc_hd__buf_4
+    flop sky130_fd_sc_hd__sdfxtp_1
+}
+
 # Scan
 set scan_chains 8
 set scan_balance 0.01
@@ -131,10 +148,18 @@ set design_cap_margin 10
 set design_wire_length 1000
 set routed_setup_margin 0.1
 set routed_hold_margin 0.05
+set routed_repair_rounds 3
 set hold_buffer_share 0.08
 
 # Routing
 set route_layer_adjustments {}
+
+# Extraction of the routed wires with the kit's rules at each corner, as the sign-off extracts them
+set extraction_rules {}
+foreach {role bound} {slow max typical nom fast min} {
+    dict set extraction_rules $role $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$bound.calibre
+}
+set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set route_congestion_iterations 100
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30

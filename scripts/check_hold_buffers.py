@@ -10,8 +10,9 @@ from collections import defaultdict
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_cells import NetlistError, read_netlist  # noqa: E402
 
-# Hold repair names each buffer that it inserts hold<number>
+# Hold repair names each buffer that it inserts hold<number>; spare cells are spare_<cluster>_<role>
 HOLD_NAME = r"^hold[0-9]+$"
+SPARE_NAME = re.compile(r"^spare_[0-9]+_[a-z0-9_]+$")
 BUFFER_CELL = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$")
 PHYSICAL_CLASSES = {"SPACER", "WELLTAP"}
 
@@ -84,8 +85,10 @@ def main():
         print("check_hold_buffers: FAIL")
         return 1
 
-    # Sum the standard cells, leaving out macros and fill, decap and tap cells
+    # Sum the standard cells, leaving out macros, fill, decap and tap cells, and the spares, which are reported apart
     total = 0.0
+    spare_area = 0.0
+    spare_count = 0
     hold_area = defaultdict(float)
     hold_count = defaultdict(int)
     faults = []
@@ -98,6 +101,10 @@ def main():
                 faults.append("%s (%s) has no size in the LEF" % (instance.name, instance.cell))
                 continue
             if master.kind != "CORE" or master.subclass in PHYSICAL_CLASSES or "decap" in master.name:
+                continue
+            if SPARE_NAME.match(instance.name):
+                spare_area += master.area
+                spare_count += 1
                 continue
             total += master.area
             if hold_name.match(instance.name):
@@ -126,6 +133,7 @@ def main():
     for cell in sorted(hold_count):
         print("check_hold_buffers: %-28s %5d cells %9.1f um2" % (cell, hold_count[cell], hold_area[cell]))
     share = sum(hold_area.values()) / total
+    print("check_hold_buffers: %d spare cells, %.1f um2, left out of the standard cells below" % (spare_count, spare_area))
     print("check_hold_buffers: %d hold buffers, %.1f um2 of %.1f um2 of standard cells, %.2f%% (limit under %.0f%%)"
           % (count, sum(hold_area.values()), total, 100 * share, 100 * arguments.limit))
     if share >= arguments.limit:
