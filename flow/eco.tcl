@@ -32,10 +32,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Note every cell as it stands, to find what the repairs add, resize or move
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+set before [note_cells]
 
 # Repair limits, with the scan_en and test_mode trees timed as in the routing stage, then setup and hold
 global_route -start_incremental
@@ -53,49 +50,9 @@ report_scenes "after the second repair of slew and load"
 repair_timing -hold -hold_margin $eco_hold_margin
 report_scenes "after hold repair"
 
-# Legalize only the new and resized cells: the others are locked where they stand
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-set removed 0
-foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL"} { incr removed }
-}
-puts "eco: [llength $changed] cells new or resized, $removed removed"
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-
-# Route again every net whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets to route again"
+# Legalize only the new and resized cells, and route again every net whose pins changed or moved
+legalize_changes $before eco
+unroute_changes $before eco
 global_route -end_incremental
 set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
@@ -105,21 +62,7 @@ set markers [detailed_route_num_drvs]
 puts "eco: detailed route left $markers markers"
 
 # Rerouted long nets can break the antenna rule again: repair and route until none is left
-for {set round 1} {$round <= 3} {incr round} {
-    check_antennas -report_file [file join $layout_dir reports eco_antenna.rpt]
-    set antennas [ant::antenna_violation_count]
-    puts "eco: antenna round $round, $antennas nets over the ratio"
-    if {!$antennas} break
-    global_route -start_incremental
-    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
-    detailed_placement
-    check_placement
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-        -output_drc [file join $layout_dir reports eco_drc.rpt]
-    set markers [detailed_route_num_drvs]
-    puts "eco: detailed route left $markers markers"
-}
+lassign [antenna_rounds eco [file join $layout_dir reports eco_drc.rpt]] markers antennas
 
 # Fill the rows again and save
 filler_placement $fill_cells

@@ -46,8 +46,7 @@ write_verilog -remove_cells $physical [stage_file final v]
 puts "wrote [stage_file final v] without [llength $physical] kinds of fill, decap and tap cells"
 
 # Time the extracted layout in both modes at both corners
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed
 report_scenes "final"
 set handle [open [file join $layout_dir reports final_timing.rpt] w]
 foreach scene [get_scenes] {

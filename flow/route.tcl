@@ -47,33 +47,43 @@ detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_ro
 set markers [detailed_route_num_drvs]
 puts "detailed route: $markers markers left"
 
-# Repair what timing, slew and load the detailed routes lost, on extracted wires, and route the changes
-# again. The scan_en and test_mode trees stay as repaired after the clock tree: with their case analysis
-# lifted here, paths that no mode times failed setup and every round of repair was taken back.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -design_args [list -slew_margin $design_slew_margin -cap_margin $design_cap_margin] \
-    -route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
-report_scenes "detailed route"
-
-# Repair the scan_en and test_mode trees on their extracted wires, which come out longer than estimated,
-# with their case analysis lifted, and route the changes again
-free_static_ports 1
+# Repair what timing, slew and load the detailed routes lost, on wires extracted as the sign-off extracts
+# them, and route the changes again, until a round finds nothing to repair. The scan_en and test_mode
+# trees are repaired for slew and load with their case analysis lifted, since the timer gives constant
+# nets no wires; setup and hold are repaired with it in place, because with it lifted, paths that no mode
+# times failed setup and every round of repair was taken back. A round can leave new misses, where a
+# rerouted net comes out longer than estimated, so the next round starts from a new extraction.
 foreach inst [static_tree_cells] { $inst setDoNotTouch 0 }
-extract_parasitics -for_timing
-global_route -start_incremental
-repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
-detailed_placement
-check_placement
-global_route -end_incremental
-free_static_ports 0
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc [file join $layout_dir reports route_drc.rpt]
-set markers [detailed_route_num_drvs]
-puts "detailed route after repair: $markers markers left"
-check_antennas -report_file [file join $layout_dir reports route_antenna.rpt]
-set antennas [ant::antenna_violation_count]
-puts "antennas: $antennas nets over the ratio"
+for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
+    extract_routed
+    report_scenes "routed round $round"
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "routed round %d: setup %.3f ns, hold %.3f ns, %d slew and %d load misses" $round $setup $hold $slews $loads]
+    if {$setup >= $routed_setup_margin && $hold >= $routed_hold_margin && !$slews && !$loads} break
+    if {$round == $routed_repair_rounds} break
+    set before [note_cells]
+    global_route -start_incremental
+    free_static_ports 1
+    repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+    free_static_ports 0
+    # Setup repair sizes no cell down: a cell sized down here broke the slew limit once routed
+    repair_timing -setup -setup_margin $routed_setup_margin -skip_size_down
+    free_static_ports 1
+    repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+    free_static_ports 0
+    repair_timing -hold -hold_margin $routed_hold_margin
+    report_scenes "routed round $round repaired"
+    legalize_changes $before "routed round $round"
+    unroute_changes $before "routed round $round"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+        -output_drc [file join $layout_dir reports route_drc.rpt]
+    puts "routed round $round: [detailed_route_num_drvs] markers left"
+}
+lassign [antenna_rounds route [file join $layout_dir reports route_drc.rpt]] markers antennas
 connect_supplies
 save_stage route
 if {$markers || $antennas} { error "routing left $markers markers and $antennas antenna violations" }

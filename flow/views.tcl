@@ -24,6 +24,22 @@ if {$view eq "lef"} {
     exit 0
 }
 
+# The uniform cell and net derate of one side in a constraints file, which must be equal for both
+proc sdc_derate {sdc side} {
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    set values {}
+    foreach kind {cell_delay net_delay} {
+        if {![regexp -line "^\\s*set_timing_derate\\s+-$side\\s+-$kind\\s+(\\S+)\\s*$" $text -> value]} {
+            error "no uniform -$side -$kind derate in $sdc"
+        }
+        lappend values $value
+    }
+    if {[lindex $values 0] != [lindex $values 1]} { error "the $side cell and net derates differ in $sdc" }
+    return [lindex $values 0]
+}
+
 set role ""
 dict for {name corner_name} $corners {
     if {$corner_name eq $view} { set role $name }
@@ -64,4 +80,33 @@ puts "views: $dropped driver and load lines left out; parasitics from $spef"
 
 set lib [file join $out_dir ${top_module}_$corner.lib]
 write_timing_model -library_name ${top_module}_$corner $lib
-puts "views: wrote $lib"
+
+# Derate the clock pins' insertion as the constraints derate every other path: the model writer gives
+# the tree's shortest and longest path without the early and late derates, which left the model's
+# insertion up to 0.14 ns short of flat timing at the registers behind the ports
+set early_derate [sdc_derate $view_sdc early]
+set late_derate [sdc_derate $view_sdc late]
+set handle [open $lib]
+set lines [split [read $handle] \n]
+close $handle
+set scale ""
+set scaled 0
+set derated {}
+foreach line $lines {
+    if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> bound]} {
+        set scale [expr {$bound eq "min" ? $early_derate : $late_derate}]
+    } elseif {[regexp {^\s*timing\s*\(} $line] || [regexp {^\s*pin\s*\(} $line]} {
+        set scale ""
+    }
+    if {$scale ne "" && [regexp {^(\s*values\s*\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+        set numbers [join [lmap value [split $numbers ,] { format %.5f [expr {[string trim $value] * $scale}] }] ,]
+        set line "$head$numbers$tail"
+        incr scaled
+    }
+    lappend derated $line
+}
+if {$scaled < 4} { error "found only $scaled clock tree path tables in $lib" }
+set handle [open $lib w]
+puts -nonewline $handle [join $derated \n]
+close $handle
+puts "views: wrote $lib, $scaled clock tree path tables derated by $early_derate and $late_derate"

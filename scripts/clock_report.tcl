@@ -13,9 +13,8 @@ set_propagated_clock [all_clocks]
 
 # Time a routed stage on its extracted wires, an earlier one on estimates from the placement
 if {[design_is_routed]} {
-    set_extraction_rules_file $platform_dir/rcx_patterns.rules
-    extract_parasitics -for_timing
-    puts "parasitics: extracted from the routed wires"
+    read_spef [extract_corner $corner]
+    puts "parasitics: extracted from the routed wires with the $corner corner's rules"
 } else {
     estimate_parasitics -placement
     puts "parasitics: estimated from the placement"

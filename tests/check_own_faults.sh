@@ -172,6 +172,26 @@ open(sys.argv[2], "w").write(text)
 PY
   expect_failure_on xcheck_no_reset 'cfg_ack is x' \
     make --no-print-directory xcheck XCHECK_NETLIST="$out/final/ack_no_reset.v" CHECK_DIR="$out/final/checks"
+
+  # The fault scripts of the hand-off checks, the timing model check, the area breakdown and the wire RC fit,
+  # each of which passes only when every fault it plants is caught
+  expect_pass() {
+    local name=$1
+    shift
+    if "$@" > "$out/$name.log" 2>&1; then
+      echo "ok    $name: $(grep -c '^ok' "$out/$name.log") faults caught"
+      passed=$((passed + 1))
+    else
+      echo "FAIL  $name: see $out/$name.log"
+      grep -E '^FAIL' "$out/$name.log" | head -n 5
+      failed=$((failed + 1))
+    fi
+  }
+  expect_pass handoff_faults make --no-print-directory handoff-faults LAYOUT_DIR="$layout" SIGNED_STAGE="${SIGNED_STAGE:-eco}"
+  expect_pass model_faults make --no-print-directory model-faults
+  expect_pass area_faults env LAYOUT_DIR="$layout" FAULTS_DIR="$out/area" bash tests/area_faults.sh
+  expect_pass wire_rc_faults env WIRE_RC_DEF="$layout/${SIGNED_STAGE:-eco}.def" FAULTS_DIR="$out/wire_rc" \
+    REQUIRE_LAYOUT=1 bash tests/wire_rc_faults.sh
 fi
 
 echo "$passed passed, $failed failed"
