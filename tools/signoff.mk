@@ -1,6 +1,6 @@
 # Sign-off and the project's own checks of the final layout
 
-.PHONY: signoff signoff-run check-cells check-hold scan-sim xcheck own-faults
+.PHONY: signoff signoff-run area-report check-cells check-hold scan-sim xcheck own-faults
 
 SIGNOFF_RUN_CONFIG ?= signoff/mtse.toml
 CHECK_DIR ?= build/checks
@@ -69,16 +69,25 @@ xcheck:
 own-faults:
 	@REQUIRE_LAYOUT=1 SIGNED_STAGE=$(SIGNED_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) bash tests/check_own_faults.sh
 
-# The whole sign-off run
-signoff-run:
-	signoff run $(SIGNOFF_RUN_CONFIG) -j $(THREADS)
+# Standard-cell area by cause, from synthesis to the sign-off's count
+area-report:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/area_breakdown.py --layout $(LAYOUT_DIR) --synth-area $(LAYOUT_AREA) --views $(LAYOUT_VIEWS_DIR) \
+		--report build/signoff/$(notdir $(basename $(SIGNOFF_RUN_CONFIG)))/report.json --csv $(CHECK_DIR)/area.csv
 
-# Rebuild to GDS, then run the sign-off command and every own check, and fail if any failed
+# The whole sign-off run, with the release bars
+SIGNOFF_RUN_FLAGS ?= --release
+signoff-run:
+	signoff run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_RUN_FLAGS) -j $(THREADS)
+
+# Rebuild to GDS and the hand-off views, then run the sign-off command and every own check, and fail if any failed
 signoff:
 	@$(MAKE) --no-print-directory cells views synth
 	@$(MAKE) --no-print-directory eco gds
+	@$(MAKE) --no-print-directory handoff
 	@failed=""; \
-	for check in signoff-run check-cells check-hold check-floorplan scan-sim xcheck clock-final own-faults; do \
+	for check in signoff-run area-report check-cells check-hold check-floorplan scan-sim xcheck clock-final \
+		$(HANDOFF_CHECKS) check-models own-faults; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
