@@ -142,6 +142,86 @@ module fft_tb;
     end
   end
 
+  // Measure every butterfly from its read to its write-back at the bank ports, in issue order
+  int          butterfly_limit = 10;
+  int          butterfly_largest = 0;
+  int          butterfly_count = 0;
+  int          butterflies_total = 0;
+  int          transforms_checked = 0;
+  bit          transform_running = 1'b0;
+  logic [15:0] read_pairs [$];
+  longint      read_cycles [$];
+
+  initial begin
+    void'($value$plusargs("butterfly_limit=%d", butterfly_limit));
+  end
+
+  always @(posedge clk) begin
+    int latency;
+    if (!rst_n) begin
+      transform_running = 1'b0;
+      read_pairs.delete();
+      read_cycles.delete();
+    end else begin
+      // Take a write-back from the oldest read, which must be the same pair of words
+      if (transform_running && (bank0_p0_enable || bank1_p0_enable)) begin
+        if (!(bank0_p0_enable && bank1_p0_enable)) begin
+          $display("FAIL: cycle %0d: a butterfly write-back to one bank only", cycle);
+          errors++;
+        end else if (read_pairs.size() == 0) begin
+          $display("FAIL: cycle %0d: a write-back with no butterfly read", cycle);
+          errors++;
+        end else if (read_pairs[0] != {bank0_p0_addr, bank1_p0_addr}) begin
+          $display("FAIL: cycle %0d: write-back to words %0d and %0d, the oldest read was %0d and %0d", cycle,
+                   bank0_p0_addr, bank1_p0_addr, read_pairs[0][15:8], read_pairs[0][7:0]);
+          errors++;
+          void'(read_pairs.pop_front());
+          void'(read_cycles.pop_front());
+        end else begin
+          latency = int'(cycle - read_cycles.pop_front());
+          void'(read_pairs.pop_front());
+          butterfly_count++;
+          butterflies_total++;
+          butterfly_largest = (latency > butterfly_largest) ? latency : butterfly_largest;
+          if (latency > butterfly_limit) begin
+            $error("cycle %0d: butterfly of words %0d and %0d: read to write-back %0d cycles, over the limit of %0d",
+                   cycle, bank0_p0_addr, bank1_p0_addr, latency, butterfly_limit);
+            errors++;
+          end
+        end
+      end
+
+      // Queue the pair read in this cycle
+      if (transform_running && (bank0_p1_enable || bank1_p1_enable)) begin
+        if (!(bank0_p1_enable && bank1_p1_enable)) begin
+          $display("FAIL: cycle %0d: a butterfly read of one bank only", cycle);
+          errors++;
+        end
+        read_pairs.push_back({bank0_p1_addr, bank1_p1_addr});
+        read_cycles.push_back(cycle);
+      end
+
+      // Expect nine passes of 256 butterflies, all written back by fft_done
+      if (transform_running && fft_done) begin
+        transform_running = 1'b0;
+        transforms_checked++;
+        if (butterfly_count != 9 * 256 || read_pairs.size() != 0) begin
+          $display("FAIL: cycle %0d: %0d butterflies written back, %0d reads left at fft_done", cycle,
+                   butterfly_count, read_pairs.size());
+          errors++;
+        end
+        read_pairs.delete();
+        read_cycles.delete();
+      end
+
+      // Start after the last load write, which can meet fft_start
+      if (fft_start) begin
+        transform_running = 1'b1;
+        butterfly_count = 0;
+      end
+    end
+  end
+
   task automatic idle_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
@@ -337,6 +417,24 @@ module fft_tb;
     end
     $display("fft_tb: fft_start to fft_done %0d cycles, unload_start to unload_done %0d cycles",
              most_fft, most_unload);
+
+    // Compare the bank ports with the memory models' own pairing at the macro pins
+    $display("fft_tb: %0d butterflies in %0d whole transforms, read to write-back at most %0d cycles (limit %0d)",
+             butterflies_total, transforms_checked, butterfly_largest, butterfly_limit);
+    $display("fft_tb: the memory models paired %0d butterflies, at most %0d cycles",
+             sram256_butterflies::count, sram256_butterflies::largest);
+    if (transforms_checked == 0 || sram256_butterflies::count == 0) begin
+      $display("FAIL: no butterfly was measured");
+      errors++;
+    end else if (sram256_butterflies::largest != butterfly_largest) begin
+      $display("FAIL: the memory models measured %0d cycles, the bank ports %0d", sram256_butterflies::largest,
+               butterfly_largest);
+      errors++;
+    end
+
+    // Print the figure here, in place of the memory models' own line
+    sram256_butterflies::reported = 1'b1;
+    $display("FIGURE butterfly_latency_cycles %0d", butterfly_largest);
     if (errors == 0) begin
       $display("PASS: fft_tb, %0d frames", frames);
     end else begin

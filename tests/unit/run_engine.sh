@@ -65,7 +65,8 @@ for unit in "${units[@]}"; do
     timeout 600 "$build/$unit/obj/V${unit}_tb" "+vectors=$vectors" "+verilator+seed+$seed" > "$log" 2>&1 \
       || status=$?
     if [ $status -eq 0 ] && grep -q '^PASS:' "$log" && ! grep -q '^FAIL' "$log"; then
-      echo "run_engine: ${unit}_tb seed $seed: $(grep '^PASS:' "$log")"
+      figures=$(grep '^FIGURE' "$log" | tr '\n' ' ' || true)
+      echo "run_engine: ${unit}_tb seed $seed: $(grep '^PASS:' "$log")${figures:+, ${figures% }}"
     else
       echo "run_engine: ${unit}_tb seed $seed failed (exit $status), see $log"
       grep '^FAIL' "$log" | head -5 || true
