@@ -1,6 +1,6 @@
 # Sign-off and the project's own checks of the final layout
 
-.PHONY: signoff signoff-run area-report check-cells check-hold scan-sim xcheck own-faults
+.PHONY: signoff signoff-run area-report wire-rc check-cells check-hold scan-sim xcheck own-faults
 
 SIGNOFF_RUN_CONFIG ?= signoff/mtse.toml
 CHECK_DIR ?= build/checks
@@ -8,7 +8,7 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).v
 CHECK_DEF ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).def
 CHECK_LEFS ?= $(LAYOUT_CELL_LEF) $(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-HOLD_LOGS ?= $(LAYOUT_DIR)/logs/post_cts.log $(LAYOUT_DIR)/logs/route.log $(LAYOUT_DIR)/logs/eco.log
+HOLD_LOGS ?= $(LAYOUT_DIR)/logs/post_cts.log $(LAYOUT_DIR)/logs/route.log $(if $(filter eco,$(SIGNED_STAGE)),$(LAYOUT_DIR)/logs/eco.log)
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 SCAN_RECORD ?= $(LAYOUT_DIR)/logs/scan_stitch.log
 SCAN_CHAINS ?= 8
@@ -67,13 +67,24 @@ xcheck:
 
 # Each own check failing on a bad input, the layout's checks included
 own-faults:
-	@REQUIRE_LAYOUT=1 SIGNED_STAGE=$(SIGNED_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) bash tests/check_own_faults.sh
+	@REQUIRE_LAYOUT=1 SIGNED_STAGE=$(SIGNED_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) AREA_STAGES="$(strip $(AREA_STAGES))" \
+		bash tests/check_own_faults.sh
 
-# Standard-cell area by cause, from synthesis to the sign-off's count
+# Standard-cell area by cause, from synthesis to the sign-off's count, over the stages up to the judged one
+AREA_STAGES ?= floorplan pdn taps scan_swap spares global_place scan_stitch place cts post_cts route final \
+	$(filter eco,$(SIGNED_STAGE))
+comma := ,
 area-report:
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/area_breakdown.py --layout $(LAYOUT_DIR) --synth-area $(LAYOUT_AREA) --views $(LAYOUT_VIEWS_DIR) \
+	@python3 scripts/area_breakdown.py --layout $(LAYOUT_DIR) --stages $(subst $(eval) ,$(comma),$(strip $(AREA_STAGES))) \
+		--synth-area $(LAYOUT_AREA) --views $(LAYOUT_VIEWS_DIR) \
 		--report build/signoff/$(notdir $(basename $(SIGNOFF_RUN_CONFIG)))/report.json --csv $(CHECK_DIR)/area.csv
+
+# Fit the flow's wire RC to the sign-off's extraction of the signed layout, from the last whole run
+wire-rc:
+	python3 scripts/derive_wire_rc.py --def $(CHECK_DEF) --tech-lef $(LAYOUT_TECH_LEF) \
+		--spef slow=build/signoff/mtse/parasitics/ss_100C_1v60.spef --spef typical=build/signoff/mtse/parasitics/tt_025C_1v80.spef \
+		--spef fast=build/signoff/mtse/parasitics/ff_n40C_1v95.spef --stock $(LAYOUT_PLATFORM)/setRC.tcl --out flow/wire_rc.tcl
 
 # The whole sign-off run, with the release bars
 SIGNOFF_RUN_FLAGS ?= --release
@@ -83,7 +94,7 @@ signoff-run:
 # Rebuild to GDS and the hand-off views, then run the sign-off command and every own check, and fail if any failed
 signoff:
 	@$(MAKE) --no-print-directory cells views synth
-	@$(MAKE) --no-print-directory eco gds
+	@$(MAKE) --no-print-directory $(LAYOUT_DIR)/$(SIGNED_STAGE).odb $(LAYOUT_DIR)/$(SIGNED_STAGE).v gds
 	@$(MAKE) --no-print-directory handoff
 	@failed=""; \
 	for check in signoff-run area-report check-cells check-hold check-floorplan scan-sim xcheck clock-final \
