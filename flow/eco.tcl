@@ -1,10 +1,9 @@
 # ECO on the routed layout, timed on the sign-off's own parasitics
 #
-# The flow's own extraction reads less resistance and capacitance than the sign-off's, whose slow
-# corner takes maximum RC, so paths with long wires can meet timing in the flow and miss it in the
-# sign-off. This stage reads the parasitics that a sign-off run extracted from the finished layout,
-# repairs slew, load, setup and hold on them, legalizes only new and changed cells, routes the
-# changed nets again and fills the rows.
+# The flow's extraction follows the sign-off's within about 0.1 ns, but not exactly. This stage reads
+# the parasitics that a sign-off run extracted from the finished layout, repairs slew, load, setup and
+# hold on them, legalizes only new and changed cells, routes the changed nets again and fills the rows.
+# ECO_FROM and ECO_TO name the stages it reads and writes, for a second round on its own result.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -13,7 +12,9 @@ set parasitics_dir [setting_from_env ECO_PARASITICS ""]
 if {$parasitics_dir eq "" || ![file isdirectory $parasitics_dir]} {
     error "ECO_PARASITICS names no folder of sign-off parasitics: '$parasitics_dir'"
 }
-open_stage_modes final
+set eco_from [setting_from_env ECO_FROM final]
+set eco_to [setting_from_env ECO_TO eco]
+open_stage_modes $eco_from
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -68,5 +69,5 @@ lassign [antenna_rounds eco [file join $layout_dir reports eco_drc.rpt]] markers
 filler_placement $fill_cells
 connect_supplies
 check_placement
-save_stage eco
+save_stage $eco_to
 if {$markers || $antennas} { error "the ECO left $markers routing markers and $antennas antenna violations" }

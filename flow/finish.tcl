@@ -56,3 +56,10 @@ foreach scene [get_scenes] {
         [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
 }
 close $handle
+
+# Report the worst slew and load against their limits over the scenes
+with_output_to_variable text { report_check_types -max_slew -max_capacitance -digits 4 }
+set handle [open [file join $layout_dir reports final_electrical.rpt] w]
+puts $handle "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
+puts $handle $text
+close $handle

@@ -74,14 +74,14 @@ proc layout_regions {{mouth_depth ""}} {
     return $regions
 }
 
-# Cell area over free area in each region, taps included, fill left out
+# Cell area over free area in each region, taps included, fill and spares left out
 proc region_densities {regions} {
     set block [ord::get_db_block]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set used [lrepeat [llength $regions] 0.0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller]} continue
+        if {[$master isBlock] || [$master isFiller] || [is_spare $inst]} continue
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

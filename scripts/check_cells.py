@@ -292,7 +292,7 @@ def report(source, cells, approved, macros):
 def main():
     parser = argparse.ArgumentParser(description="Fail on any instance outside the approved cell list")
     parser.add_argument("--approved", default="build/cells/approved.txt")
-    parser.add_argument("--netlist", default="build/layout/eco.v")
+    parser.add_argument("--netlist", default="build/layout/final.v")
     parser.add_argument("--def", dest="def_file", help="the layout's DEF, for the fill, decap and tap cells")
     parser.add_argument("--macro", action="append", help="an allowed macro (default: the two SRAMs)")
     arguments = parser.parse_args()

@@ -227,8 +227,10 @@ foreach {name density} [region_densities $regions] {
 # Scan chains: count, balance, ends, domains grouped with a lock-up latch at each change
 set chains [trace_scan_chains $scan_chains]
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop_master [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![is_scan_flop_master [[$inst getMaster] getName]]} continue
+    if {[is_spare $inst]} { incr spare_flops } else { incr scan_flops }
 }
 set lengths {}
 set chain_faults [llength $faults]
@@ -271,7 +273,7 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 if {[llength $chains] != $scan_chains} { fault "[llength $chains] scan chains, not $scan_chains" }
 if {[tcl::mathop::+ {*}$lengths] != $scan_flops} { fault "chains hold [tcl::mathop::+ {*}$lengths] of $scan_flops scan flops" }
 if {$longest - $shortest > $scan_balance * $longest} { fault "chains of $shortest to $longest flops differ by over [expr {100 * $scan_balance}]%" }
-if {[llength $faults] == $chain_faults} { pass "$scan_chains chains of $shortest to $longest flops, domains grouped, lock-up latches at each change" }
+if {[llength $faults] == $chain_faults} { pass "$scan_chains chains of $shortest to $longest flops, domains grouped, lock-up latches at each change, $spare_flops spare flops left out" }
 
 # Routing layers: the flow's settings and any wires in the layout
 set allowed {met1 met2 met3 met4}

@@ -69,7 +69,7 @@ def read_lef(paths):
 
 def main():
     parser = argparse.ArgumentParser(description="Fail when hold buffers take the given share of the cell area or more")
-    parser.add_argument("--netlist", default="build/layout/eco.v")
+    parser.add_argument("--netlist", default="build/layout/final.v")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' sizes")
     parser.add_argument("--limit", type=float, default=0.08)
     parser.add_argument("--pattern", default=HOLD_NAME, help="name of a hold buffer")

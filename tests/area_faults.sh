@@ -8,21 +8,21 @@ synth_area=${SYNTH_AREA:-build/synth/area.txt}
 report=${SIGNOFF_REPORT:-build/signoff/mtse/report.json}
 views=${VIEWS_DIR:-build/views}
 out=${FAULTS_DIR:-build/area_faults}
-stages="floorplan pdn taps scan_swap spares global_place scan_stitch place cts post_cts route final eco"
+stages=${AREA_STAGES:-floorplan pdn taps scan_swap spares global_place scan_stitch place cts post_cts route final}
 passed=0
 failed=0
 
 # Stop when the layout to break is missing, since nothing could then be shown; older layouts have no spares stage
 for file in "$synth_area" "$report" $(for stage in $stages; do [ "$stage" = spares ] || echo "$layout/$stage.def"; done); do
   if [ ! -r "$file" ]; then
-    echo "FAIL  inputs: $file is missing (make eco, then a sign-off run)"
+    echo "FAIL  inputs: $file is missing (make final, then a sign-off run)"
     exit 1
   fi
 done
 rm -rf "$out" && mkdir -p "$out"
 
 breakdown() {
-  python3 scripts/area_breakdown.py --views "$views" "$@"
+  python3 scripts/area_breakdown.py --views "$views" --stages "$(echo $stages | tr ' ' ,)" "$@"
 }
 
 # Expect a command to fail, and on the fault that was put in

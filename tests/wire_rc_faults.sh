@@ -8,7 +8,7 @@ rm -rf "$out" && mkdir -p "$out"
 passed=0
 failed=0
 
-layout_def=${WIRE_RC_DEF:-build/layout/eco.def}
+layout_def=${WIRE_RC_DEF:-build/layout/final.def}
 parasitics=${WIRE_RC_PARASITICS:-build/signoff/mtse/parasitics}
 spef=$parasitics/ss_100C_1v60.spef
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd
