@@ -1,19 +1,19 @@
 Telluride-MTSE integration notes
 ================================
 
-`mtse` is delivered as one routed hard block. Every signal pin is on met2 at its north edge, its
-supplies are met5 straps that continue the chip's grid, and it uses met1 to met4 over its whole
-area, so no chip signal may be routed across it. What the block does at its ports and registers is
-specified in the interface description (Telluride-MTSE interface), and how it is built in the
-specification and the physical design. These notes cover what you need to place it, connect it,
-bring it up and test it.
+`mtse` is delivered as one routed hard block with nine SRAM macros inside. Every signal pin is on
+met2 at its north edge, its supplies are met5 straps that continue the chip's grid, and it uses
+every layer up to met5 over its whole area. What it does at its ports and registers is specified
+in the interface description (Telluride-MTSE interface), and how it is built in the specification
+and the physical design (Telluride-MTSE specification, Telluride-MTSE physical design). These
+notes are for a chip team that did not build it.
 
 Ports
 -----
 
 The pins run west to east in the order below, which is the neighbouring receiver logic's order.
-Port delays count from the block's mean clock arrival at its registers, so the block's own
-insertion delay is not charged to them. Minimum delays are 0 ns throughout.
+Port delays count from the block's mean clock arrival at its registers (see Clocks), so the
+block's own insertion delay is not charged to them. Minimum delays are 0 ns throughout.
 
 .. list-table::
    :header-rows: 1
@@ -50,133 +50,379 @@ insertion delay is not charged to them. Minimum delays are 0 ns throughout.
      - 10 ns input and output delay in shift
      - buf_2, 20 fF on outputs
 
-clk stands on the block's vertical centre line. The pitch is finer east of it than west of it, and
-the physical design gives the rule (Telluride-MTSE physical design, Pins). Take the pin positions
-from the block's LEF.
+clk stands on the block's vertical centre line, at x = 1,145.17 µm from its west edge. Each pin is
+0.28 µm wide and 1 µm long, on a met2 track, and the pitch is 12.88 µm west of clk and 2.76 µm
+east of it, so the 175 pins span x = 720.13 µm to 1,534.33 µm. The pin-order file of the hand-off
+gives the centre of every pin and the LEF its shape (see Hand-off views).
+
+Placement
+---------
+
+The outline is 2,290.34 µm by 1,430.72 µm, long edge north, and the core lies 10.88 µm inside the
+south and north edges and 18.40 µm inside the west and east edges. Place the block in R0. A mirror
+about the x axis would put the pins on the south edge, and one about the y axis would reverse their
+order, so neither is allowed. Put the block's south edge 13.6 µm below the centre line of one of
+your VDD straps, so that its straps fall on your met5 grid (see Supply connection). Its met2 tracks
+lie 0.23 µm east of its west edge and every 0.46 µm after that, so place it where they fall on your
+own met2 tracks.
+
+The abstract obstructs every layer from the wells to met5 over the whole outline, except at the
+pins. No wire of yours may cross the block, on met5 neither, and you reach the pins on met2 from
+the north. The margins between the core and the outline carry the block's own routing, which can
+run close to the outline, and its met5 straps end on the west and east edges. Keep your cells and
+wires at least 1.6 µm (met5's minimum spacing, the largest of met1 to met5) from the outline on
+every side, except your met2 wires to the pins and your met5 straps that join the block's.
+
+Supply connection
+-----------------
+
+The supplies are VDD and VSS at 1.8 V, and the block's supply pins are its met5 straps. Counted
+from the block's south edge, the VDD straps are centred at 13.6 µm and every 27.2 µm above, up to
+1,400.8 µm, and the VSS straps at 27.2 µm and every 27.2 µm above, up to 1,414.4 µm. Each strap is
+1.6 µm wide and runs from the west edge to the east edge (Telluride-MTSE physical design, Power
+grid). Run your straps up to the block's west and east edges at the same height and width, so that
+each joins the block's strap end to end, and feed every strap at both ends.
+
+The specification allows a static drop of 3% on each rail. In a hierarchy that limit is shared out
+between the levels, because their drops add, so the block takes 1% as its own share from its strap
+ends inward and leaves 2% to your grid up to those ends.
+
+========================================  ===========================  ===========================
+Part of the drop on each rail             Share of 1.8 V               Drop
+========================================  ===========================  ===========================
+The specification's limit                 3%                           54 mV
+The block's share                         1%                           18 mV
+Your share, up to the strap ends          2%                           36 mV
+The block's measured drop (estimate)      0.213%                       3.8 mV
+========================================  ===========================  ===========================
+
+The measured drop is the static drop on the worse rail at tt_025C_1v80 in runs/signoff-03.rst,
+at the power of the testbench's workload run on the routed netlist. That power was
+84.3 mW, 56.3 mW of it in the SRAMs, where the plan assumed
+76 mW (each SRAM at the specification's 4 mW and 40 mW in the standard cells). The sign-off holds
+each supply ideal over the whole of the block's met5 pins, which cover every strap from end to end,
+so the figure leaves out the drop along the straps from your feed at their ends. The plan puts that
+part at about 4.5 mV for a strap fed at both ends and about 16 mV for one fed at one end only
+(Telluride-MTSE physical design, Power grid). The two parts together make the block's own drop,
+which its 1% share must cover.
 
 Clocks
 ------
 
-clk runs at 76.8 MHz and cfg_clk at 50 MHz. The two are asynchronous, and the block crosses between
-them only through four-phase handshakes with two-stage synchronizers. In scan shift both pins must carry the same tester
-clock, at 25 MHz or slower, because the shift constraints time the two together.
+clk runs at 76.8 MHz and cfg_clk at 50 MHz, asynchronous to each other, and in scan shift both
+pins carry one tester clock (see Scan). Balance your clk and cfg_clk to the block's mean clock
+arrival at its registers, at each corner. The port budgets count from that arrival, and the
+sign-off holds every port register of the block within 500 ps of it on clk and 600 ps on cfg_clk.
+The mean is taken midway between early and late arrival over the clock's registers, with the SRAM
+clock pins and the clock gates left out. The block delays its cfg_clk tree to about the mean
+arrival of clk, because scan shift times both pins as one clock.
 
-The block's clk tree has an insertion delay of at most 3.5 ns and a skew of at most 0.7 ns at every
-corner, counted over all its register and SRAM clock pins. Balance your own clk tree to the block's
-mean arrival, which its Liberty views carry for each corner. The cfg_clk tree is small and lies in
-the north band only.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Limit
+   * - clk mean arrival
+     - 3.061
+     - 1.683
+     - 1.114
+     -
+   * - cfg_clk mean arrival
+     - 3.067
+     - 1.698
+     - 1.132
+     -
+   * - clk insertion delay
+     - 3.347
+     - 1.857
+     - 1.235
+     - 3.5
+   * - clk skew
+     - 0.678
+     - 0.368
+     - 0.251
+     - 0.7
+
+The mean arrivals are the sign-off's own figures in runs/signoff-03.rst. Insertion delay and
+skew come from `make clock-final` on the same layout and count every register and SRAM clock pin on
+clk, the insertion delay being the latest arrival. They are estimates, because the SRAM clock pins
+rest on typical-only models. The Liberty models give the latency as the min_clock_tree_path and
+max_clock_tree_path arcs of clk and cfg_clk, tabulated against the slew at the pin. The mean that
+you balance to is not in the models, so take it from this table.
 
 Resets and bring-up
 -------------------
 
 rst_n resets the clk domain and cfg_rst_n the cfg_clk domain. Both are active low, take effect at
-once and are released through a synchronizer, so each reset ends at the second rising edge of its
-own clock after the pin rises. Keep both clocks running while a reset is low, and hold each reset
-low for at least its minimum length from the interface description (Resets). You may assert and
-release the two in any order. The first transfer that a port accepts is at the third rising edge
-of its clock after its reset pin rises. A register-port access to the taper window waits without an
-acknowledge while the clk domain is still in reset and completes after it.
+once and are released through a two-stage synchronizer, so each reset ends at the second rising
+edge of its own clock after the pin rises. Keep both clocks running while a reset is low. Hold
+rst_n low for at least two rising edges of clk (longer than 26.04 ns) and cfg_rst_n for at least
+two rising edges of cfg_clk (longer than 40 ns). What each reset clears is listed in the interface
+description (Telluride-MTSE interface, Resets).
 
-Program the block over the register port in this order:
+You may assert and release the two resets in any order, together or apart. At power-up, assert
+both while both clocks run, then release them. Counting the first rising edge after a reset pin
+rises as edge 1, the block ignores what it samples at edge 2 or earlier, and a port accepts its
+first transfer at edge 3 of its own clock.
+
+The memories have no reset, so the taper memory holds nothing valid after power-up. Program the
+block over the register port in this order:
 
 #. Read ID (0x002) and check that it returns 0x4D545345.
+#. Read STATUS (0x001) until bit 4 (clk domain in reset) reads 0. A taper-window access made
+   before then is held without an acknowledge until the clk-domain reset ends.
 #. Write the 512 words of the taper memory at 0x200 to 0x3FF, in the layout of the specification
-   (Taper memory layout).
+   (Telluride-MTSE specification, Taper memory layout).
 #. Write LEAK0 to LEAK3 (0x004 to 0x007) with μ_k = 1 − λ_k as IEEE 754 single-precision values.
 #. Write CTRL (0x000) with enable = 1.
-#. Poll STATUS (0x001) until running (bit 1) reads 1.
+#. Read STATUS until running (bit 1) reads 1.
 
 The run starts at the clk edge where the block first sees the enable while idle, and the first
 sample accepted from that edge on becomes run sample 0. running reads 1 a few cfg_clk cycles later,
-so start the sample stream after it if your first frame must begin at a known sample. One spectrum
-of bins 0 to 511 then leaves on the spectrum port for every 256 samples.
+so start the sample stream after it if your first frame must begin at a known sample. With at most
+one sample every 60 clk cycles, one spectrum of bins 0 to 511 then leaves for every 256 samples.
 
-To change the tapers or LEAK registers, write CTRL with enable = 0 and poll STATUS until busy
-(bit 0) reads 0. The spectra already started still leave. A write to the taper window or to LEAK
-while busy is 1 is acknowledged and ignored, and it sets STATUS.rejected (bit 3). If spec_ready is
-held low long enough, frames are dropped, DROPS counts them and STATUS.dropped (bit 2) is set.
-Write 1 to bit 2 or 3 of STATUS to clear it.
+To change the tapers or the LEAK registers, write CTRL with enable = 0 and wait until STATUS.busy
+(bit 0) reads 0. A write to them while busy is 1 is acknowledged and ignored, and sets
+STATUS.rejected (bit 3).
+
+Either reset may be asserted alone at any time. rst_n alone loses the spectra in progress, and a
+run starts again when it ends if CTRL.enable is still 1. cfg_rst_n alone clears CTRL and LEAK, so
+the run ends as on a write of 0. An access caught by a reset ends as the interface description
+states (Telluride-MTSE interface, Where two requests meet).
 
 Scan
 ----
 
-In shift, drive test_mode and scan_en to 1 and clock both clock pins from the tester clock. Chain i
-runs from scan_in[i] to scan_out[i], and the eight chains are balanced to within 1% of the longest.
-The chains are stitched during layout, so only the routed netlist holds them, and the RTL ties
-scan_out low. Lock-up latches inside the chains cover each change between the two clock domains,
-so you need no skew control between the two pins beyond their common source. In test_mode each
-synchronized reset follows its pin directly, so the tester controls both resets.
+The block has full scan in eight chains. They are stitched during layout, so only the routed
+netlist holds them, and the RTL ties scan_out low.
 
-Only the functional and shift modes are timed. Apply capture pulses at the shift rate or slower,
-and mask what the first stage of every synchronizer captures, because the paths between clk and
-cfg_clk are not timed in capture.
+=========================  ========================================================================
+Item                       Value
+=========================  ========================================================================
+Chains                     8, chain i from scan_in[i] to scan_out[i]
+Scan flops in a chain      821 to 822, within 1% of the longest
+Lock-up latches            1, sky130_fd_sc_hd__dlxtn_1, named
+                           scan_lockup_<chain>_<n>
+Shift clock                25 MHz (40 ns) on both clk and cfg_clk, from one tester clock
+test_mode, scan_en         both 1 in shift, both 0 in functional operation
+=========================  ========================================================================
 
-Power and placement
--------------------
+To shift, hold test_mode and scan_en at 1, hold rst_n and cfg_rst_n high, and clock both pins from
+the tester clock. In test_mode each synchronized reset is replaced by its pin, so a reset pin taken
+low clears the flops at once and breaks the shift. scan_en is also the test enable of every unit
+clock gate, so every gated branch runs in shift.
 
-The supplies are VDD and VSS at 1.8 V. The block's supply pins are its met5 straps, 1.6 µm wide at
-a pitch of 27.2 µm for each net. A VDD strap starts 13.6 µm above the block's south edge, and each
-VSS strap lies 13.6 µm above a VDD strap. Place the block with its origin on a multiple of 27.2 µm
-in your met5 grid, so that your straps continue through the block's. Feed the straps at their west
-and east ends.
+Within a chain the flops of each clock domain are grouped, so a chain changes domain at most once.
+A lock-up latch clocked by the launching flop's clock stands at each change and gives the hop half
+a shift period of hold margin. No chain ends on a synchronizer's first stage, and each first stage
+is followed in its chain by its own second stage.
 
-The specification allows a static drop of 3% on each rail. The block takes 1% of that as its own
-share, measured from the strap ends, and its estimated drop is about 0.3% (6 mV on each rail), with
-each SRAM taken at 4 mW and the standard cells at 40 mW. Your grid must deliver the supply to the
-strap ends within the remaining 2%.
+The shift constraints time every path at 25 MHz with both pins in phase, the functional data paths
+between clk and cfg_clk included, because the scan flops' data checks do not depend on scan_en. A
+capture pulse at the shift rate or slower, from the same tester clock, is therefore covered by that
+timing. Both constraint sets hold scan_en constant, so its own tree is not timed, and you must
+change it only while both clocks are stopped. The nine SRAMs are in no chain, so mask the read-data
+registers beside them in capture unless your pattern writes and reads the memory first.
+
+Note that a scan test can overwrite the SRAMs. Their address, control and write-data registers are
+scan flops, and the macros are clocked during shift with whatever the chains hold, so write the
+taper memory again after every scan test.
+
+Spare cells
+-----------
+
+The layout carries clusters of spare cells for a later metal-only change. The flow places them
+after the scan swap and before global placement, about 1% of the standard-cell area in all, shared
+out over the regions in proportion to the logic that a trial placement puts in each. Every cluster
+holds one sky130_fd_sc_hd cell for each role: conb_1 (tie), nand2_1 (nand2_a, nand2_b), nor2_1
+(nor2_a, nor2_b), inv_1 (inv_a), inv_2 (inv_b), mux2_1 (mux2), a21o_1 (and_or), buf_2 (buf_a),
+buf_4 (buf_b) and sdfxtp_1 (flop).
+
+A cell is named spare_<n>_<role>, where n numbers the cluster. Every input of every cell in a
+cluster is tied to the cluster's own net spare_<n>_tie_lo, driven by the LO output of its conb_1,
+and every output is open. The flop's clock, scan enable and scan input are tied low too, so it is
+on no clock tree and in no chain. Every spare cell is LOCKED in place, and the spare gates and the
+tie nets are marked do-not-touch, so that repair leaves them alone.
+
+==============================  ==========================================================
+Region                          Clusters
+==============================  ==========================================================
+North band                      3
+West half-spine                 19
+East half-spine                 18
+Channels of the west column     4
+Channels of the centre column   1
+Channels of the east column     4
+Total                           49 (4,108 µm²)
+==============================  ==========================================================
+
+A metal-only change is made by the block team as a script on the signed-off database, with the RTL
+change that it implements beside it:
+
+#. Find the cluster nearest the logic that changes. The DEF of the signed-off layout lists every
+   spare_<n>_<role> with its location in its COMPONENTS section.
+#. Clear the do-not-touch mark of the cells and the tie net that you use, disconnect the inputs
+   that you need from spare_<n>_tie_lo, and connect them and the output to the changed nets. Leave
+   every other input on the tie net.
+#. Route the touched nets again without moving any cell. Only mcon, met1 to met4 and the vias
+   between them change.
+#. Run the whole sign-off again, with the equivalence checks against the changed RTL, and the
+   project's own checks.
+#. Write every hand-off view again and run its checks (see Hand-off views).
+
+A spare flop that is used must have its clock joined to the nearest leaf net of its tree, where
+it adds a sink, so measure the clock figures again with `make clock-final`. It stays out of the
+scan chains. After the change you receive a new GDS, netlist, SPEF and Liberty models, and the
+LEF and pin-order file are written and checked again, though the pins and straps do not move.
 
 Hand-off views
 --------------
 
-`make handoff` builds every view from a clean checkout into build/handoff/, from the layout that
-the sign-off judges (the ECO's layout). The timing models and SPEF rest on the sign-off command's
-own extraction of that layout: maximum RC at ss_100C_1v60, minimum RC at ff_n40C_1v95 and typical
-RC at tt_025C_1v80, from a run of its timing checks alone, which must pass.
+`make handoff` writes every view into build/handoff/ from the layout that the sign-off judges, the
+ECO's layout in build/layout/. The timing models and the SPEF rest on the sign-off's own extraction
+of that layout, with maximum RC at ss_100C_1v60, typical RC at tt_025C_1v80 and minimum RC at
+ff_n40C_1v95, from a run of its timing checks alone, which must pass. CORNER below stands for each
+of the three corners.
 
-.. list-table::
-   :header-rows: 1
+=============================  ====================================================================
+File                           Contents
+=============================  ====================================================================
+mtse.gds                       The routed block merged with the kit's cells and the SRAM macros,
+                               with the pin shapes on the drawing datatype too, so that your wires
+                               reach them as metal
+mtse.lef                       Outline, met2 pins with their antenna data, met5 straps as the VDD
+                               and VSS pins, and every layer from the wells to met5 obstructed
+                               over the outline outside the pins
+mtse_CORNER.lib                One cell with the input checks, clock-to-output arcs, clock
+                               latency, pin loads and limits at that corner
+mtse_CORNER.sdc                The functional constraints without their drivers and loads, from
+                               which that corner's model was written
+mtse.v                         The routed Verilog netlist with its scan chains and spare cells,
+                               without fill, decap and tap cells
+mtse_CORNER.spef               The sign-off's parasitics at that corner
+mtse_func.sdc, mtse_shift.sdc  The block's functional and shift constraints as signed off
+mtse_pins.csv                  The pin order, written by scripts/write_pin_order.py
+mtse_approved_cells.txt        The approved-cell list
+approved_cells.py              The script that derives that list from the installed kit
+=============================  ====================================================================
 
-   * - View
-     - Target
-     - Contents
-   * - GDS
-     - make gds
-     - mtse.gds: the routed block, merged with the kit's cells and the SRAM macros
-   * - LEF
-     - make lef
-     - mtse.lef: outline, met2 pins on the north edge, met5 supply straps as VDD and VSS pins, and
-       every layer from the wells to met5 blocked over the die outside the pins
-   * - Liberty
-     - make lib
-     - mtse_ss_100C_1v60.lib, mtse_tt_025C_1v80.lib, mtse_ff_n40C_1v95.lib: one cell with the
-       port checks, clock-to-output arcs, clock tree delays, pin loads and limits at each corner
-   * - Netlist
-     - make eco
-     - mtse.v: the routed Verilog netlist, scan chains included, without fill, decap and tap cells
-   * - SPEF
-     - make spef
-     - mtse_CORNER.spef: the sign-off's parasitics at each corner
-   * - SDC
-     - make handoff
-     - mtse_func.sdc and mtse_shift.sdc, copies of constraints/func.sdc and shift.sdc
+Each corner's model is written in a session of its own with that corner's Liberty alone, because
+with several corners loaded a fast view can take the slow corner's clock-to-output delays and hide
+hold misses at your level. The models are written without set_driving_cell and set_load, so that
+your own drivers and loads apply and no driving cell is counted into every arc. They cover the
+functional mode only, so time scan shift flat at your level with mtse.v, the SPEF and
+mtse_shift.sdc. The SRAM arcs inside them are estimates (see Estimates).
 
-Each corner's timing model is written in a session of its own with that corner's Liberty alone,
-because with several corners loaded a fast view can take the slow corner's clock-to-output delays
-and hide hold misses at your level. The models are written from the functional constraints
-without their set_driving_cell and set_load lines, so that your own drivers and loads apply and
-no driving cell is counted into every arc. The writer leaves out path exceptions that name
--through or -to points, which in the functional constraints are the bound and the hold exemption
-of scan_out and the bounds between the two clocks, so a model can be tighter than the block's own
-constraints at those points; time them flat with the netlist and SPEF where that matters. The
-SRAM arcs inside the models are estimates (see Estimates).
+The pin-order file is comma-separated with one header line. It has a row for each signal pin, west
+to east, then one for each met5 strap, south to north, with the centre, width and length in µm from
+the block's south-west corner. It is written only if every pin is one shape on the north edge, with
+the interface description's direction, in the order of the Ports table above.
 
-The approved-cell script (scripts/approved_cells.py) derives the yield-approved cell list from the
-installed kit, and the routed netlist holds no cell outside it.
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off judges the layout, not the views, so three scripts of the project, in scripts/, hold
+the views to it. Each fails when it cannot read an input.
+
+============================  ======================================================================
+Check                         What it compares
+============================  ======================================================================
+Abstract                      The LEF against the routed DEF: the size and origin against the die
+(check_abstract.py)           area, the class and foreign cell, every pin's name, direction, use,
+                              layer and rectangle to the database unit, every met5 strap inside its
+                              supply pin, and obstructions that cover the outline, with the pins,
+                              on every routing layer that the layout uses
+Timing models                 At each corner, the model in a one-instance wrapper against flat
+(check_timing_model.tcl)      timing of the routed netlist on the same SPEF, under the functional
+                              constraints with their drivers and loads. It compares the setup and
+                              hold of every input, the latest and earliest clock-to-output delay of
+                              every output and the clock latency at the port registers. It fails
+                              where a model is optimistic by more than 2% of the arc or 10 ps,
+                              whichever is larger, and lists where it is pessimistic and every
+                              exception that the model loses.
+Off-list cells                Every cell of mtse.v against mtse_approved_cells.txt. The copy of
+(check_cells.py)              approved_cells.py, run again on the installed kit, must then write
+                              the same list.
+============================  ======================================================================
+
+Exceptions that the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer drops every exception that names -to or -through points. From the functional
+constraints it drops the 13 ns bound and the hold exemption of scan_out, and the 13 ns bounds and
+hold exemptions between clk and cfg_clk, and the case analysis leaves test_mode and scan_en without
+arcs. The latency-free bounds from scan_in, rst_n and cfg_rst_n become setup arcs that carry the
+block's insertion delay, and their hold exemptions stand.
+
+Add these lines to your functional constraints. They are written for an instance u_mtse whose clk
+and cfg_clk pins carry your clocks clk and cfg_clk, so change the names to yours:
+
+.. code-block:: tcl
+
+    # Block mode
+    set_case_analysis 0 [get_pins u_mtse/test_mode]
+    set_case_analysis 0 [get_pins u_mtse/scan_en]
+
+    # Block scan outputs
+    # scan_out carries no data in functional operation, so it is bounded to one clk period
+    # and has no hold requirement.
+    set_max_delay 13.0 -ignore_clock_latency -through [get_pins {u_mtse/scan_out[*]}]
+    set_false_path -hold -through [get_pins {u_mtse/scan_out[*]}]
+
+    # Crossings between clk and cfg_clk
+    # The clocks are asynchronous and the block's crossings end in synchronizers or held registers,
+    # so paths between them are bounded to one clk period with no hold check.
+    set_max_delay 13.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+    set_max_delay 13.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+    set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+The last four lines cover every path between the two clocks at your level. Where your own logic
+between them needs other exceptions, narrow these lines with -through at the block's pins.
 
 Estimates
 ---------
 
-The SRAM macros have a Liberty view at the typical corner only. Every SRAM figure at ss_100C_1v60
-and ff_n40C_1v95 is therefore the typical figure with a 10% derate, and is an estimate. This covers
-the SRAM access and setup arcs in the block's own timing and in its Liberty views, the slack of the
-half-cycle SRAM read path, the SRAM power of 4 mW each, and the static drop above.
+The SRAM macros have a Liberty view at the typical corner only. Their timing at ss_100C_1v60 and
+ff_n40C_1v95 is the typical figure with a 10% derate, and their power in the sign-off rests on the
+typical view and on the specification's 4 mW for each memory. These figures are therefore
+estimates:
+
+- the SRAM arcs at the slow and fast corners, in the block's timing and in its Liberty models
+- the slack of the half-cycle read path from dout to its register
+- the clock insertion delay and skew on clk, which count the SRAM clock pins
+- the block's power and the static IR drop that rests on it
+
+What the sign-off did not check
+-------------------------------
+
+The block passed every check of its sign-off in runs/signoff-03.rst. These points were left out
+of it or only partly covered:
+
+- Metal density. The DRC deck ran without its density rules, and the block's GDS holds no metal
+  fill. Check density at your level with the block's area as it stands.
+- Crosstalk. No check analyses it, so setup and hold rest on the extracted parasitics without
+  crosstalk delay or noise.
+- Electromigration and dynamic drop. The IR check is static, and no check judges current density.
+  It holds the block's drop to the full 3%, so the 1% share rests on the figure in Supply
+  connection.
+- Equivalence with the RTL. The rtl check compares the final netlist with the RTL only with
+  scan_en and test_mode at 0 and without scan_out, and 536 of 20,322 compare points
+  rest on random cycles. The final netlist is proved equal to the synthesized one, and the placed
+  netlist to the RTL by the project's own equivalence check.
+- Crossings. The crossing check is structural, and it leaves Gray coding, pulse widths and the
+  stability of held data to the testbench. It does not search the shift mode.
+- Scan. The project simulates a shift through every chain on the final netlist. It generates no
+  test patterns, so no fault coverage is known, and capture is timed only as far as the shift
+  constraints reach (see Scan).
+- Clock slew. The 150 ps limit at the clock pins is judged at the typical corner only, and the slow
+  and fast corners are held to the 0.5 ns design limit.
+- Power. The activity comes from a simulation without cell delays, so glitch power is left out.
+- The SRAM macros. They are the kit's, and DRC and LVS take them as black boxes.
+- The testbench. Five mutants of the RTL survive it. Four are proved equivalent, and the fifth
+  rests on a written bound on a bin's power (Telluride-MTSE, Status).
+- The hand-off views. They are held to the layout only by the checks of the views above.

@@ -184,21 +184,94 @@ run the full height of the core below the band.
    * - Half-spines
      - capture, taper multiply, sequencer and output FIFO at the top, the FFT engine beside the
        banks, the eigenspectrum unit and the lanes in the south half
-     - 0.65
+     - 0.66
    * - Channels
      - each memory's wrapper registers beside its pins, lanes in the side channels, FFT logic in
        the centre channels
      - 0.50
 
-A density is the placed cell area (taps and repair buffers included, fill left out) over the
-region's area. The region check reads it after placement. On met1 to met4, a design at 68% after
+A density is the placed cell area (taps and repair buffers included, fill and spare cells left
+out) over the region's area. The region check reads it after placement. On met1 to met4, a design at 68% after
 the clock tree and hold repair has routed cleanly and one at 74% has not, and the tree and hold
-buffers add about three points after placement. The channels and the band also carry the macro
+buffers add about three points after placement. The half-spines' ceiling was 0.65 until the flow
+took its wire values from the sign-off's extraction: the repair at placement then adds 9% of the
+cell area, and the east half-spine stands at 0.653. It routed with no marker and passed the
+sign-off's routing check at that density (runs/signoff-03.rst), and the ceiling is now 0.66.
+The channels and the band also carry the macro
 pins' and the ports' wiring, so they are held lower. Note that the plan's unit estimates put about
 0.43 mm² of placed cells in the units assigned to the half-spines, against about 0.37 mm² of room
 at their ceiling, so the lanes must also fill the side channels and the FFT engine the centre
 channels. Soft placement blockages 30 µm deep cover both open ends of every channel, where its
 routes leave for the half-spines.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells for metal-only changes are placed and locked before global placement
+(flow/spares.tcl), so that every later stage works around them. A trial global placement
+measures the logic in each region, and clusters are shared out in proportion to it until their
+area reaches 1% of the netlist's standard-cell area at scan area. Each cluster stands in one row
+and holds twelve cells, enough for a small logic change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+   * - tie
+     - sky130_fd_sc_hd__conb_1, with a free site on each side
+   * - nand2_a, nand2_b
+     - sky130_fd_sc_hd__nand2_1
+   * - nor2_a, nor2_b
+     - sky130_fd_sc_hd__nor2_1
+   * - inv_a, inv_b
+     - sky130_fd_sc_hd__inv_1, sky130_fd_sc_hd__inv_2
+   * - mux2
+     - sky130_fd_sc_hd__mux2_1
+   * - and_or
+     - sky130_fd_sc_hd__a21o_1
+   * - buf_a, buf_b
+     - sky130_fd_sc_hd__buf_2, sky130_fd_sc_hd__buf_4
+   * - flop
+     - sky130_fd_sc_hd__sdfxtp_1, clock tied low
+
+A cell is named spare_CLUSTER_ROLE. Every input of a cluster, the flop's clock, data, scan data
+and scan enable included, is tied to the LO output of the cluster's own tie cell through the net
+spare_CLUSTER_tie_lo, and every output is left open. The gates and the tie nets are held against
+repair. The scan stitch leaves the spare flops out, and since their clock is a constant, the clock
+tree does not reach them. The utilization figure and the hold-buffer share leave the spares out and
+report them apart, and the off-list check counts them like every other cell.
+
+.. list-table:: Spare clusters by region (run of flow/spares.tcl on the netlist of commit 50e721d)
+   :header-rows: 1
+
+   * - Region
+     - Logic in the trial placement (µm²)
+     - Clusters
+   * - North band
+     - 24,118
+     - 3
+   * - West half-spine
+     - 158,002
+     - 19
+   * - East half-spine
+     - 157,975
+     - 18
+   * - West column channels (two)
+     - 31,359
+     - 4
+   * - Centre column, south channel
+     - 8,179
+     - 1
+   * - East column channels (two)
+     - 31,600
+     - 4
+   * - All
+     - 411,233
+     - 49 (588 cells, 4,108 µm²)
+
+The two centre channels between memories carry no logic during global placement and get no
+cluster.
 
 Pins
 ~~~~
@@ -243,8 +316,8 @@ strap of each net, so the 40 µm minimum suffices. Where a met5 strap crosses th
 macro ring of its own net, a via4 joins them, about 15 crossings per net on each side of a macro.
 In a channel, no met4 strap stands in front of the facing memory's signal pins, because they are
 reached on met4 from the channel. The rails there are fed at both ends of the pin span, up to
-about 450 µm apart. The block's supply pins are its met5 straps, and the chip feeds them at their
-west and east ends.
+about 450 µm apart. The block's supply pins are its met5 straps, which the chip's own met5 straps
+continue, fed at their west and east ends.
 
 The static drop below is an estimate of this plan. It takes each SRAM at 4 mW (the specification's
 figure, resting on typical-only models) and 40 mW for the standard cells until the workload's
@@ -268,8 +341,10 @@ power run gives a figure, 76 mW in all, or 42 mA on each rail at 1.8 V.
 
 Fed from one end only, the met5 strap alone would drop about 16 mV. Both figures lie well within
 the specification's 3%. The block claims 1% of it as its own share, and the chip must deliver the
-supply to the strap ends within the rest. For the block's sign-off figure to mean that share, the
-feed points are set at the strap ends on the west and east edges, not along the straps.
+supply to the strap ends within the rest. The sign-off configuration holds the block to that 1% as a goal.
+Its static drop check feeds each supply over the whole of the block's met5 pins, which cover every
+strap from end to end, so its figure leaves out the drop along the straps, which the table above
+puts at 4.5 mV (0.25%) for straps fed at both ends.
 
 Clock tree
 ----------
@@ -303,61 +378,34 @@ within about 0.4 ns at the slow corner.
 Insertion delay is at most 3.5 ns and skew at most 0.7 ns at every corner, over every register and
 SRAM clock pin on clk. The sign-off command's figures leave the SRAM pins out, so the project's
 clock script (scripts/clock_report.tcl) measures both limits on every layout, together with each
-read-data register's arrival against its macro's. The estimate below comes from the kit's Liberty
-tables for the path to the farthest sink, with 0.23, 0.20 and 0.17 fF/µm of wire at ss, tt and ff
-and the wires' resistance neglected (under 10 ps a segment). A trial tree on the first floorplan
-replaces it.
+read-data register's arrival against its macro's.
 
-.. list-table::
+.. list-table:: Clock tree as built on clk, every register and SRAM clock pin
    :header-rows: 1
 
-   * - Stage (plan estimate, ns)
-     - ss_100C_1v60
-     - tt_025C_1v80
-     - ff_n40C_1v95
-   * - Root pair at the pin, driving both band segments (700 µm)
-     - 0.44
-     - 0.24
-     - 0.16
-   * - Trunk head to the first tap (460 µm)
-     - 0.41
-     - 0.22
-     - 0.15
-   * - First to second tap (465 µm)
-     - 0.39
-     - 0.21
-     - 0.14
-   * - Second tap to the south end (440 µm)
-     - 0.35
-     - 0.19
-     - 0.13
-   * - Branch through a channel (300 µm) with its inverter
-     - 0.39
-     - 0.21
-     - 0.14
-   * - Unit clock gate
-     - 0.46
-     - 0.23
-     - 0.14
-   * - Leaf clkbuf_8 to about 24 flops
-     - 0.42
-     - 0.23
-     - 0.15
-   * - Registers, farthest
-     - 2.9
-     - 1.5
-     - 1.0
-   * - SRAM clock pins, farthest (one clkbuf_2 more)
-     - 3.2
-     - 1.7
-     - 1.1
+   * - Layout
+     - ss_100C_1v60 insertion / skew
+     - tt_025C_1v80 insertion / skew
+     - ff_n40C_1v95 insertion / skew
+   * - runs/signoff-02.rst (platform wire values)
+     - 3.093 / 0.487 ns
+     - 1.787 / 0.319 ns
+     - 1.249 / 0.242 ns
+   * - runs/signoff-03.rst (fitted wire values, spares)
+     - 3.347 / 0.678 ns
+     - 1.857 / 0.368 ns
+     - 1.235 / 0.251 ns
 
-The same path built from inverter pairs at every stage comes to about 3.4 ns at the slow corner,
-so single inverters are used along the trunk. The leaf stage above gives 128 ps of slew at the
-clock pins at the typical corner, inside the sign-off command's 150 ps. The tree builder must keep
-every leaf at least that light.
+Both rows come from `make clock-final` on the layout that the run record names, and are estimates
+because the SRAM clock pins rest on typical-only models. On the second layout the latest sink is
+the clock pin of u_capture_ram1 at every corner. With the fitted wire values the tree builder sees the clock wires' real
+resistance (1.70 Ω/µm with vias at the slow corner, against the platform's met3 value of
+0.157 Ω/µm), and the tree came out 0.25 ns longer and with 0.19 ns more skew at the slow corner,
+within 0.15 and 0.02 ns of the limits. Single inverters are used along the trunk, because pairs
+lengthen it, and the leaves stay light enough for the sign-off command's 150 ps clock slew at
+the typical corner (114 ps on the layout of runs/signoff-03.rst).
 
-The tree as built differs from this estimate in its shape. Below the pin, one clkinv_8 for each
+Below the pin, one clkinv_8 for each
 half of the die drives the head of its half-spine and a band driver. Each half-spine's trunk
 reaches four taps, every one four inverters from the pin, and the band has two more. At each tap
 stand a copy of each unit's clock gate for the unit's registers there and a clkbuf_8 for the
@@ -365,11 +413,7 @@ ungated registers, 26 branches in all, and the tree builder works below each bra
 read-data registers of a memory go to the tap nearest its clock pin, and the memory's clock pin
 hangs on the leaf of the nearest of them through a clkbuf_2, with one more buffer where the lag
 would fall under 8% of the arrival. Early branches are padded with clkbuf_2 cells, and cfg_clk is
-delayed to the mean arrival of clk, because shift mode times both pins as one tester clock. The
-routed tree of the signed-off layout measures 3.093 ns of insertion and 0.487 ns of skew at the
-slow corner, 1.787 and 0.319 ns at the typical corner and 1.249 and 0.242 ns at the fast corner
-(`make clock-final` on the layout of runs/signoff-02.rst; estimates, since the SRAM clock pins rest
-on typical-only models).
+delayed to the mean arrival of clk, because shift mode times both pins as one tester clock.
 
 cfg_clk
 ~~~~~~~
@@ -422,6 +466,311 @@ budgets themselves are listed in the integration notes (Telluride-MTSE integrati
 Every crossing between clk and cfg_clk has a `set_max_delay` of at most 13 ns that ignores clock
 latency, and no hold check.
 
+Wire parasitics
+~~~~~~~~~~~~~~~
+
+Placement, the clock tree and global routing time the layout on estimated wires. The estimates
+take their resistance and capacitance from flow/wire_rc.tcl, which sets every routing layer and
+via layer with set_layer_rc and the signal and clock wires with set_wire_rc, at the slow, typical
+and fast corners. The values are fitted to the sign-off's own extraction of a routed layout, so
+that an estimate reads about what the sign-off will read. The file is written by
+scripts/derive_wire_rc.py from a routed DEF and the sign-off's SPEF of each corner::
+
+    python3 scripts/derive_wire_rc.py --def build/layout/eco.def \
+        --tech-lef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+        --spef slow=build/signoff/mtse/parasitics/ss_100C_1v60.spef \
+        --spef typical=build/signoff/mtse/parasitics/tt_025C_1v80.spef \
+        --spef fast=build/signoff/mtse/parasitics/ff_n40C_1v95.spef \
+        --stock $FLOW_HOME/platforms/sky130hd/setRC.tcl --out flow/wire_rc.tcl
+
+`make wire-rc` runs it on the signed layout and the sign-off's parasitics of the last whole run.
+Run it again after a sign-off of a layout that differs much from the last one, and commit the
+file. It takes about 10 s for 58,000 nets on two threads.
+
+Method
+^^^^^^
+
+For each net, the script sums the routed length on each layer and counts the cuts on each via
+layer from the DEF's regular wiring, and reads the total capacitance and the sum of the
+resistances from the SPEF. The total includes the coupling capacitance, about half of it, because
+the timer counts coupling as capacitance to ground. Pin capacitance is not in it (the SPEF says
+PIN_CAP NONE). The capacitance per micron of each layer, and the resistance per micron of each
+layer and per cut of each via layer, are then found by least squares over the signal nets. Each
+net is weighted by one over the square root of its measured value, so that every micron of wire
+counts alike and neither the many short nets nor the few longest ones decide alone.
+
+* Nets shorter than 10 µm are left out. They make up 45% of the nets but 5% of the wire, and
+  their resistance is mostly vias.
+* Clock nets are left out of the fit. They are the nets that the DEF marks USE CLOCK, which are
+  exactly those reached from clk and cfg_clk through buffers, inverters and clock gates (853).
+* A net whose measured value lies more than five robust standard deviations (1.4826 times the
+  median absolute deviation) from the fit is rejected, and the fit is repeated until no more nets
+  are rejected.
+* A layer with less than 0.5% of the fitted length or cuts gets the platform's value times the
+  fitted ratio of its neighbouring layer, and the script says so. li1, met5 and via4 carry no
+  signal wiring, so their values only serve where a net happens to use them.
+* The script stops when R² of a fit falls under 0.95 or the fitted sum of the fitted nets is off
+  by more than 5%.
+
+set_wire_rc takes the mean of the layer values, weighted by the length that signal or clock nets
+run on each layer. The clock's capacitance is scaled by the ratio of the clock nets' own measured
+to fitted sums (0.90), because the tree's wider spacing lowers its coupling. The placement
+estimate puts no via along a wire and one met1 to met2 via at each pin, so the resistance per
+micron gets the via resistance per micron of the nets of 100 µm and more, less that one via per
+pin.
+
+Values
+^^^^^^
+
+The values below were fitted to the signed-off layout of runs/signoff-02.rst and its sign-off
+extraction at each corner. Values marked with an asterisk are the platform's, scaled as above.
+
+.. list-table:: Capacitance (fF/µm)
+   :header-rows: 1
+
+   * - Layer
+     - Share of length
+     - Platform
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - li1
+     - 0
+     - 0.150
+     - 0.172*
+     - 0.162*
+     - 0.143*
+   * - met1
+     - 33.2%
+     - 0.172
+     - 0.198
+     - 0.187
+     - 0.165
+   * - met2
+     - 29.2%
+     - 0.136
+     - 0.181
+     - 0.155
+     - 0.139
+   * - met3
+     - 23.0%
+     - 0.215
+     - 0.236
+     - 0.226
+     - 0.196
+   * - met4
+     - 14.6%
+     - 0.148
+     - 0.221
+     - 0.203
+     - 0.181
+   * - met5
+     - 0
+     - 0.154
+     - 0.230*
+     - 0.212*
+     - 0.188*
+   * - Signal wires
+     -
+     - 0.172 (met1)
+     - 0.204
+     - 0.188
+     - 0.166
+   * - Clock wires
+     -
+     - 0.215 (met3)
+     - 0.191
+     - 0.174
+     - 0.156
+
+.. list-table:: Resistance (Ω/µm, vias Ω per cut)
+   :header-rows: 1
+
+   * - Layer
+     - Platform
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - li1
+     - 71.8
+     - 134.9*
+     - 100.2*
+     - 75.8*
+   * - met1
+     - 0.893
+     - 1.678
+     - 1.247
+     - 0.943
+   * - met2
+     - 0.893
+     - 1.673
+     - 1.244
+     - 0.941
+   * - met3
+     - 0.157
+     - 0.231
+     - 0.170
+     - 0.126
+   * - met4
+     - 0.157
+     - 0.230
+     - 0.170
+     - 0.126
+   * - met5
+     - 0.0178
+     - 0.0262*
+     - 0.0193*
+     - 0.0143*
+   * - mcon
+     - 9.25
+     - 9.47
+     - 9.42
+     - 9.39
+   * - via
+     - 4.50
+     - 4.76
+     - 4.70
+     - 4.65
+   * - via2
+     - 3.37
+     - 3.58
+     - 3.54
+     - 3.51
+   * - via3
+     - 0.377
+     - 3.55
+     - 3.51
+     - 3.49
+   * - via4
+     - 0.0058
+     - 0.055*
+     - 0.054*
+     - 0.054*
+   * - Signal wires
+     - 0.893 (met1)
+     - 1.549
+     - 1.247
+     - 1.034
+   * - Clock wires
+     - 0.157 (met3)
+     - 1.700
+     - 1.458
+     - 1.288
+
+The sign-off extracts vias at 9.3, 4.5, 3.41, 3.41 and 0.38 Ω per cut, and the fitted values lie
+within 6% of these, the rest being the wire under the via's enclosure. Note that the platform's
+via3 and via4 values are a ninth and a sixty-fifth of the sign-off's, and that via4 keeps its
+error here, since no signal net uses it. Vias make up half of the extracted resistance of all
+nets. In the signal value at ss_100C_1v60 they make up a quarter (0.388 of 1.549 Ω/µm), and in
+the clock value almost half (0.781 of 1.700 Ω/µm), since a clock leaf net has many pins.
+
+Fit quality
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Nets fitted (rejected)
+     - Capacitance R²
+     - Capacitance, 5% to 95% of nets
+     - Resistance R²
+     - Resistance, 5% to 95% of nets
+   * - ss_100C_1v60
+     - 30,831 (39)
+     - 0.983
+     - −16.6% to +15.6%
+     - 1.000
+     - −0.9% to +0.9%
+   * - tt_025C_1v80
+     - 30,831 (40)
+     - 0.983
+     - −16.7% to +15.2%
+     - 1.000
+     - −0.8% to +0.7%
+   * - ff_n40C_1v95
+     - 30,831 (49)
+     - 0.986
+     - −15.4% to +13.7%
+     - 1.000
+     - −0.7% to +0.6%
+
+The spread of a single net's capacitance comes from its neighbours, which no per-layer value can
+know. Its resistance follows its length and vias almost exactly.
+
+Read with the flow's LEFs in the router, the signed-off layout estimated from its placement gives
+the figures below against the sign-off's extraction. The long nets' capacitance stays about 11%
+low, because a placement estimate follows the shortest tree while the routes of nets over 30 µm
+run 4 to 10% longer, and long nets run more on met3 and met4, whose capacitance lies above the
+mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement estimate of the layout of runs/signoff-02.rst
+     - Platform values
+     - flow/wire_rc.tcl
+     - Sign-off extraction
+   * - Setup slack, func, ss_100C_1v60
+     - +0.474 ns
+     - +0.061 ns
+     - +0.025 ns
+   * - Hold slack, func, ff_n40C_1v95
+     - +0.075 ns
+     - +0.100 ns
+     - +0.092 ns
+   * - Capacitance of all nets, ss_100C_1v60
+     - 0.80 of the sign-off's
+     - 0.95
+     -
+   * - 200 longest nets, capacitance and resistance, ss_100C_1v60
+     - 0.76 and 0.61
+     - 0.89 and 1.07
+     -
+   * - 200 longest nets, capacitance and resistance, ff_n40C_1v95
+     - 0.92 and 0.94
+     - 0.87 and 1.11
+     -
+
+Routed extraction
+^^^^^^^^^^^^^^^^^
+
+After detailed routing, the flow extracts each corner with the sign-off's own rule file
+(rules.openrcx.sky130A.max, nom and min.calibre) and the sign-off's cut resistances, and times
+each scene on its own corner's result. On the signed-off layout this reads the sums below, as
+shares of the sign-off's, where the platform's rcx_patterns.rules, extracted once for all
+corners, had read far less resistance at the slow corner and far more capacitance at the fast
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Sign-off, all nets
+     - Platform rules, all nets / 50 largest
+     - Sign-off rules, all nets / 50 largest
+   * - ss_100C_1v60
+     - 505.3 pF, 5,631 kΩ
+     - C 1.026 / 1.011, R 0.824 / 0.737
+     - C 1.057 / 0.979, R 0.968 / 0.970
+   * - tt_025C_1v80
+     - 464.0 pF, 4,884 kΩ
+     - C 1.117 / 1.074, R 0.949 / 0.914
+     - C 1.036 / 0.955, R 0.973 / 0.972
+   * - ff_n40C_1v95
+     - 409.9 pF, 4,357 kΩ
+     - C 1.265 / 1.224, R 1.064 / 1.102
+     - C 1.031 / 0.952, R 0.977 / 0.975
+
+With the same rule files, the router's current extraction engine still read 0.15 to 0.6 fF more
+than the sign-off's on each net under 30 µm, so its routed setup slack at the slow corner read
+0.16 ns below the sign-off's on that layout (−0.135 ns against +0.025 ns) and 0.12 ns below on the
+layout before the ECO (−0.214 ns against −0.091 ns). The flow therefore selects the router's
+extraction engine of the release that the sign-off runs (tools/extraction.tcl), which read
+−0.016 ns and −0.083 ns on the same two layouts, and within 0.005 ns for hold at the fast corner.
+The correlation of the flow with the sign-off on the layout of this flow is recorded in
+runs/correlation-01.rst.
+
 Timing closure
 ~~~~~~~~~~~~~~
 
@@ -432,17 +781,20 @@ Closure runs in four places, each on better wires than the one before:
    stage was built from ripple adders and placement found it 1.37 ns short
    (runs/layout-place-03.rst).
 2. After the clock tree, repair of slew and load, setup at both corners, area recovery and hold
-   repair with a 0.1 ns margin, on placement estimates.
+   repair with a 0.1 ns margin, on placement estimates with the wire values above.
 3. During routing, repair on the global routes with a 0.25 ns setup margin, and after detailed
-   routing on the flow's own extraction with 0.1 ns for setup and 0.05 ns for hold.
-4. An ECO on the finished layout (flow/eco.tcl). The flow's extraction reads less RC than the
-   sign-off's slow corner, which takes maximum RC, so a path with a long wire can meet timing in the
-   flow and miss it in the sign-off (0.88 ns on one path of the first routed layout,
-   runs/signoff-01.rst). The ECO reads the parasitics that a sign-off run of the timing checks alone
-   extracted from the finished layout, repairs slew and load with a 10% margin, setup with a
-   0.1 ns margin and without sizing any cell down, slew and load again and then hold. It legalizes
-   only new and resized cells, routes the touched nets again, repairs antennas and fills the rows.
-   The sign-off judges the ECO's layout.
+   routing up to two rounds on the extraction with the sign-off's rules, with 0.1 ns for setup
+   and 0.05 ns for hold. Each round repairs slew and load (with the scan_en and test_mode trees'
+   case analysis lifted), setup without sizing any cell down, slew and load again and then hold,
+   legalizes only new and resized cells and routes only their nets again. A third extraction
+   reports what is left.
+4. An ECO on the finished layout (flow/eco.tcl) with the same steps on the parasitics that a
+   sign-off run of the timing checks alone extracted from that layout, with a 10% slew margin.
+
+On the present layout the rounds of step 3 and the ECO do not close: each round's new repeaters on
+the nets that cross the centre column route far longer than estimated, and the ECO's layout read
+−1.418 ns at the sign-off against −0.519 ns before it. The sign-off therefore judges the finished
+layout before the ECO (runs/closure-01.rst, runs/correlation-01.rst).
 
 Scan
 ----

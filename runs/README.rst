@@ -161,7 +161,78 @@ area without the tap cells.
      - 0
      - 0
      - 531,280
-
+   * - `correlation-01`_, flow against sign-off on the finished layout
+     - fill
+     - −0.431 flow, −0.519 sign-off
+     - −1.217 flow, −1.619 sign-off
+     - +0.083 flow, +0.095 sign-off (ff)
+     - 0
+     - 0 (router)
+     - see `area-02`_
+   * - `closure-01`_, ECO on the sign-off's parasitics
+     - ECO, routed
+     - −1.418 (sign-off), −0.342 by the ECO's own reckoning
+     - −6.049 (sign-off)
+     - +0.095 (ff)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - `closure-01`_, ECO with a higher area price
+     - ECO, detailed route stopped
+     - −0.379 (after setup repair)
+     - −0.866
+     - not run
+     - 0
+     - 19 to 131, not converging
+     - not recorded
+   * - `closure-01`_, lanes moved into their own half-spines
+     - global route, overflow
+     - −1.101 (placed)
+     - −16.085 (placed)
+     - not run
+     - 706 nets over 444 tracks
+     - not run
+     - 462,328 placed
+   * - `closure-01`_, denominators moved beside their reciprocals
+     - global route, overflow
+     - −0.295 (placed)
+     - −2.503 (placed)
+     - not run
+     - 578 nets over 438 tracks
+     - not run
+     - not recorded
+   * - `closure-01`_, placement density 0.66
+     - global route, overflow
+     - +0.135 (placed)
+     - 0 (placed)
+     - not run
+     - 443 nets over 437 tracks
+     - not run
+     - not recorded
+   * - `models-01`_, timing models of the layout of `signoff-02`_
+     - hand-off views
+     - every port arc within 10 ps of flat timing
+     -
+     - insertion optimistic by up to 0.138 ns (no derate)
+     -
+     -
+     -
+   * - `models-02`_, timing models of the layout of `signoff-03`_
+     - hand-off views
+     - every port arc within 10 ps of flat timing
+     -
+     - insertion pessimistic by up to 0.165 ns
+     -
+     -
+     -
+   * - `signoff-03`_, whole sign-off of the finished layout with spares
+     - SIGNOFF OPEN, slack and electrical open
+     - −0.519
+     - −1.619
+     - +0.095
+     - 0
+     - 0
+     - 550,822
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
 .. _layout-cts-trial-01: layout-cts-trial-01.rst
@@ -173,3 +244,10 @@ area without the tap cells.
 .. _signoff-01: signoff-01.rst
 .. _layout-place-03: layout-place-03.rst
 .. _signoff-02: signoff-02.rst
+.. _correlation-01: correlation-01.rst
+.. _closure-01: closure-01.rst
+.. _models-01: models-01.rst
+.. _models-02: models-02.rst
+.. _area-01: area-01.rst
+.. _area-02: area-02.rst
+.. _signoff-03: signoff-03.rst

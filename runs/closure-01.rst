@@ -1,0 +1,102 @@
+closure-01: near-critical endpoints by class, before and after spares and correlated wire values
+==================================================================================================
+
+The func endpoints within 0.1 ns of zero setup slack at ss_100C_1v60 were taken from the
+sign-off's timing reports (timing/func/ss_100C_1v60/sta.tsv and setup.rpt) of two finished layouts
+before their ECO: the layout of runs/signoff-02.rst (platform wire values, no spares), and the
+layout of this change (spare cells, wire values fitted to the sign-off, routed repair in rounds on
+the sign-off's rules, runs/correlation-01.rst). After the ECO of runs/signoff-02.rst only one
+endpoint stood within 0.1 ns (lane 0's u_scale.carry_in, +0.025 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Before: endpoints, worst
+     - After: endpoints, worst
+   * - SRAM read on the half cycle
+     - 0
+     - 0
+   * - Reciprocal
+     - 0
+     - 4, −0.519 ns (lane 1, u_denominator.sum_mantissa[4] to u_reciprocal.remainder_q[1][15])
+   * - Noise sum
+     - 6, −0.091 ns (sigma_q[11] to u_noise.sum_row[6])
+     - 0
+   * - Power conversion
+     - 0
+     - 0
+   * - Ports
+     - 0
+     - 0
+   * - Crossings between clk and cfg_clk
+     - 0
+     - 0
+   * - Others
+     - 2, −0.024 ns (lane 0, u_scale.carry_in and u_square.carry_in)
+     - 2, −0.390 ns (lane 1, term_sum_hold_mantissa[1] to u_ratio.carry_in), and +0.076 ns at the
+       clock gate u_weighting_gate.u_gate_east_3/GATE
+
+Noise sum, before. sigma_q stood in the west half-spine under the gate u_gate_west_1 and u_noise
+in the east one under u_gate_east_0. The path spent 2.9 ns from sigma_q's output through nine
+repeaters across the centre column, then four ripple full adders (fa_1, 1.06 to 1.14 ns each) to
+sum_row. The limit was the wire across the macro field. After the change the placement put u_noise
+(mean x 803 µm) beside sigma_q (791 µm), and no noise-sum endpoint is within 0.1 ns.
+
+Reciprocal, after. The launching register u_denominator.sum_mantissa[4] of lane 1 stands at
+(1,389, 881) µm in the east half-spine, where the rest of lane 1's denominator, scale, square,
+term and weight units are, and the reciprocal's first stage at a mean x of 471 µm in the west
+column's channels, with lane 1's ratio unit. Stage by stage at the sign-off: clock to Q 0.69 ns,
+then 2.8 ns through a clkbuf_2, two inverters and four buf_6 repeaters, one of which drives
+397 fF at 1.22 ns of slew (0.93 and 0.88 ns for it and the next), then the first stage's eight
+full adders (fa_2 0.76 to 0.80 ns, fa_1 0.93 to 1.00 ns) and the candidate select. What limits it
+is wire length across the centre column: the paths into sum_mantissa have 2.6 to 2.9 ns of slack,
+and the reciprocal's logic alone fits the cycle. The ratio path of lane 1 is the same case from
+term_sum_hold_mantissa (east) to u_ratio (west), with 3.5 ns of repeaters.
+
+Cause. The two lanes do not fit in one half-spine each beside the other units. The east
+half-spine holds both lanes' denominator, scale, square and weight units (with u_regs and the leak
+decode nearby), at 0.64 of its 0.65 density ceiling, and one lane's reciprocal and ratio go to the
+channels of a side column. In runs/signoff-02.rst lane 0 was split the same way (reciprocal, ratio
+and term units west, the rest east) and its crossing paths stayed above zero, so the split itself
+was there before; this layout's crossing nets came out of the routed repair rounds with long
+detours.
+
+Attempts, each run through the stage where it was judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Judged at
+     - Result
+   * - ECO on the sign-off's parasitics (flow/eco.tcl, default repair price)
+     - flow's timing on the sign-off's parasitics after repair
+     - −0.519 to −0.342 ns (TNS −1.629 to −0.455), 350 cells changed, 578 nets routed again, routed
+       clean; the layout that the whole sign-off judged (runs/signoff-03.rst)
+   * - ECO with setup repair allowed 20% of area per 1% of period and high effort
+     - flow's timing after setup repair
+     - −0.379 ns; its detailed route of 879 nets had not converged after 4 minutes (19 to 131
+       violations) and was stopped
+   * - Each lane moved into its own half-spine (lane 0 east, lane 1 west) between a first and the
+       timing-driven global placement
+     - global route
+     - placed −1.101 ns; lane 1's denominator and scale stayed near the centre column, and 706
+       nets had to cross the centre column between u_capture_ram1 and u_fft_bank0 over 444
+       tracks: global route stopped with overflow
+   * - Each lane's denominator moved beside its reciprocal between the two placements
+     - global route
+     - placed −0.295 ns, lane 1's denominator 270 µm from its reciprocal, east half-spine at
+       0.662 against its 0.65 ceiling; 578 nets over 438 tracks across the same channel, global
+       route stopped with overflow
+   * - Placement density 0.66 in place of 0.58
+     - global route
+     - placed +0.135 ns, east half-spine at 0.655 against 0.65; 443 nets over 437 tracks across the
+       same channel, global route stopped with overflow
+
+Every placement that keeps a lane together raises the traffic between the half-spines past what
+the centre column's channel between u_capture_ram1 and u_fft_bank0 carries. What is left open: a
+floorplan with more room across the centre column (the outline is frozen), or an RTL change that
+moves the reciprocal's comparisons ahead of the sum register, where 2.6 ns are free, which needs
+the lane's schedule and the function checks reworked. Neither was made. The miss stands in
+signoff/pending with its figure.
