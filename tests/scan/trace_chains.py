@@ -12,6 +12,7 @@ from check_cells import NetlistError, read_netlist  # noqa: E402
 from check_hold_buffers import read_lef  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s[e]?df[a-z]*_[0-9]+$")
+SPARE_NAME = re.compile(r"^spare_[0-9]+_[a-z0-9_]+$")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df[a-z]*_[0-9]+$")
 LATCH = re.compile(r"^sky130_fd_sc_hd__dl[a-z]*_[0-9]+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufbuf)_[0-9]+$")
@@ -168,9 +169,15 @@ def main():
             faults.append("%d chain flops and clock gates take SCE from elsewhere than scan_en, such as %s"
                           % (len(enabled_elsewhere), ", ".join(item.name for item in enabled_elsewhere[:3])))
 
-        # Every flop is a scan flop on a chain
+        # Every flop is a scan flop on a chain, but the spare flops, whose clock and inputs are tied off
         on_chains = {item.name for elements in chains for kind, item, _ in elements if kind == "flop"}
-        scan_flops = [instance.name for instance in design.module.instances if SCAN_FLOP.match(instance.cell)]
+        spare_flops = [instance.name for instance in design.module.instances
+                       if SCAN_FLOP.match(instance.cell) and SPARE_NAME.match(instance.name)]
+        scan_flops = [instance.name for instance in design.module.instances
+                      if SCAN_FLOP.match(instance.cell) and not SPARE_NAME.match(instance.name)]
+        on_spares = [name for name in spare_flops if name in on_chains]
+        if on_spares:
+            faults.append("%d spare flops are on a chain, such as %s" % (len(on_spares), ", ".join(on_spares[:3])))
         plain_flops = [instance.name for instance in design.module.instances if PLAIN_FLOP.match(instance.cell)]
         left_out = [name for name in scan_flops if name not in on_chains]
         if left_out:
@@ -188,7 +195,8 @@ def main():
                   % (index, len(flops), len(latches), flops[0].name if flops else "-", flops[-1].name if flops else "-"))
             if not flops:
                 faults.append("chain %d holds no flop" % index)
-        print("trace_chains: %d of %d scan flops on %d chains" % (len(on_chains), len(scan_flops), len(chains)))
+        print("trace_chains: %d of %d scan flops on %d chains, %d spare flops left out"
+              % (len(on_chains), len(scan_flops), len(chains), len(spare_flops)))
 
         # The stitch stage's own count must agree
         if arguments.record:
