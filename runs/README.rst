@@ -209,6 +209,14 @@ area without the tap cells.
      - 443 nets over 437 tracks
      - not run
      - not recorded
+   * - `closure-01`_, launch registers moved beside the reciprocal and ratio units
+     - global route, overflow
+     - −1.180 (placed)
+     - −18.533 (placed)
+     - not run
+     - 878 nets over 436 tracks
+     - not run
+     - 456,637 placed
    * - `models-01`_, timing models of the layout of `signoff-02`_
      - hand-off views
      - every port arc within 10 ps of flat timing

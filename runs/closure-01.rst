@@ -94,8 +94,22 @@ Attempts, each run through the stage where it was judged:
      - placed +0.135 ns, east half-spine at 0.655 against 0.65; 443 nets over 437 tracks across the
        same channel, global route stopped with overflow
 
+   * - Registers that launch into each lane's reciprocal and ratio units (the denominator's sum,
+       the weight and term sum holds, the estimate history and the selects, 135 a lane) moved to the
+       middle of the unit they feed before legalization, since the paths into them have 1.7 to 11 ns
+       to spare
+     - global route
+     - placed −1.180 ns; 878 nets over 436 tracks across the same channel, global route stopped
+       with overflow
+
 Every placement that keeps a lane together raises the traffic between the half-spines past what
-the centre column's channel between u_capture_ram1 and u_fft_bank0 carries. What is left open: a
+the centre column's channel between u_capture_ram1 and u_fft_bank0 carries.
+
+The same channel explains why the routed repair rounds and the ECO leave new misses. Their new
+repeaters on crossing nets are legalized in that channel, and the router, short of tracks there,
+takes their nets the long way round: in the finished layout net106221 joins two repeaters 130 µm
+apart (load_slew112032 at (883, 919) µm and load_slew112033 at (1,013, 922) µm) with 2,089 µm of
+wire, and net106204 joins two 150 µm apart with 2,377 µm. Those nets carry the worst slews. What is left open: a
 floorplan with more room across the centre column (the outline is frozen), or an RTL change that
 moves the reciprocal's comparisons ahead of the sum register, where 2.6 ns are free, which needs
 the lane's schedule and the function checks reworked. Neither was made. The miss stands in

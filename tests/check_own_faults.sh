@@ -87,7 +87,7 @@ if [ ! -r "$netlist" ] || [ ! -r build/cells/approved.txt ]; then
     echo "FAIL  final layout checks: $netlist or build/cells/approved.txt is missing"
     failed=$((failed + 1))
   else
-    echo "skip  final layout checks: $netlist or build/cells/approved.txt is missing (make eco cells)"
+    echo "skip  final layout checks: $netlist or build/cells/approved.txt is missing (make final cells)"
   fi
 else
   mkdir -p "$out/final"
