@@ -260,10 +260,10 @@ Channels of the east column     4
 Total                           49 (4,108 µm²)
 ==============================  ==========================================================
 
-A metal-only change is made by the block team as a script on the signed-off database, with the RTL
+A metal-only change is made by the block team as a script on the judged database, with the RTL
 change that it implements beside it:
 
-#. Find the cluster nearest the logic that changes. The DEF of the signed-off layout lists every
+#. Find the cluster nearest the logic that changes. The DEF of the judged layout lists every
    spare_<n>_<role> with its location in its COMPONENTS section.
 #. Clear the do-not-touch mark of the cells and the tie net that you use, disconnect the inputs
    that you need from spare_<n>_tie_lo, and connect them and the output to the changed nets. Leave
@@ -283,9 +283,11 @@ Hand-off views
 --------------
 
 `make handoff` writes every view into build/handoff/ from the layout that the sign-off judges, the
-ECO's layout in build/layout/. The timing models and the SPEF rest on the sign-off's own extraction
-of that layout, with maximum RC at ss_100C_1v60, typical RC at tt_025C_1v80 and minimum RC at
-ff_n40C_1v95, from a run of its timing checks alone, which must pass. CORNER below stands for each
+finished layout build/layout/final.def at present. The timing models and the SPEF rest on the
+sign-off's own extraction of that layout, with maximum RC at ss_100C_1v60, typical RC at
+tt_025C_1v80 and minimum RC at ff_n40C_1v95, from a run of its timing checks alone, which must pass
+or have its misses listed as open. The block is not signed off (Telluride-MTSE, Status), so the
+views of this layout carry its open setup and slew misses. CORNER below stands for each
 of the three corners.
 
 =============================  ====================================================================
@@ -304,7 +306,7 @@ mtse_CORNER.sdc                The functional constraints without their drivers 
 mtse.v                         The routed Verilog netlist with its scan chains and spare cells,
                                without fill, decap and tap cells
 mtse_CORNER.spef               The sign-off's parasitics at that corner
-mtse_func.sdc, mtse_shift.sdc  The block's functional and shift constraints as signed off
+mtse_func.sdc, mtse_shift.sdc  The block's functional and shift constraints as the sign-off reads them
 mtse_pins.csv                  The pin order, written by scripts/write_pin_order.py
 mtse_approved_cells.txt        The approved-cell list
 approved_cells.py              The script that derives that list from the installed kit

@@ -77,8 +77,21 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
     repair_timing -hold -hold_margin $routed_hold_margin
     report_scenes "routed round $round repaired"
     legalize_changes $before "routed round $round"
-    unroute_changes $before "routed round $round"
-    global_route -end_incremental
+    if {$routed_repair_reroute_all} {
+        # Route every net again from the global routes: rerouting only the changed nets took repeaters
+        # legalized in the crowded centre channel the long way round (2,089 um for 130 um)
+        global_route -end_incremental
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -congestion_iterations $route_congestion_iterations \
+            -congestion_report_file [file join $layout_dir reports route_congestion.rpt]
+    } else {
+        unroute_changes $before "routed round $round"
+        global_route -end_incremental
+    }
     detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
         -output_drc [file join $layout_dir reports route_drc.rpt]
     puts "routed round $round: [detailed_route_num_drvs] markers left"

@@ -149,6 +149,7 @@ set design_wire_length 1000
 set routed_setup_margin 0.1
 set routed_hold_margin 0.05
 set routed_repair_rounds 3
+set routed_repair_reroute_all 1
 set hold_buffer_share 0.08
 
 # Routing
