@@ -78,11 +78,12 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
     report_scenes "routed round $round repaired"
     legalize_changes $before "routed round $round"
     if {$routed_repair_reroute_all} {
-        # Route every net again from the global routes: rerouting only the changed nets took repeaters
-        # legalized in the crowded centre channel the long way round (2,089 um for 130 um)
+        # Route every signal net again from the global routes: rerouting only the changed nets took
+        # repeaters legalized in the crowded centre channel the long way round (2,089 um for 130 um).
+        # The clock nets keep their wires, since routing them again moved the skew by 25 ps.
         global_route -end_incremental
         foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }

@@ -2,40 +2,49 @@ closure-01: near-critical endpoints by class, before and after spares and correl
 ==================================================================================================
 
 The func endpoints within 0.1 ns of zero setup slack at ss_100C_1v60 were taken from the
-sign-off's timing reports (timing/func/ss_100C_1v60/sta.tsv and setup.rpt) of two finished layouts
-before their ECO: the layout of runs/signoff-02.rst (platform wire values, no spares), and the
-layout of this change (spare cells, wire values fitted to the sign-off, routed repair in rounds on
-the sign-off's rules, runs/correlation-01.rst). After the ECO of runs/signoff-02.rst only one
-endpoint stood within 0.1 ns (lane 0's u_scale.carry_in, +0.025 ns).
+sign-off's timing reports (timing/func/ss_100C_1v60/sta.tsv and setup.rpt) of three finished
+layouts before any ECO: the layout of runs/signoff-02.rst (platform wire values, no spares), the
+layout of runs/signoff-03.rst (spare cells, wire values fitted to the sign-off, routed repair in
+rounds on the sign-off's rules that routed only the changed nets again, runs/correlation-01.rst),
+and the layout of runs/signoff-04.rst, whose rounds route every net again. After the ECO of
+runs/signoff-02.rst only one endpoint stood within 0.1 ns (lane 0's u_scale.carry_in, +0.025 ns).
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Before: endpoints, worst
-     - After: endpoints, worst
+     - runs/signoff-02.rst before its ECO: endpoints, worst
+     - runs/signoff-03.rst (changed nets routed again): endpoints, worst
+     - runs/signoff-04.rst (every net routed again): endpoints, worst
    * - SRAM read on the half cycle
+     - 0
      - 0
      - 0
    * - Reciprocal
      - 0
      - 4, −0.519 ns (lane 1, u_denominator.sum_mantissa[4] to u_reciprocal.remainder_q[1][15])
+     - 0
    * - Noise sum
      - 6, −0.091 ns (sigma_q[11] to u_noise.sum_row[6])
      - 0
+     - 0
    * - Power conversion
+     - 0
      - 0
      - 0
    * - Ports
      - 0
      - 0
+     - 0
    * - Crossings between clk and cfg_clk
+     - 0
      - 0
      - 0
    * - Others
      - 2, −0.024 ns (lane 0, u_scale.carry_in and u_square.carry_in)
      - 2, −0.390 ns (lane 1, term_sum_hold_mantissa[1] to u_ratio.carry_in), and +0.076 ns at the
        clock gate u_weighting_gate.u_gate_east_3/GATE
+     - 0; the worst endpoint is that clock gate's enable at +0.219 ns
 
 Noise sum, before. sigma_q stood in the west half-spine under the gate u_gate_west_1 and u_noise
 in the east one under u_gate_east_0. The path spent 2.9 ns from sigma_q's output through nine
@@ -43,7 +52,7 @@ repeaters across the centre column, then four ripple full adders (fa_1, 1.06 to 
 sum_row. The limit was the wire across the macro field. After the change the placement put u_noise
 (mean x 803 µm) beside sigma_q (791 µm), and no noise-sum endpoint is within 0.1 ns.
 
-Reciprocal, after. The launching register u_denominator.sum_mantissa[4] of lane 1 stands at
+Reciprocal, in runs/signoff-03.rst. The launching register u_denominator.sum_mantissa[4] of lane 1 stands at
 (1,389, 881) µm in the east half-spine, where the rest of lane 1's denominator, scale, square,
 term and weight units are, and the reciprocal's first stage at a mean x of 471 µm in the west
 column's channels, with lane 1's ratio unit. Stage by stage at the sign-off: clock to Q 0.69 ns,
@@ -105,6 +114,15 @@ Attempts, each run through the stage where it was judged:
 Every placement that keeps a lane together raises the traffic between the half-spines past what
 the centre column's channel between u_capture_ram1 and u_fft_bank0 carries.
 
+   * - Units that the first placement split across the centre column (the weighting's own logic,
+       one lane's reciprocal and ratio, the leak decode, the output unit) gathered on the side that
+       held most of each, between a first and the timing-driven placement
+     - global route
+     - 645 nets over 444 tracks across the same channel, global route stopped with overflow
+   * - The weighting's own logic gathered in the east, beside the lanes
+     - global route
+     - 522 nets over 437 tracks, global route stopped with overflow
+
 The same channel explains why the routed repair rounds and the ECO leave new misses. Their new
 repeaters on crossing nets are legalized in that channel, and the router, short of tracks there,
 takes their nets the long way round: in the finished layout net106221 joins two repeaters 130 µm
@@ -114,3 +132,20 @@ floorplan with more room across the centre column (the outline is frozen), or an
 moves the reciprocal's comparisons ahead of the sum register, where 2.6 ns are free, which needs
 the lane's schedule and the function checks reworked. Neither was made. The miss stands in
 signoff/pending with its figure.
+
+Routing every net again. A repair round that routes every net again from new global routes, in
+place of the changed nets alone, keeps setup positive: the flow read +0.698, +0.095 and +0.366 ns
+at the start of rounds 1 to 3 (against +0.698, −0.732 and −0.431 ns with changed nets alone), and
+the sign-off's timing check read +0.219 ns on the finished layout, with hold at +0.096 ns. The
+flow now does this (`routed_repair_reroute_all`), and setup and hold pass (runs/signoff-04.rst).
+45 pins stay over the slew limit and 2 over their load limit at the slow corner, on nets that
+cross the centre column near y = 920 µm and are taken round it through the band or the channel
+below u_fft_bank0 (about 1.7 to 2.3 mm of wire, 0.9 mm of it on met4, for 0.24 to 0.35 mm between
+their pins). A fourth round brought the slew misses to 36 and left 46 shorts that its detailed
+route could not clear, so the flow keeps three.
+
+Repeaters on the detour. A trial script found the detoured two-pin nets among the violators (11 of
+18 nets) and put a repeater at each end of the wire's run through the band or the channel, then
+routed the touched nets again: the worst slew fell from 2.0 to 1.13 ns, but 58 pins were then
+over the limit, because the repeaters stood where the rows have room, not on the run, and the
+multi-pin nets were left as they were. It was not kept.
