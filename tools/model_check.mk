@@ -15,7 +15,7 @@ MODEL_CHECK_LIB_DIR ?= $(HANDOFF_DIR)
 MODEL_CHECK_SDC ?= $(LAYOUT_SDC)
 MODEL_CHECK_SHIFT_SDC ?= $(LAYOUT_SHIFT_SDC)
 MODEL_CHECK_KIT_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-MODEL_CHECK_MACRO_LEFS ?= $(filter %.lef,$(LAYOUT_VIEWS))
+MODEL_CHECK_MACRO_LEFS ?= $(filter %sram%.lef,$(LAYOUT_VIEWS))
 MODEL_CHECK_MACRO_LIBS ?= $(filter %.lib,$(LAYOUT_VIEWS))
 
 # $(1) step, $(2) corner

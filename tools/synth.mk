@@ -9,6 +9,8 @@ CELL_LEF := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS := $(SRAMS:%=build/views/%.lef)
 SRAM_LIBS := $(SRAMS:%=build/views/%_TT_1p8V_25C.lib)
+PLATFORM_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+RUNTIME_CELL_LEF := build/views/sky130_fd_sc_hd_merged.lef
 
 # Approved cells
 CELL_LISTS := build/cells/approved.txt build/cells/dont_use.txt
@@ -16,10 +18,10 @@ $(CELL_LISTS) &: $(call content,scripts/approved_cells.py)
 	python3 scripts/approved_cells.py --out build/cells
 cells: $(CELL_LISTS)
 
-# Run-time SRAM views
-$(SRAM_LEFS) $(SRAM_LIBS) &: $(call content,scripts/make_views.py)
-	python3 scripts/make_views.py --out build/views
-views: $(SRAM_LEFS) $(SRAM_LIBS)
+# Run-time SRAM views, and the cell LEF that layout reads
+$(SRAM_LEFS) $(SRAM_LIBS) $(RUNTIME_CELL_LEF) &: $(call content,scripts/make_views.py)
+	python3 scripts/make_views.py --out build/views --cell-lef $(PLATFORM_CELL_LEF)
+views: $(SRAM_LEFS) $(SRAM_LIBS) $(RUNTIME_CELL_LEF)
 
 # Design sources, from design.json once it exists
 DESIGN_JSON ?= design.json
