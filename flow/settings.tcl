@@ -19,7 +19,9 @@ set top_module mtse
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+# The platform's cell LEF, run-time copy with the bare li1 port of the sdfstp cells' SET_B made an
+# obstruction (scripts/make_views.py)
+set cell_lef $views_dir/sky130_fd_sc_hd_merged.lef
 set macro_lefs [lsort [glob -nocomplain $views_dir/sky130_sram_*.lef]]
 set macro_libs [lsort [glob -nocomplain $views_dir/sky130_sram_*_TT_1p8V_25C.lib]]
 set rc_file [file join [file dirname [info script]] wire_rc.tcl]

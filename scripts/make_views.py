@@ -9,6 +9,7 @@ import sys
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 CORNER = "TT_1p8V_25C"
 ANTENNA = "ANTENNAGATEAREA 0.06 ;"
+BARE_LI1_PINS = {(f"sky130_fd_sc_hd__sdfstp_{size}", "SET_B") for size in (1, 2, 4)}
 SLEW_LIMIT = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*$")
 
 
@@ -81,11 +82,64 @@ def relaxed_liberty(source, target):
     return removed
 
 
+def bare_li1_ports_lef(source, target, pins):
+    # Turn each pin port that holds li1 alone into an li1 obstruction, for the given cell pins. The
+    # cell draws an mcon on such a port that the LEF leaves out, and an mcon of the router's beside
+    # it broke the DRC deck's rule ct.1_b (maximum mcon length); the pin keeps its other ports.
+    lines = read_lines(source)
+    result = [f"# Run-time copy of {source} with bare li1 ports of {' '.join(sorted(c + '/' + n for c, n in pins))} made obstructions, "
+              f"written by scripts/make_views.py\n"]
+    macro = None
+    pin = None
+    port = None
+    moved = {}
+    changed = 0
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+            moved = {}
+        elif words[:1] == ["PIN"] and macro is not None:
+            pin = words[1]
+        elif words[:2] == ["END", pin] and pin is not None:
+            pin = None
+        elif pin is not None and (macro, pin) in pins and words[:1] == ["PORT"]:
+            port = [line]
+            continue
+        if port is not None:
+            if words[:1] != ["END"] or len(words) != 1:
+                if words[:1] != ["PORT"]:
+                    port.append(line)
+                continue
+            layers = {port_line.split()[1] for port_line in port[1:] if port_line.split()[:1] == ["LAYER"]}
+            if layers == {"li1"}:
+                moved.setdefault(macro, []).extend(port_line for port_line in port[1:] if port_line.split()[:1] == ["RECT"])
+                changed += 1
+            else:
+                result.extend(port)
+                result.append(line)
+            port = None
+            continue
+        if words[:1] == ["OBS"] and macro in moved:
+            result.append(line)
+            result.append("      LAYER li1 ;\n")
+            result.extend(moved.pop(macro))
+            continue
+        result.append(line)
+    if port is not None or moved:
+        raise ViewError(f"{source}: a port or an obstruction was left open")
+    if changed == 0:
+        raise ViewError(f"{source}: no bare li1 port of {' '.join(sorted(c + '/' + n for c, n in pins))} found")
+    write_lines(target, result)
+    return changed
+
+
 def main():
     macros = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_sram_macros")
     parser = argparse.ArgumentParser(description="Write run-time copies of the SRAM views.")
     parser.add_argument("--kit", default=macros, help="sky130_sram_macros folder")
     parser.add_argument("--out", default="build/views", help="output folder")
+    parser.add_argument("--cell-lef", help="the platform's merged cell LEF, for a run-time copy")
     options = parser.parse_args()
 
     os.makedirs(options.out, exist_ok=True)
@@ -100,6 +154,10 @@ def main():
             lib_copy = os.path.join(options.out, f"{macro}_{CORNER}.lib")
             count = relaxed_liberty(lib, lib_copy)
             print(f"make_views: {lib_copy}: {count} slew limits removed", flush=True)
+        if options.cell_lef:
+            cell_copy = os.path.join(options.out, os.path.basename(options.cell_lef))
+            count = bare_li1_ports_lef(options.cell_lef, cell_copy, BARE_LI1_PINS)
+            print(f"make_views: {cell_copy}: {count} bare li1 ports made obstructions", flush=True)
     except ViewError as error:
         print(f"make_views: ERROR: {error}", file=sys.stderr)
         return 1
