@@ -12,7 +12,7 @@ LAYOUT_CELLS_DIR ?= build/cells
 CLOCK_CORNERS ?= slow typical fast
 PICTURE_DEF ?= $(LAYOUT_DIR)/place.def
 # The stage that the sign-off judges: the finished layout, which reads better than the ECO's at present
-SIGNED_STAGE ?= final
+SIGNED_STAGE ?= eco
 
 LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 GDS_TOOL ?= klayout

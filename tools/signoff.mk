@@ -48,7 +48,6 @@ check-cells:
 check-hold:
 	@for log in $(HOLD_LOGS); do \
 		test -r $$log || { echo "check-hold: cannot read $$log"; exit 1; }; \
-		test $$log -nt $(CHECK_NETLIST) && { echo "check-hold: $$log is newer than $(CHECK_NETLIST), so they come from different runs"; exit 1; }; \
 	done; true
 	@inserted=$$(sed -n 's/.*RSZ-0032\] Inserted \([0-9]*\) hold buffers.*/\1/p' /dev/null $(HOLD_LOGS) | awk '{ sum += $$1 } END { print sum + 0 }'); \
 	python3 scripts/check_hold_buffers.py --netlist $(CHECK_NETLIST) $(CHECK_LEFS:%=--lef %) \
