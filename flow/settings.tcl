@@ -57,7 +57,7 @@ set macro_columns {
 set macro_channel_below {west 0 centre 1 east 0}
 
 # Region density targets
-set region_density {band 0.45 spine 0.65 channel 0.50}
+set region_density {band 0.45 spine 0.65 channel 0.51}
 
 # Pins from west to east, all on the north edge
 set pin_layer met2

@@ -6,10 +6,9 @@ design = "design.json"
 # The two shift clocks come from one tester clock, and the shift SDC times them together.
 related_clocks = [["scan_clk", "scan_cfg_clk"]]
 
-# The judged layout is the finished one before the ECO, which is the better of the two at present
-# (runs/closure-01.rst); -D layout=eco judges the ECO's layout
+# The judged layout is the ECO's on the sign-off's parasitics; -D layout=final judges the ECO's input
 [vars]
-layout = "final"
+layout = "eco"
 
 [files]
 synth = "build/synth/mtse.v"

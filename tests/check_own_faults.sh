@@ -81,7 +81,7 @@ expect_failure_on butterfly_bench 'sky130_sram_1kbyte_1rw1r_32x256_8\.v:[0-9]+: 
 # Checks of the signed-off layout, on copies of its netlist. CI builds no routed layout, so there
 # they are skipped and say so; `make signoff` runs them on the layout that it builds.
 layout=${LAYOUT_DIR:-build/layout}
-netlist=$layout/${SIGNED_STAGE:-final}.v
+netlist=$layout/${SIGNED_STAGE:-eco}.v
 if [ ! -r "$netlist" ] || [ ! -r build/cells/approved.txt ]; then
   if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
     echo "FAIL  final layout checks: $netlist or build/cells/approved.txt is missing"
@@ -157,8 +157,8 @@ PY
 import re
 import sys
 text = open(sys.argv[1]).read()
-text, count = re.subn(r"sky130_fd_sc_hd__buf_[0-9]+ (scan_in_buffer_3 \(\.A\(scan_in\[3\]\),\s*)\.X\(",
-                      r"sky130_fd_sc_hd__inv_2 \1.Y(", text, count=1)
+text, count = re.subn(r"sky130_fd_sc_hd__(clk)?buf_[0-9]+ (scan_in_buffer_3 \(\.A\(scan_in\[3\]\),\s*)\.X\(",
+                      r"sky130_fd_sc_hd__inv_2 \2.Y(", text, count=1)
 if count != 1:
     sys.exit("no buffer on scan_in[3]")
 open(sys.argv[2], "w").write(text)
@@ -193,10 +193,10 @@ PY
       failed=$((failed + 1))
     fi
   }
-  expect_pass handoff_faults make --no-print-directory handoff-faults LAYOUT_DIR="$layout" SIGNED_STAGE="${SIGNED_STAGE:-final}"
+  expect_pass handoff_faults make --no-print-directory handoff-faults LAYOUT_DIR="$layout" SIGNED_STAGE="${SIGNED_STAGE:-eco}"
   expect_pass model_faults make --no-print-directory model-faults
   expect_pass area_faults env LAYOUT_DIR="$layout" FAULTS_DIR="$out/area" bash tests/area_faults.sh
-  expect_pass wire_rc_faults env WIRE_RC_DEF="$layout/${SIGNED_STAGE:-final}.def" FAULTS_DIR="$out/wire_rc" \
+  expect_pass wire_rc_faults env WIRE_RC_DEF="$layout/${SIGNED_STAGE:-eco}.def" FAULTS_DIR="$out/wire_rc" \
     REQUIRE_LAYOUT=1 bash tests/wire_rc_faults.sh
 fi
 
