@@ -93,10 +93,10 @@ Part of the drop on each rail             Share of 1.8 V               Drop
 The specification's limit                 3%                           54 mV
 The block's share                         1%                           18 mV
 Your share, up to the strap ends          2%                           36 mV
-The block's measured drop (estimate)      0.213%                       3.8 mV
+The block's measured drop (estimate)      0.233%                       4.2 mV
 ========================================  ===========================  ===========================
 
-The measured drop is the static drop on the worse rail at tt_025C_1v80 in runs/signoff-03.rst,
+The measured drop is the static drop on the worse rail at tt_025C_1v80 in runs/signoff-06.rst,
 at the power of the testbench's workload run on the routed netlist. That power was
 84.3 mW, 56.3 mW of it in the SRAMs, where the plan assumed
 76 mW (each SRAM at the specification's 4 mW and 40 mW in the standard cells). The sign-off holds
@@ -126,27 +126,27 @@ arrival of clk, because scan shift times both pins as one clock.
      - ff_n40C_1v95
      - Limit
    * - clk mean arrival
-     - 3.061
-     - 1.683
-     - 1.114
+     - 2.975
+     - 1.629
+     - 1.076
      -
    * - cfg_clk mean arrival
-     - 3.067
-     - 1.698
-     - 1.132
+     - 2.823
+     - 1.554
+     - 1.031
      -
    * - clk insertion delay
-     - 3.347
-     - 1.857
-     - 1.235
+     - 3.327
+     - 1.836
+     - 1.222
      - 3.5
    * - clk skew
-     - 0.678
-     - 0.368
-     - 0.251
+     - 0.735
+     - 0.402
+     - 0.273
      - 0.7
 
-The mean arrivals are the sign-off's own figures in runs/signoff-03.rst. Insertion delay and
+The mean arrivals are the sign-off's own figures in runs/signoff-06.rst. Insertion delay and
 skew come from `make clock-final` on the same layout and count every register and SRAM clock pin on
 clk, the insertion delay being the latest arrival. They are estimates, because the SRAM clock pins
 rest on typical-only models. The Liberty models give the latency as the min_clock_tree_path and
@@ -402,18 +402,21 @@ estimates:
 What the sign-off did not check
 -------------------------------
 
-The block passed every check of its sign-off in runs/signoff-03.rst. These points were left out
-of it or only partly covered:
+The block's sign-off in runs/signoff-06.rst passed every check but the slew limit, which 12 pins
+miss at the slow corner, and one repeater's load limit, and the project's clock check finds 0.735 ns of skew at that corner
+against 0.7 ns (Telluride-MTSE, Status). Allow for both at your level: the late slews lengthen
+those paths, and setup and hold were met with them in place. These points were left out of the
+sign-off or only partly covered:
 
 - Metal density. The DRC deck ran without its density rules, and the block's GDS holds no metal
   fill. Check density at your level with the block's area as it stands.
 - Crosstalk. No check analyses it, so setup and hold rest on the extracted parasitics without
   crosstalk delay or noise.
 - Electromigration and dynamic drop. The IR check is static, and no check judges current density.
-  It holds the block's drop to the full 3%, so the 1% share rests on the figure in Supply
-  connection.
+  Its limit is the full 3%, and the block's 1% share is held as a goal of the sign-off
+  configuration.
 - Equivalence with the RTL. The rtl check compares the final netlist with the RTL only with
-  scan_en and test_mode at 0 and without scan_out, and 536 of 20,322 compare points
+  scan_en and test_mode at 0 and without scan_out, and 533 of 20,322 compare points
   rest on random cycles. The final netlist is proved equal to the synthesized one, and the placed
   netlist to the RTL by the project's own equivalence check.
 - Crossings. The crossing check is structural, and it leaves Gray coding, pulse widths and the

@@ -184,19 +184,21 @@ run the full height of the core below the band.
    * - Half-spines
      - capture, taper multiply, sequencer and output FIFO at the top, the FFT engine beside the
        banks, the eigenspectrum unit and the lanes in the south half
-     - 0.66
+     - 0.65
    * - Channels
      - each memory's wrapper registers beside its pins, lanes in the side channels, FFT logic in
        the centre channels
-     - 0.50
+     - 0.51
 
 A density is the placed cell area (taps and repair buffers included, fill and spare cells left
 out) over the region's area. The region check reads it after placement. On met1 to met4, a design at 68% after
 the clock tree and hold repair has routed cleanly and one at 74% has not, and the tree and hold
-buffers add about three points after placement. The half-spines' ceiling was 0.65 until the flow
-took its wire values from the sign-off's extraction: the repair at placement then adds 9% of the
-cell area, and the east half-spine stands at 0.653. It routed with no marker and passed the
-sign-off's routing check at that density (runs/signoff-03.rst), and the ceiling is now 0.66.
+buffers add about three points after placement. With the fitted wire values the repair at
+placement adds about 9% of the cell area, and the half-spines stand at 0.617 and 0.627 after
+placement (runs/signoff-05.rst); a placement of runs/signoff-03.rst reached 0.653 in the east one.
+The channels' ceiling was 0.50 until the same layout put 0.509 in the west column's upper channel;
+it routed with no marker and passed the sign-off's routing and DRC checks at that density, and the
+ceiling is now 0.51.
 The channels and the band also carry the macro
 pins' and the ports' wiring, so they are held lower. Note that the plan's unit estimates put about
 0.43 mm² of placed cells in the units assigned to the half-spines, against about 0.37 mm² of room
@@ -395,15 +397,22 @@ read-data register's arrival against its macro's.
      - 3.347 / 0.678 ns
      - 1.857 / 0.368 ns
      - 1.235 / 0.251 ns
+   * - runs/signoff-05.rst (every net routed again in the repair rounds, cell LEF fixed)
+     - 3.327 / 0.735 ns
+     - 1.836 / 0.402 ns
+     - 1.222 / 0.273 ns
 
-Both rows come from `make clock-final` on the layout that the run record names, and are estimates
-because the SRAM clock pins rest on typical-only models. On the second layout the latest sink is
-the clock pin of u_capture_ram1 at every corner. With the fitted wire values the tree builder sees the clock wires' real
-resistance (1.70 Ω/µm with vias at the slow corner, against the platform's met3 value of
-0.157 Ω/µm), and the tree came out 0.25 ns longer and with 0.19 ns more skew at the slow corner,
-within 0.15 and 0.02 ns of the limits. Single inverters are used along the trunk, because pairs
-lengthen it, and the leaves stay light enough for the sign-off command's 150 ps clock slew at
-the typical corner (114 ps on the layout of runs/signoff-03.rst).
+Every row comes from `make clock-final` on the layout that the run record names, and is an
+estimate, because the SRAM clock pins rest on typical-only models. On the later layouts the latest
+sink is the clock pin of u_capture_ram1 at every corner. With the fitted wire values the tree
+builder sees the clock wires' real resistance (1.70 Ω/µm with vias at the slow corner, against the
+platform's met3 value of 0.157 Ω/µm), and the tree came out about 0.25 ns longer and with 0.19 to
+0.25 ns more skew at the slow corner. On the layout of runs/signoff-05.rst the skew is 35 ps over
+the limit there: its earliest register, u_fft_bank0.p0_wdata_q, arrives at 2.593 ns, and the clock
+pin of u_capture_ram1 lags its own registers (3.095 ns) by the hanging buffer, to 3.327 ns. Single
+inverters are used along the trunk, because pairs lengthen it, and the leaves stay light enough for
+the sign-off command's 150 ps clock slew at the typical corner (147 ps on the layout of
+runs/signoff-05.rst).
 
 Below the pin, one clkinv_8 for each
 half of the die drives the head of its half-spine and a band driver. Each half-spine's trunk
@@ -786,15 +795,17 @@ Closure runs in four places, each on better wires than the one before:
    routing up to two rounds on the extraction with the sign-off's rules, with 0.1 ns for setup
    and 0.05 ns for hold. Each round repairs slew and load (with the scan_en and test_mode trees'
    case analysis lifted), setup without sizing any cell down, slew and load again and then hold,
-   legalizes only new and resized cells and routes only their nets again. A third extraction
-   reports what is left.
+   legalizes only new and resized cells and routes every signal net again from new global routes,
+   the clock nets keeping their wires. A third extraction reports what is left.
 4. An ECO on the finished layout (flow/eco.tcl) with the same steps on the parasitics that a
    sign-off run of the timing checks alone extracted from that layout, with a 10% slew margin.
 
-On the present layout the rounds of step 3 and the ECO do not close: each round's new repeaters on
-the nets that cross the centre column route far longer than estimated, and the ECO's layout read
-−1.418 ns at the sign-off against −0.519 ns before it. The sign-off therefore judges the finished
-layout before the ECO (runs/closure-01.rst, runs/correlation-01.rst).
+Routing only the changed nets again, as the ECO does, took new repeaters on the nets that cross
+the centre column far round it, and left new setup and slew misses in every round; the ECO's layout
+read −1.418 ns at the sign-off against −0.519 ns before it (runs/closure-01.rst). Routing every
+signal net again keeps setup met, but about 30 nets that cross the crowded channel between
+u_capture_ram1 and u_fft_bank0 are still taken round it, over the slew limit. The sign-off
+therefore judges the finished layout before the ECO.
 
 Scan
 ----

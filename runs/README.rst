@@ -241,6 +241,54 @@ area without the tap cells.
      - 0
      - 0
      - 550,822
+   * - `signoff-04`_, every net routed again in the repair rounds
+     - SIGNOFF FAIL, DRC (ct.1_b) failed, slew open
+     - +0.272
+     - 0
+     - +0.092
+     - 0
+     - 4 (DRC deck)
+     - 550,666
+   * - `signoff-05`_, cell LEF's SET_B port fixed
+     - SIGNOFF OPEN, slew open
+     - +0.473
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 559,816
+   * - `signoff-06`_, ECO on the sign-off's parasitics of that layout
+     - SIGNOFF OPEN, slew and one load open
+     - +0.344
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 560,146
+   * - `closure-01`_, second ECO round
+     - ECO, routed
+     - −0.286 (sign-off's timing check)
+     - −0.299
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+   * - `closure-01`_, tighter branch balance (0.30 ns) on the placement of `signoff-05`_
+     - routed rounds, finished
+     - −8.371 (flow)
+     - −8.371 (flow)
+     - +0.102 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - `closure-01`_, 0.1 ns skew bound on the tree builder
+     - routed round 1, stopped
+     - +0.877 (flow, round 1)
+     - 0
+     - +0.099 (flow)
+     - 0
+     - not run
+     - not recorded
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
 .. _layout-cts-trial-01: layout-cts-trial-01.rst
@@ -259,3 +307,6 @@ area without the tap cells.
 .. _area-01: area-01.rst
 .. _area-02: area-02.rst
 .. _signoff-03: signoff-03.rst
+.. _signoff-04: signoff-04.rst
+.. _signoff-05: signoff-05.rst
+.. _signoff-06: signoff-06.rst

@@ -6,7 +6,7 @@ sign-off's timing reports (timing/func/ss_100C_1v60/sta.tsv and setup.rpt) of th
 layouts before any ECO: the layout of runs/signoff-02.rst (platform wire values, no spares), the
 layout of runs/signoff-03.rst (spare cells, wire values fitted to the sign-off, routed repair in
 rounds on the sign-off's rules that routed only the changed nets again, runs/correlation-01.rst),
-and the layout of runs/signoff-04.rst, whose rounds route every net again. After the ECO of
+and the layout of runs/signoff-05.rst, whose rounds route every signal net again. After the ECO of
 runs/signoff-02.rst only one endpoint stood within 0.1 ns (lane 0's u_scale.carry_in, +0.025 ns).
 
 .. list-table::
@@ -15,7 +15,7 @@ runs/signoff-02.rst only one endpoint stood within 0.1 ns (lane 0's u_scale.carr
    * - Class
      - runs/signoff-02.rst before its ECO: endpoints, worst
      - runs/signoff-03.rst (changed nets routed again): endpoints, worst
-     - runs/signoff-04.rst (every net routed again): endpoints, worst
+     - runs/signoff-05.rst (every net routed again): endpoints, worst
    * - SRAM read on the half cycle
      - 0
      - 0
@@ -44,7 +44,7 @@ runs/signoff-02.rst only one endpoint stood within 0.1 ns (lane 0's u_scale.carr
      - 2, −0.024 ns (lane 0, u_scale.carry_in and u_square.carry_in)
      - 2, −0.390 ns (lane 1, term_sum_hold_mantissa[1] to u_ratio.carry_in), and +0.076 ns at the
        clock gate u_weighting_gate.u_gate_east_3/GATE
-     - 0; the worst endpoint is that clock gate's enable at +0.219 ns
+     - 0; the worst endpoint of all is lane 1's u_reciprocal.remainder_q[1][14] at +0.473 ns
 
 Noise sum, before. sigma_q stood in the west half-spine under the gate u_gate_west_1 and u_noise
 in the east one under u_gate_east_0. The path spent 2.9 ns from sigma_q's output through nine
@@ -133,19 +133,35 @@ moves the reciprocal's comparisons ahead of the sum register, where 2.6 ns are f
 the lane's schedule and the function checks reworked. Neither was made. The miss stands in
 signoff/pending with its figure.
 
-Routing every net again. A repair round that routes every net again from new global routes, in
-place of the changed nets alone, keeps setup positive: the flow read +0.698, +0.095 and +0.366 ns
-at the start of rounds 1 to 3 (against +0.698, −0.732 and −0.431 ns with changed nets alone), and
-the sign-off's timing check read +0.219 ns on the finished layout, with hold at +0.096 ns. The
-flow now does this (`routed_repair_reroute_all`), and setup and hold pass (runs/signoff-04.rst).
-45 pins stay over the slew limit and 2 over their load limit at the slow corner, on nets that
-cross the centre column near y = 920 µm and are taken round it through the band or the channel
-below u_fft_bank0 (about 1.7 to 2.3 mm of wire, 0.9 mm of it on met4, for 0.24 to 0.35 mm between
-their pins). A fourth round brought the slew misses to 36 and left 46 shorts that its detailed
-route could not clear, so the flow keeps three.
+Routing every net again. A repair round that routes every signal net again from new global
+routes, in place of the changed nets alone, keeps setup positive. On the layout of
+runs/signoff-03.rst the flow read +0.698, +0.095 and +0.366 ns at the start of rounds 1 to 3
+(against +0.698, −0.732 and −0.431 ns with changed nets alone), and the sign-off's timing check
++0.219 ns. The flow now does this (`routed_repair_reroute_all`), with the clock nets keeping their
+wires, since routing them again too took the skew to 0.703 ns. On the layout of runs/signoff-05.rst
+the flow read +1.060, +0.939 and +0.357 ns and the sign-off +0.473 ns, hold +0.096 ns. 31 pins stay
+over the slew limit at the slow corner, on nets that cross the centre column near y = 920 µm and are
+taken round it through the band or the channel below u_fft_bank0 (about 1.7 to 2.3 mm of wire,
+0.9 mm of it on met4, for 0.24 to 0.35 mm between their pins). A fourth round, tried on a copy,
+brought the slew misses from 45 to 36 and left 46 shorts that its detailed route could not clear,
+so the flow keeps three.
 
 Repeaters on the detour. A trial script found the detoured two-pin nets among the violators (11 of
 18 nets) and put a repeater at each end of the wire's run through the band or the channel, then
 routed the touched nets again: the worst slew fell from 2.0 to 1.13 ns, but 58 pins were then
 over the limit, because the repeaters stood where the rows have room, not on the run, and the
 multi-pin nets were left as they were. It was not kept.
+
+ECO on the layout of runs/signoff-05.rst. On that layout the ECO (routing only its changed nets
+again) changed 66 cells and routed 104 nets again, and the sign-off then read 12 pins over the slew
+limit and one repeater over its load limit, with setup at +0.344 ns; the sign-off judges that
+layout (runs/signoff-06.rst). A second ECO round on it, from the sign-off's parasitics of the first
+round's layout, changed 25 cells and left 6 pins over the slew limit, but broke setup in u_capture's
+power sum (−0.286 ns), and was not kept.
+
+Clock skew. On the layout of runs/signoff-05.rst the project's clock check reads 0.735 ns of skew
+at the slow corner, against 0.7 ns. Two tries on copies of its placement: evening the branches to
+within 0.30 ns in place of 0.40 ns added 15 pad buffers but left the same spread (0.757 ns after
+routing) and broke setup in the routed rounds (−8.371 ns); a 0.1 ns skew bound on the tree builder
+left the branches as they were and its routed round stopped. Neither was kept, and the skew stands
+in signoff/pending.

@@ -91,3 +91,49 @@ with 551 and 226 cells changed in rounds 1 and 2), and each round's rerouted net
 mostly new repeaters whose nets routed far longer than estimated. The cause of the setup miss is
 in runs/closure-01.rst. The ECO on the sign-off's parasitics then changed 350 cells and routed
 578 nets again.
+
+On the layout of runs/signoff-05.rst. The repair rounds now route every signal net again, and the
+layout reads a cell LEF in which the sdfstp cells' SET_B has no bare li1 port. The flow's finished
+layout against the sign-off's whole run of the same DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Flow
+     - Sign-off
+   * - Setup WNS, func
+     - ss_100C_1v60
+     - +0.357 ns
+     - +0.473 ns
+   * - Setup WNS, func
+     - ff_n40C_1v95 / tt_025C_1v80
+     - +4.469 ns / not timed
+     - +4.486 ns / +3.529 ns
+   * - Hold WNS, func
+     - ff_n40C_1v95
+     - +0.101 ns
+     - +0.096 ns
+   * - Worst slew, func
+     - ss_100C_1v60
+     - 1.481 ns at load_slew68492/A, 31 pins over
+     - 1.629 ns at load_slew68492/A, 31 pins over
+   * - Capacitance against its limit
+     - ss_100C_1v60
+     - none over
+     - none over
+   * - Clock insertion on clk
+     - ss / tt / ff
+     - 3.327 / 1.836 / 1.222 ns, latest sink
+     - 2.974 / 1.628 / 1.076 ns, mean arrival at the registers
+   * - Clock skew on clk
+     - ss / tt / ff
+     - 0.735 / 0.402 / 0.273 ns, registers and SRAM clock pins
+     - 0.464 ns, the sign-off's clock_skew_ns (registers only)
+
+Here the flow reads setup 0.12 ns more pessimistic than the sign-off, hold within 5 ps, and the
+same 31 pins over the slew limit, with the worst slew 0.15 ns lower. The ECO stage (`make eco`, on
+the sign-off's parasitics of this finished layout) changed 66 cells and routed 104 nets again,
+against 350 cells and 578 nets on the layout of runs/signoff-03.rst, and left 12 pins over the slew
+limit (runs/signoff-06.rst).
