@@ -52,3 +52,9 @@ found the west column's upper channel at 0.509 against its 0.50 ceiling, which i
 (Telluride-MTSE physical design, Half-spines and regions). The hold check no longer compares the
 dates of the repair logs with the netlist: with content stamps a stage rerun with the same result
 leaves its netlist as it was, and that comparison failed on such a run.
+
+Reproduction. `make signoff` from a clean clone of commit cc65e8b, with only PATH set, rebuilt the
+judged layout byte for byte (its eco.def equals the one judged here, the routed rounds and the ECO
+read the same figures). The rest of that run, which ends on the release bars that open items fail,
+is not recorded here. CI (`bash .ci/run`) passed from a clean clone of the same commit in
+14.2 minutes.
