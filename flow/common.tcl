@@ -338,8 +338,12 @@ proc extract_corner {role} {
     file mkdir [file dirname $spef]
     set setup [setting_from_env EXTRACTION_SETUP ""]
     if {$setup ne ""} { uplevel #0 [list source $setup] }
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
+    if {[info commands external_extraction] ne ""} {
+        external_extraction $rules $via_resistance $spef
+    } else {
+        extract_parasitics -ext_model_file $rules
+        write_spef $spef
+    }
     return $spef
 }
 
@@ -417,13 +421,12 @@ proc unroute_changes {before label} {
     return [dict size $touched]
 }
 
-# Repair antenna violations and route again, for up to three rounds; returns the routing markers and the
-# nets still over the ratio
-proc antenna_rounds {label drc_report} {
+# Repair antenna violations and route again, for up to three rounds, starting from the markers that the
+# last detailed route left; returns the routing markers and the nets still over the ratio
+proc antenna_rounds {label drc_report markers} {
     global antenna_diode antenna_ratio_margin signal_layers
     set bottom [lindex [split $signal_layers -] 0]
     set top [lindex [split $signal_layers -] 1]
-    set markers [detailed_route_num_drvs]
     for {set round 1} {$round <= 3} {incr round} {
         check_antennas -report_file [file join $::layout_dir reports ${label}_antenna.rpt]
         set antennas [ant::antenna_violation_count]

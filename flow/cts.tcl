@@ -277,6 +277,28 @@ clock_tree_synthesis -clk_nets [concat [lmap net $branch_nets { $net getName }] 
     -max_sink_slew $clock_sink_slew
 set_propagated_clock [all_clocks]
 
+# Clock each synchronizer's second stage from the leaf of its first. The first stage's output net is
+# held unbuffered, so hold repair cannot mend that hop: on leaves of their own the two stages of
+# u_regs.u_run_request_sync stood 0.23 ns apart at the fast corner and missed hold by 0.02 ns.
+set joined 0
+foreach inst [$block getInsts] {
+    if {[synchronizer_stage [$inst getName]] ne "1"} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    set output [$inst findITerm Q]
+    if {$leaf eq "NULL" || [$output getNet] eq "NULL"} { error "synchronizer [$inst getName] has no clock or output net" }
+    foreach load [[$output getNet] getITerms] {
+        set next [$load getInst]
+        if {$next eq $inst || [synchronizer_stage [$next getName]] ne "2"} continue
+        set clock [$next findITerm CLK]
+        if {[$clock getNet] ne $leaf} {
+            $clock disconnect
+            $clock connect $leaf
+            incr joined
+        }
+    }
+}
+puts "synchronizers: $joined second stages moved to their first stage's leaf"
+
 estimate_parasitics -placement
 
 # Hang each memory clock pin, through one buffer beside it, on the leaf of the read-data register nearest

@@ -229,7 +229,8 @@ foreach {column entries} $macro_columns {
     foreach {data_side wrapper} $stack limit $highest {
         set inst $macro($wrapper)
         set lowest [grid_top [expr {$floor + $macro_height($wrapper)}] up]
-        set top [grid_top [expr {$bottom + $macro_height($wrapper)}] nearest]
+        set shift [expr {[dict exists $macro_lowered $wrapper] ? [dict get $macro_lowered $wrapper] * $macro_grid_pitch : 0.0}]
+        set top [expr {[grid_top [expr {$bottom + $macro_height($wrapper)}] nearest] - $shift}]
         set top [expr {min(max($top, $lowest), $limit)}]
         if {$top < $lowest - 1e-6} { error "column $column does not fit: $wrapper has no legal place" }
         set y [expr {$top - $macro_height($wrapper)}]
@@ -238,7 +239,7 @@ foreach {column entries} $macro_columns {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
         puts [format "%-16s %-6s %-4s at (%.3f, %.3f), top %.3f" $wrapper $column $orient $x $y $top]
-        set bottom [expr {$top + $gap}]
+        set bottom [expr {$top + $shift + $gap}]
         set floor [expr {$top + $channel_min}]
     }
 }

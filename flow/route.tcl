@@ -64,23 +64,33 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
     puts [format "routed round %d: setup %.3f ns, hold %.3f ns, %d slew and %d load misses" $round $setup $hold $slews $loads]
     if {$setup >= $routed_setup_margin && $hold >= $routed_hold_margin && !$slews && !$loads} break
     if {$round == $routed_repair_rounds} break
+    # Repair only what the round found short: a repair of slew with its margin where no pin is over
+    # the limit changed 401 cells of a clean route, and their nets then came out longer
     set before [note_cells]
     global_route -start_incremental
-    free_static_ports 1
-    repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
-    free_static_ports 0
-    # Setup repair sizes no cell down: a cell sized down here broke the slew limit once routed
-    repair_timing -setup -setup_margin $routed_setup_margin -skip_size_down
-    free_static_ports 1
-    repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
-    free_static_ports 0
-    repair_timing -hold -hold_margin $routed_hold_margin
+    if {$slews || $loads} {
+        free_static_ports 1
+        repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+        free_static_ports 0
+    }
+    if {$setup < $routed_setup_margin} {
+        # Setup repair sizes no cell down: a cell sized down here broke the slew limit once routed
+        repair_timing -setup -setup_margin $routed_setup_margin -skip_size_down
+        free_static_ports 1
+        repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+        free_static_ports 0
+    }
+    if {$hold < $routed_hold_margin} {
+        repair_timing -hold -hold_margin $routed_hold_margin
+    }
     report_scenes "routed round $round repaired"
-    legalize_changes $before "routed round $round"
-    if {$routed_repair_reroute_all} {
+    lassign [legalize_changes $before "routed round $round"] changed removed
+    if {$routed_repair_reroute_all && ($slews || $loads)} {
         # Route every signal net again from the global routes: rerouting only the changed nets took
         # repeaters legalized in the crowded centre channel the long way round (2,089 um for 130 um).
-        # The clock nets keep their wires, since routing them again moved the skew by 25 ps.
+        # The clock nets keep their wires, since routing them again moved the skew by 25 ps. A round
+        # that repairs only setup or hold routes only its changes again: routing every net again
+        # after 227 hold buffers on a route with no slew miss left 34 misses.
         global_route -end_incremental
         foreach net [$block getNets] {
             if {[$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -97,7 +107,7 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
         -output_drc [file join $layout_dir reports route_drc.rpt]
     puts "routed round $round: [detailed_route_num_drvs] markers left"
 }
-lassign [antenna_rounds route [file join $layout_dir reports route_drc.rpt]] markers antennas
+lassign [antenna_rounds route [file join $layout_dir reports route_drc.rpt] [detailed_route_num_drvs]] markers antennas
 connect_supplies
 save_stage route
 if {$markers || $antennas} { error "routing left $markers markers and $antennas antenna violations" }

@@ -55,6 +55,12 @@ set macro_columns {
     east   {u_taper_ram north u_eigen_ram2 north u_eigen_ram3 north}
 }
 set macro_channel_below {west 0 centre 1 east 0}
+# Grid steps by which a memory sits below the even spread of its column, widening the channel above it.
+# The channel above u_fft_bank0 carries the routes between the half-spines besides the bank's port-0
+# registers. At 57.90 um the first detailed route left 72 pins over the slew limit, on nets taken round
+# it; at 64.80 um 13, and at 71.70 um, two steps down, none (runs/closure-02.rst). The channel between
+# the banks keeps 51.00 um.
+set macro_lowered {u_fft_bank0 2}
 
 # Region density targets
 set region_density {band 0.45 spine 0.65 channel 0.51}
@@ -177,3 +183,6 @@ set dout_max_capacitance 0.02756
 set eco_setup_margin 0.1
 set eco_hold_margin 0.03
 set eco_slew_margin 10
+# Repair rounds of the ECO: the first on the sign-off's parasitics, the rest on the extraction of the
+# round before
+set eco_rounds 4
