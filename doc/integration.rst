@@ -93,12 +93,12 @@ Part of the drop on each rail             Share of 1.8 V               Drop
 The specification's limit                 3%                           54 mV
 The block's share                         1%                           18 mV
 Your share, up to the strap ends          2%                           36 mV
-The block's measured drop (estimate)      0.233%                       4.2 mV
+The block's measured drop (estimate)      0.1875%                      3.4 mV
 ========================================  ===========================  ===========================
 
-The measured drop is the static drop on the worse rail at tt_025C_1v80 in runs/signoff-06.rst,
+The measured drop is the static drop on the worse rail at tt_025C_1v80 in runs/signoff-07.rst,
 at the power of the testbench's workload run on the routed netlist. That power was
-84.3 mW, 56.3 mW of it in the SRAMs, where the plan assumed
+84.0 mW, 56.3 mW of it in the SRAMs, where the plan assumed
 76 mW (each SRAM at the specification's 4 mW and 40 mW in the standard cells). The sign-off holds
 each supply ideal over the whole of the block's met5 pins, which cover every strap from end to end,
 so the figure leaves out the drop along the straps from your feed at their ends. The plan puts that
@@ -126,27 +126,27 @@ arrival of clk, because scan shift times both pins as one clock.
      - ff_n40C_1v95
      - Limit
    * - clk mean arrival
-     - 2.975
-     - 1.629
-     - 1.076
+     - 2.964
+     - 1.628
+     - 1.077
      -
    * - cfg_clk mean arrival
-     - 2.823
-     - 1.554
-     - 1.031
+     - 3.035
+     - 1.680
+     - 1.117
      -
    * - clk insertion delay
-     - 3.327
-     - 1.836
-     - 1.222
+     - 3.265
+     - 1.820
+     - 1.207
      - 3.5
    * - clk skew
-     - 0.735
-     - 0.402
-     - 0.273
+     - 0.578
+     - 0.335
+     - 0.222
      - 0.7
 
-The mean arrivals are the sign-off's own figures in runs/signoff-06.rst. Insertion delay and
+The mean arrivals are the sign-off's own figures in runs/signoff-07.rst. Insertion delay and
 skew come from `make clock-final` on the same layout and count every register and SRAM clock pin on
 clk, the insertion delay being the latest arrival. They are estimates, because the SRAM clock pins
 rest on typical-only models. The Liberty models give the latency as the min_clock_tree_path and
@@ -283,12 +283,12 @@ Hand-off views
 --------------
 
 `make handoff` writes every view into build/handoff/ from the layout that the sign-off judges, the
-finished layout build/layout/final.def at present. The timing models and the SPEF rest on the
+ECO's layout build/layout/eco.def (on the layout of runs/signoff-07.rst the ECO changed no cell, so
+it equals the finished layout in cells and wires). The timing models and the SPEF rest on the
 sign-off's own extraction of that layout, with maximum RC at ss_100C_1v60, typical RC at
 tt_025C_1v80 and minimum RC at ff_n40C_1v95, from a run of its timing checks alone, which must pass
-or have its misses listed as open. The block is not signed off (Telluride-MTSE, Status), so the
-views of this layout carry its open setup and slew misses. CORNER below stands for each
-of the three corners.
+or have its misses listed as open. That layout passed the whole sign-off (runs/signoff-07.rst).
+CORNER below stands for each of the three corners.
 
 =============================  ====================================================================
 File                           Contents
@@ -402,11 +402,9 @@ estimates:
 What the sign-off did not check
 -------------------------------
 
-The block's sign-off in runs/signoff-06.rst passed every check but the slew limit, which 12 pins
-miss at the slow corner, and one repeater's load limit, and the project's clock check finds 0.735 ns of skew at that corner
-against 0.7 ns (Telluride-MTSE, Status). Allow for both at your level: the late slews lengthen
-those paths, and setup and hold were met with them in place. These points were left out of the
-sign-off or only partly covered:
+The block's sign-off in runs/signoff-07.rst passed every check, and the project's clock check finds
+0.578 ns of skew at the slow corner against 0.7 ns. These points were left out of the sign-off or
+only partly covered:
 
 - Metal density. The DRC deck ran without its density rules, and the block's GDS holds no metal
   fill. Check density at your level with the block's area as it stands.

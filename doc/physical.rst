@@ -144,6 +144,15 @@ top memories end on one grid line, so the band is straight.
 These are plan estimates at the trial area. The west column runs from x = 18.40 to 701.50 µm, the
 centre column from 920.00 to 1,399.78 µm and the east column from 1,618.28 to 2,301.38 µm.
 
+As built at the frozen outline (make floorplan, in the flow of runs/signoff-07.rst), the core runs
+from 10.88 to 1,419.84 µm and the band is 52.84 µm. The side columns keep 52.66 µm channels. In the
+centre column u_fft_bank0 stands two grid steps (13.8 µm) below the even spread
+(``macro_lowered`` in flow/settings.tcl), so the channel above it is 71.70 µm, the channel between the
+banks 51.00 µm and the channel below u_fft_bank1 40.92 µm. The channel above u_fft_bank0 carries the
+routes between the half-spines besides the bank's port-0 registers. At the even spread (57.90 µm)
+the router took about 30 of those nets round it, over the slew limit, and at 64.80 µm 13; at
+71.70 µm the first detailed route left none (runs/closure-02.rst).
+
 Fit condition
 ~~~~~~~~~~~~~
 
@@ -401,18 +410,24 @@ read-data register's arrival against its macro's.
      - 3.327 / 0.735 ns
      - 1.836 / 0.402 ns
      - 1.222 / 0.273 ns
+   * - runs/signoff-07.rst (crossing channel widened, extraction by OpenROAD)
+     - 3.265 / 0.578 ns
+     - 1.820 / 0.335 ns
+     - 1.207 / 0.222 ns
 
 Every row comes from `make clock-final` on the layout that the run record names, and is an
 estimate, because the SRAM clock pins rest on typical-only models. On the later layouts the latest
 sink is the clock pin of u_capture_ram1 at every corner. With the fitted wire values the tree
 builder sees the clock wires' real resistance (1.70 Ω/µm with vias at the slow corner, against the
 platform's met3 value of 0.157 Ω/µm), and the tree came out about 0.25 ns longer and with 0.19 to
-0.25 ns more skew at the slow corner. On the layout of runs/signoff-05.rst the skew is 35 ps over
-the limit there: its earliest register, u_fft_bank0.p0_wdata_q, arrives at 2.593 ns, and the clock
-pin of u_capture_ram1 lags its own registers (3.095 ns) by the hanging buffer, to 3.327 ns. Single
+0.25 ns more skew at the slow corner. The rows up to runs/signoff-05.rst were extracted with the
+router's own engine, which reads the trunk's wires 11% light against the sign-off (Routed extraction,
+below): its 0.735 ns at the slow corner, over the limit, reads 0.596 ns (insertion 3.369 ns) on the
+same layout extracted as the sign-off extracts it (runs/closure-02.rst). The last row is extracted
+that way. Single
 inverters are used along the trunk, because pairs lengthen it, and the leaves stay light enough for
-the sign-off command's 150 ps clock slew at the typical corner (147 ps on the layout of
-runs/signoff-05.rst).
+the sign-off command's 150 ps clock slew at the typical corner (113 ps on the layout of
+runs/signoff-07.rst).
 
 Below the pin, one clkinv_8 for each
 half of the die drives the head of its half-spine and a band driver. Each half-spine's trunk
@@ -423,6 +438,10 @@ read-data registers of a memory go to the tap nearest its clock pin, and the mem
 hangs on the leaf of the nearest of them through a clkbuf_2, with one more buffer where the lag
 would fall under 8% of the arrival. Early branches are padded with clkbuf_2 cells, and cfg_clk is
 delayed to the mean arrival of clk, because shift mode times both pins as one tester clock.
+Each synchronizer's second stage is then moved onto its first stage's leaf, because the first
+stage's output net is held unbuffered and hold repair cannot mend that hop: on leaves of their own
+the two stages of u_regs.u_run_request_sync stood 0.23 ns apart at the fast corner and missed hold
+by 0.02 ns (runs/closure-02.rst).
 
 cfg_clk
 ~~~~~~~
@@ -774,11 +793,14 @@ one.
 With the same rule files, the router's current extraction engine still read 0.15 to 0.6 fF more
 than the sign-off's on each net under 30 µm, so its routed setup slack at the slow corner read
 0.16 ns below the sign-off's on that layout (−0.135 ns against +0.025 ns) and 0.12 ns below on the
-layout before the ECO (−0.214 ns against −0.091 ns). The flow therefore selects the router's
-extraction engine of the release that the sign-off runs (tools/extraction.tcl), which read
-−0.016 ns and −0.083 ns on the same two layouts, and within 0.005 ns for hold at the fast corner.
-The correlation of the flow with the sign-off on the layout of this flow is recorded in
-runs/correlation-01.rst.
+layout before the ECO (−0.214 ns against −0.091 ns). Its engine of the release that the sign-off
+runs read −0.016 ns and −0.083 ns on the same two layouts, and within 0.005 ns for hold at the fast
+corner (runs/correlation-01.rst), but it read the clock trunk's wires, which carry a non-default
+rule of double spacing, 11% light (1.212 pF against 1.366 pF over the 16 trunk nets of the layout of
+runs/signoff-06.rst) and the signal nets 0.7% light. The clock check then read the east branches
+0.19 ns early at the slow corner. The flow therefore extracts with OpenROAD's extract_parasitics on
+the stage's DEF (tools/extraction.tcl), which gave the sign-off's values net for net on that
+layout (runs/closure-02.rst).
 
 Timing closure
 ~~~~~~~~~~~~~~
@@ -792,20 +814,23 @@ Closure runs in four places, each on better wires than the one before:
 2. After the clock tree, repair of slew and load, setup at both corners, area recovery and hold
    repair with a 0.1 ns margin, on placement estimates with the wire values above.
 3. During routing, repair on the global routes with a 0.25 ns setup margin, and after detailed
-   routing up to two rounds on the extraction with the sign-off's rules, with 0.1 ns for setup
-   and 0.05 ns for hold. Each round repairs slew and load (with the scan_en and test_mode trees'
-   case analysis lifted), setup without sizing any cell down, slew and load again and then hold,
-   legalizes only new and resized cells and routes every signal net again from new global routes,
-   the clock nets keeping their wires. A third extraction reports what is left.
+   routing up to two rounds on the extraction, with 0.1 ns for setup and 0.05 ns for hold. A round
+   repairs only what it found short: slew and load where a pin is over its limit (with the scan_en
+   and test_mode trees' case analysis lifted), setup without sizing any cell down, and hold. It
+   legalizes only new and resized cells. A round that repaired slew or load routes every signal
+   net again from new global routes, the clock nets keeping their wires; a round of setup or hold
+   repair alone routes only its changed nets again, since a whole new route draws new detours
+   (after 227 hold buffers on a route with no slew miss it left 34 misses). A third extraction
+   reports what is left.
 4. An ECO on the finished layout (flow/eco.tcl) with the same steps on the parasitics that a
-   sign-off run of the timing checks alone extracted from that layout, with a 10% slew margin.
+   sign-off run of the timing checks alone extracted from that layout, with a 10% slew margin,
+   routing only the changed nets again, and up to three more rounds on the flow's extraction.
 
-Routing only the changed nets again, as the ECO does, took new repeaters on the nets that cross
-the centre column far round it, and left new setup and slew misses in every round; the ECO's layout
-read −1.418 ns at the sign-off against −0.519 ns before it (runs/closure-01.rst). Routing every
-signal net again keeps setup met, but about 30 nets that cross the crowded channel between
-u_capture_ram1 and u_fft_bank0 are still taken round it, over the slew limit. The sign-off
-therefore judges the finished layout before the ECO.
+On the judged layout (runs/signoff-07.rst) the first detailed route left no pin over the slew or
+load limit and setup and hold met, so no routed round repaired anything and the ECO found nothing to
+change. Before the crossing channel was widened, about 30 nets that cross the centre column were
+taken round it in every round, and ECO rounds that routed only their changes again took new
+repeaters round the crowded places too and broke setup (runs/closure-01.rst, runs/closure-02.rst).
 
 Scan
 ----

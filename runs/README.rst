@@ -289,6 +289,39 @@ area without the tap cells.
      - 0
      - not run
      - not recorded
+   * - `closure-02`_, side channels held to 40% in placement; mouths 60 µm deep
+     - global route, overflow
+     - not timed
+     - not timed
+     - not run
+     - 485 and 499 nets over 444 tracks
+     - not run
+     - not recorded
+   * - `closure-02`_, u_fft_bank0 one grid step lower (crossing channel 64.80 µm)
+     - routed rounds, finished, 31 pins over the slew limit
+     - +0.524 (flow, round 3)
+     - 0
+     - +0.093 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - `closure-02`_, two steps lower (71.70 µm), synchronizer stages on one leaf
+     - routed, no round needed
+     - +1.072 (flow)
+     - 0
+     - +0.085 (flow)
+     - 0
+     - 0 (router)
+     - 549,877
+   * - `signoff-07`_, whole sign-off of that layout
+     - SIGNOFF PASS
+     - +1.073
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 549,877
+
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
 .. _layout-cts-trial-01: layout-cts-trial-01.rst
@@ -310,3 +343,6 @@ area without the tap cells.
 .. _signoff-04: signoff-04.rst
 .. _signoff-05: signoff-05.rst
 .. _signoff-06: signoff-06.rst
+.. _closure-02: closure-02.rst
+.. _signoff-07: signoff-07.rst
+.. _area-03: area-03.rst

@@ -3,16 +3,16 @@ mtse,bench_butterfly_latency_cycles,8
 mtse,bench_cycles,120082
 mtse,bench_spectrum_interval_cycles,15351
 mtse,bench_spectrum_latency_cycles,17913
-mtse,cell_area_um2,560146
+mtse,cell_area_um2,549877
 mtse,core_area_um2,3.17515e+06
 mtse,die_area_um2,3.27684e+06
-mtse,excepted_endpoints,438
+mtse,excepted_endpoints,442
 mtse,exceptions,14
-mtse,hold_slack_ns,0.09637
+mtse,hold_slack_ns,0.082737
 mtse,max_delays_ns,13
 mtse,period_ns,13.02
-mtse,power_mw,84.3493
-mtse,setup_slack_ns,0.343982
+mtse,power_mw,84.0012
+mtse,setup_slack_ns,1.07328
 mtse,synth_cells,36761
-mtse,timed_endpoints,31501
-mtse,wire_length_um,2.48348e+06
+mtse,timed_endpoints,31497
+mtse,wire_length_um,2.29312e+06
