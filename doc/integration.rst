@@ -414,8 +414,8 @@ only partly covered:
   Its limit is the full 3%, and the block's 1% share is held as a goal of the sign-off
   configuration.
 - Equivalence with the RTL. The rtl check compares the final netlist with the RTL only with
-  scan_en and test_mode at 0 and without scan_out, and 533 of 20,322 compare points
-  rest on random cycles. The final netlist is proved equal to the synthesized one, and the placed
+  scan_en and test_mode at 0 and without scan_out, and 534 of 20,322 compare points rest on random
+  cycles (runs/signoff-07.rst). The final netlist is proved equal to the synthesized one, and the placed
   netlist to the RTL by the project's own equivalence check.
 - Crossings. The crossing check is structural, and it leaves Gray coding, pulse widths and the
   stability of held data to the testbench. It does not search the shift mode.

@@ -162,3 +162,10 @@ sign-off, hold at ff_n40C_1v95 +0.085 ns against +0.083 ns, and no pin over the 
 in either (worst slew 0.433 ns by the flow's own report of the finished stage, whose worst pin
 differs from the sign-off's 0.481 ns because the flow reads the scan_en tree with its case analysis
 in place). The whole sign-off of the layout passed (runs/signoff-07.rst).
+
+Closure by class on the judged layout. In the whole sign-off of runs/signoff-07.rst no func endpoint
+stands within 0.1 ns of zero setup slack at ss_100C_1v60, so every class of runs/closure-01.rst is
+empty. The five least slacks on clk in the sign-off's setup report are +1.073 ns
+(lane 0's ratio_sum_q to u_ratio.exponent_sum[9], the ratio's exponent), then +1.122 ns (lane 1's
+reciprocal, divide_weights_q[0] to remainder_q[1][12]), +1.152 ns and +1.172 ns in the butterfly and
++1.225 ns in the capture's power sum; cfg_clk's least is +8.316 ns at the register port's read data.
