@@ -3,7 +3,7 @@ Telluride-MTSE design review
 
 The plan was reviewed against the requirements before design work began. Each finding is a case
 that the review worked through and showed to fail. Rows R1 to R13 come from that review and rows
-S1 to S4 from a second reading of the plan. A row is closed when the test or run that covers it
+S1 to S4 from a second reading of the plan. Rows from T1 on come from changes after release 1.0. A row is closed when the test or run that covers it
 passes in this repository, and open while it fails or has not run. A later change to the
 architecture is reviewed the same way and adds its rows here.
 
@@ -180,3 +180,16 @@ architecture is reviewed the same way and adds its rows here.
      - scripts/check_floorplan (chain order and lock-up latches), and the shift mode of signoff
        run
      - closed
+   * - T1
+     - medium
+     - The SRAMs' address, control and write-data registers are scan flops and the macros are
+       clocked during a scan test, so in shift and capture every macro is selected at random:
+       the macros read and write whatever the chains hold, which costs shift power and loses
+       the tapers and every other memory's contents.
+     - Each memory wrapper drives csb0, and csb1 where port 1 is used, as the OR of its select
+       register and test_mode, so with test_mode at 1 no SRAM port is selected. Made in release
+       1.1 as a metal-only change of the release 1.0 layout with spare cells.
+     - testbench test_mode_deselect (random chain contents and SRAM controls in shift and
+       capture, every select pin high and every memory unchanged), and the gate-level check of
+       the routed netlist with test_mode at 1
+     - open

@@ -80,7 +80,8 @@ Every pin is on the north edge, in the order of this table from west to east.
    * - test_mode, scan_en
      - in
      - static / scan_clk
-     - 0 in functional mode, 1 in scan shift
+     - 0 in functional mode, 1 in scan shift; test_mode stays 1 through capture too, and while it
+       is 1 no SRAM port is selected, so every memory keeps its contents through a scan test
    * - scan_in[7:0], scan_out[7:0]
      - in / out
      - scan_clk

@@ -413,6 +413,14 @@ launching domain stands at every change of domain, so the chain does not depend 
 pins switching together. No chain ends on a synchronizer's first stage. Each unit's clock gate has
 its test enable on scan_en.
 
+With test_mode at 1, no port of any of the nine SRAMs is selected. Each memory wrapper drives the
+macro's csb0, and csb1 where port 1 is used (u_fft_bank0 and u_fft_bank1), as the OR of its select
+register and test_mode, so both pins stay high whatever the scan chains hold, in shift and in
+capture. No macro is then read or written during a scan test, and every memory, the taper memory
+included, keeps its contents through it. With test_mode at 0 the selects follow their registers,
+cycle for cycle as in release 1.0. The unused csb1 of the other seven macros is tied high as
+before.
+
 SRAM read timing
 ----------------
 
