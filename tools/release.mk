@@ -39,21 +39,36 @@ $(RELEASE_1_0_OUTPUTS) &: $(RELEASE_1_0_DIR).commit
 		echo "release-1.0: the 1.0 build failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	echo "release-1.0: built in $$(( $$(date +%s) - start )) s"
 
-# Compare each file's sha256 with the recorded one; the sums file takes comment lines
+# The GDS writer stamps the library and every structure with the time of writing, so a rebuilt GDS
+# is summed with those dates set to the released file's (year, month, day, hour, minute, second).
+RELEASE_1_0_GDS_DATE := 2026 12 25 17 55 6
+gds_sha256 = perl -MDigest::SHA=sha256_hex -e 'local $$/; open my $$in, "<:raw", $$ARGV[0] or die "release-1.0: $$ARGV[0]: $$!\n"; \
+	my $$data = <$$in>; my $$date = pack "n12", (split / /, $$ARGV[1]) x 2; my ($$at, $$dates, $$end) = (0, 0, 0); \
+	while ($$at + 4 <= length $$data) { my ($$size, $$type) = unpack "nC", substr $$data, $$at, 3; \
+	die "release-1.0: $$ARGV[0]: record of $$size bytes at byte $$at\n" if $$size < 4; \
+	if ($$type == 1 || $$type == 5) { substr($$data, $$at + 4, 24) = $$date; $$dates++ } \
+	if ($$type == 4) { $$end = 1; last } $$at += $$size } \
+	die "release-1.0: $$ARGV[0]: no end of library or no dates\n" unless $$end && $$dates; print sha256_hex($$data), "\n"' $(1) "$(RELEASE_1_0_GDS_DATE)"
+
+# Compare each file's sha256 with the recorded one, skipping the sums file's comment lines
 define release_1_0_compare
 	@test -r $(RELEASE_1_0_SUMS) || { echo "release-1.0: cannot read $(RELEASE_1_0_SUMS)"; exit 1; }
 	@awk '/^#/ { next } NF != 2 || length($$1) != 64 || $$1 ~ /[^0-9a-f]/ { \
 		print "release-1.0: $(RELEASE_1_0_SUMS) line " NR " not understood: " $$0; bad = 1 } END { exit bad }' $(RELEASE_1_0_SUMS)
 	@failed=0; for file in $(RELEASE_1_0_FILES); do \
 		recorded=$$(awk -v name=$$file '!/^#/ && $$2 == name { print $$1 }' $(RELEASE_1_0_SUMS)); \
-		built=missing; \
-		if [ -r $(START_LAYOUT_DIR)/$$file ]; then built=$$(sha256sum < $(START_LAYOUT_DIR)/$$file | cut -d' ' -f1); fi; \
+		built=missing; note=; \
+		if [ ! -r $(START_LAYOUT_DIR)/$$file ]; then :; \
+		elif [ "$${file%.gds}" != "$$file" ]; then \
+			built=$$($(call gds_sha256,$(START_LAYOUT_DIR)/$$file)) || built=unreadable; \
+			note=", with its write dates set to the release's"; \
+		else built=$$(sha256sum < $(START_LAYOUT_DIR)/$$file | cut -d' ' -f1); fi; \
 		if [ -n "$$recorded" ] && [ "$$recorded" = "$$built" ]; then \
-			echo "release-1.0: $$file matches, sha256 $$built"; \
+			echo "release-1.0: $$file matches, sha256 $$built$$note"; \
 		else \
 			echo "release-1.0: $$file differs"; \
 			echo "  recorded $${recorded:-none} ($(RELEASE_1_0_SUMS))"; \
-			echo "  built    $$built ($(START_LAYOUT_DIR)/$$file)"; \
+			echo "  built    $$built ($(START_LAYOUT_DIR)/$$file$$note)"; \
 			failed=1; \
 		fi; \
 	done; \
@@ -61,7 +76,7 @@ define release_1_0_compare
 endef
 
 # The stamp that the ECO's stage depends on
-$(RELEASE_1_0_CHECKED): $(RELEASE_1_0_SUMS) $(START_LAYOUT_DIR)/eco.def $(START_LAYOUT_DIR)/eco.gds
+$(RELEASE_1_0_CHECKED): $(call content,tools/release.mk $(RELEASE_1_0_SUMS) $(START_LAYOUT_DIR)/eco.def $(START_LAYOUT_DIR)/eco.gds)
 	$(release_1_0_compare)
 	@mkdir -p $(@D) && touch $@
 
