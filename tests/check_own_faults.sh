@@ -78,6 +78,32 @@ expect_failure_on butterfly_unit 'fft_tb\.sv:[0-9]+: .*over the limit of 7' bash
 expect_failure_on butterfly_bench 'sky130_sram_1kbyte_1rw1r_32x256_8\.v:[0-9]+: .*over the limit of 7' \
   bash tests/butterfly_limit.sh bench 7
 
+# Flip one bit of a copy of the rebuilt release 1.0 DEF, and of its GDS. CI builds no such layout,
+# so there the cases are skipped and say so.
+release=${START_LAYOUT_DIR:-build/release-1.0/build/layout}
+if [ ! -r "$release/eco.def" ] || [ ! -r "$release/eco.gds" ]; then
+  echo "skip  release 1.0 layout checks: $release/eco.def or eco.gds is missing (make release-1.0)"
+else
+  flip_middle_bit() {
+    python3 - "$1" <<'PY'
+import sys
+path = sys.argv[1]
+data = bytearray(open(path, "rb").read())
+data[len(data) // 2] ^= 1
+open(path, "wb").write(data)
+PY
+  }
+  for file in eco.def eco.gds; do
+    name=release_${file/./_}_bit
+    mkdir -p "$out/$name"
+    ln -s "$(realpath "$release/eco.def")" "$(realpath "$release/eco.gds")" "$out/$name/"
+    cp --remove-destination "$release/$file" "$out/$name/$file"
+    flip_middle_bit "$out/$name/$file"
+    expect_failure_on "$name" "release-1.0: ${file/./\\.} differs" \
+      make --no-print-directory check-release-1.0 START_LAYOUT_DIR="$out/$name"
+  done
+fi
+
 # Checks of the signed-off layout, on copies of its netlist. CI builds no routed layout, so there
 # they are skipped and say so; `make signoff` runs them on the layout that it builds.
 layout=${LAYOUT_DIR:-build/layout}
