@@ -1,6 +1,6 @@
 # Sign-off and the project's own checks of the final layout
 
-.PHONY: signoff signoff-run area-report wire-rc check-cells check-hold scan-sim xcheck own-faults
+.PHONY: signoff signoff-run area-report wire-rc check-cells check-hold scan-sim deselect-sim xcheck own-faults
 
 SIGNOFF_RUN_CONFIG ?= signoff/mtse.toml
 CHECK_DIR ?= build/checks
@@ -12,6 +12,10 @@ HOLD_LOGS ?= $(LAYOUT_DIR)/logs/post_cts.log $(LAYOUT_DIR)/logs/route.log $(if $
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 SCAN_RECORD ?= $(LAYOUT_DIR)/logs/scan_stitch.log
 SCAN_CHAINS ?= 8
+DESELECT_NETLIST ?= $(CHECK_NETLIST)
+DESELECT_RECORD ?= $(SCAN_RECORD)
+DESELECT_SEED ?= 1
+DESELECT_ROUNDS ?= 4
 XCHECK_NETLIST ?= $(CHECK_NETLIST)
 
 # Four-state gate-level simulation with the kit's models. Every kit flop and latch gets a unit delay, so that
@@ -25,7 +29,7 @@ GATE_SIM = timeout $(SIM_TIMEOUT_S) $(SIM_TOOL) sim --threads $(SIM_THREADS) --b
 	tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 # Run a simulation, which passes on exit 0 with the bench's pass line and no fail line
-# $(1) name, $(2) arguments, $(3) bench's word (SCAN, XCHECK), $(4) lines to show
+# $(1) name, $(2) arguments, $(3) bench's word (SCAN, DESELECT, XCHECK), $(4) lines to show
 define gate_sim
 	@mkdir -p $(CHECK_DIR)/$(1)
 	@echo "$(1): simulating, log in $(CHECK_DIR)/$(1)/sim.log"
@@ -59,6 +63,14 @@ scan-sim:
 	@python3 tests/scan/trace_chains.py --netlist $(SCAN_NETLIST) $(CHECK_LEFS:%=--lef %) --chains $(SCAN_CHAINS) \
 		$(if $(SCAN_RECORD),--record $(SCAN_RECORD)) --out $(CHECK_DIR)/scan-sim/chains.args
 	$(call gate_sim,scan-sim,$(SCAN_NETLIST) tests/scan/mtse_scan_tb.sv --top mtse_scan_tb $$(cat $(CHECK_DIR)/scan-sim/chains.args),SCAN,^(scan: chain|SCAN))
+
+# Shift and capture in test mode with random data, every SRAM select held high and every memory unchanged
+deselect-sim:
+	@mkdir -p $(CHECK_DIR)/deselect-sim
+	@python3 tests/scan/trace_chains.py --netlist $(DESELECT_NETLIST) $(CHECK_LEFS:%=--lef %) --chains $(SCAN_CHAINS) \
+		$(if $(DESELECT_RECORD),--record $(DESELECT_RECORD)) --out $(CHECK_DIR)/deselect-sim/chains.args
+	$(call gate_sim,deselect-sim,$(DESELECT_NETLIST) tests/scan/mtse_deselect_tb.sv --top mtse_deselect_tb \
+		$$(cat $(CHECK_DIR)/deselect-sim/chains.args) +seed=$(DESELECT_SEED) +rounds=$(DESELECT_ROUNDS),DESELECT,^(deselect: .*(edges checked|words changed)|DESELECT))
 
 # Both resets at their minimum length from an unknown start, then register reads
 xcheck:
@@ -96,7 +108,7 @@ signoff:
 	@$(MAKE) --no-print-directory $(LAYOUT_DIR)/$(SIGNED_STAGE).odb $(LAYOUT_DIR)/$(SIGNED_STAGE).v gds
 	@$(MAKE) --no-print-directory handoff
 	@failed=""; \
-	for check in signoff-run area-report check-cells check-hold check-floorplan scan-sim xcheck clock-final \
+	for check in signoff-run area-report check-cells check-hold check-floorplan scan-sim deselect-sim xcheck clock-final \
 		$(HANDOFF_CHECKS) check-models own-faults; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
