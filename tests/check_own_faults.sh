@@ -226,5 +226,23 @@ PY
     REQUIRE_LAYOUT=1 bash tests/wire_rc_faults.sh
 fi
 
+# Run the memory deselect check on the release 1.0 layout, whose SRAM selects follow the scan flops
+# in test mode
+start_layout=${START_LAYOUT_DIR:-build/release-1.0/build/layout}
+if [ ! -r "$start_layout/eco.v" ]; then
+  if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
+    echo "FAIL  deselect_release_1_0: $start_layout/eco.v is missing"
+    failed=$((failed + 1))
+  else
+    echo "skip  deselect_release_1_0: $start_layout/eco.v is missing (the release 1.0 build)"
+  fi
+else
+  record=$start_layout/logs/scan_stitch.log
+  [ -r "$record" ] || record=
+  expect_failure_on deselect_release_1_0 'DESELECT FAIL: [0-9]+ of [0-9]+ select pins not held high \([1-9][0-9]* seen low\)' \
+    make --no-print-directory deselect-sim DESELECT_NETLIST="$start_layout/eco.v" DESELECT_RECORD="$record" \
+    CHECK_DIR="$out/start/checks"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
