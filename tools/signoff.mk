@@ -8,9 +8,10 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).v
 CHECK_DEF ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).def
 CHECK_LEFS ?= $(LAYOUT_CELL_LEF) $(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-HOLD_LOGS ?= $(LAYOUT_DIR)/logs/post_cts.log $(LAYOUT_DIR)/logs/route.log $(if $(filter eco,$(SIGNED_STAGE)),$(LAYOUT_DIR)/logs/eco.log)
+HOLD_LOGS ?= $(STAGES_DIR)/logs/post_cts.log $(STAGES_DIR)/logs/route.log \
+	$(if $(filter eco metal_eco,$(SIGNED_STAGE)),$(STAGES_DIR)/logs/eco.log)
 SCAN_NETLIST ?= $(CHECK_NETLIST)
-SCAN_RECORD ?= $(LAYOUT_DIR)/logs/scan_stitch.log
+SCAN_RECORD ?= $(STAGES_DIR)/logs/scan_stitch.log
 SCAN_CHAINS ?= 8
 DESELECT_NETLIST ?= $(CHECK_NETLIST)
 DESELECT_RECORD ?= $(SCAN_RECORD)
@@ -77,18 +78,28 @@ xcheck:
 	$(call gate_sim,xcheck,$(XCHECK_NETLIST) tests/xcheck/mtse_xcheck_tb.sv --top mtse_xcheck_tb,XCHECK,^(xcheck:|XCHECK))
 
 # Each own check failing on a bad input, the layout's checks included
-own-faults:
+own-faults: $(AREA_DIR)
 	@REQUIRE_LAYOUT=1 SIGNED_STAGE=$(SIGNED_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) AREA_STAGES="$(strip $(AREA_STAGES))" \
+		AREA_LAYOUT_DIR=$(AREA_DIR) SYNTH_AREA=$(STAGES_SYNTH_AREA) START_LAYOUT_DIR=$(START_LAYOUT_DIR) \
 		bash tests/check_own_faults.sh
 
-# Standard-cell area by cause, from synthesis to the sign-off's count, over the stages up to the judged one
+# Standard-cell area by cause, from synthesis to the sign-off's count, over the stages up to the judged one.
+# The stages of a metal-only ECO lie in two folders, which links join in one.
 AREA_STAGES ?= floorplan pdn taps scan_swap spares global_place scan_stitch place cts post_cts route final \
-	$(filter eco,$(SIGNED_STAGE))
+	$(filter eco,$(SIGNED_STAGE)) $(if $(filter metal_eco,$(SIGNED_STAGE)),eco metal_eco)
+AREA_DIR = $(if $(filter metal_eco,$(SIGNED_STAGE)),$(CHECK_DIR)/area-stages,$(LAYOUT_DIR))
+$(CHECK_DIR)/area-stages: $(LAYOUT_DIR)/metal_eco.def $(RELEASE_1_0_CHECKED)
+	@rm -rf $@ && mkdir -p $@
+	@for stage in $(AREA_STAGES); do \
+		folder=$(START_LAYOUT_DIR); [ $$stage = metal_eco ] && folder=$(LAYOUT_DIR); \
+		test -r $$folder/$$stage.def || { echo "area-report: no $$folder/$$stage.def"; exit 1; }; \
+		ln -s "$$(realpath $$folder/$$stage.def)" $@/$$stage.def; \
+	done
 comma := ,
-area-report:
+area-report: $(AREA_DIR)
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/area_breakdown.py --layout $(LAYOUT_DIR) --stages $(subst $(eval) ,$(comma),$(strip $(AREA_STAGES))) \
-		--synth-area $(LAYOUT_AREA) --views $(LAYOUT_VIEWS_DIR) \
+	@python3 scripts/area_breakdown.py --layout $(AREA_DIR) --stages $(subst $(eval) ,$(comma),$(strip $(AREA_STAGES))) \
+		--synth-area $(STAGES_SYNTH_AREA) --views $(LAYOUT_VIEWS_DIR) \
 		--report build/signoff/$(notdir $(basename $(SIGNOFF_RUN_CONFIG)))/report.json --csv $(CHECK_DIR)/area.csv
 
 # Fit the flow's wire RC to the sign-off's extraction of the signed layout, from the last whole run
@@ -105,6 +116,7 @@ signoff-run:
 # Rebuild to GDS and the hand-off views, then run the sign-off command and every own check, and fail if any failed
 signoff:
 	@$(MAKE) --no-print-directory cells views synth
+	@$(MAKE) --no-print-directory $(if $(filter metal_eco,$(SIGNED_STAGE)),release-1.0)
 	@$(MAKE) --no-print-directory $(LAYOUT_DIR)/$(SIGNED_STAGE).odb $(LAYOUT_DIR)/$(SIGNED_STAGE).v gds
 	@$(MAKE) --no-print-directory handoff
 	@failed=""; \
