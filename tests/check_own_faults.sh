@@ -82,7 +82,12 @@ expect_failure_on butterfly_bench 'sky130_sram_1kbyte_1rw1r_32x256_8\.v:[0-9]+: 
 # so there the cases are skipped and say so.
 release=${START_LAYOUT_DIR:-build/release-1.0/build/layout}
 if [ ! -r "$release/eco.def" ] || [ ! -r "$release/eco.gds" ]; then
-  echo "skip  release 1.0 layout checks: $release/eco.def or eco.gds is missing (make release-1.0)"
+  if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
+    echo "FAIL  release 1.0 layout checks: $release/eco.def or eco.gds is missing (make release-1.0)"
+    failed=$((failed + 1))
+  else
+    echo "skip  release 1.0 layout checks: $release/eco.def or eco.gds is missing (make release-1.0)"
+  fi
 else
   flip_middle_bit() {
     python3 - "$1" <<'PY'
@@ -221,7 +226,7 @@ PY
   }
   expect_pass handoff_faults make --no-print-directory handoff-faults LAYOUT_DIR="$layout" SIGNED_STAGE="${SIGNED_STAGE:-eco}"
   expect_pass model_faults make --no-print-directory model-faults
-  expect_pass area_faults env LAYOUT_DIR="$layout" FAULTS_DIR="$out/area" bash tests/area_faults.sh
+  expect_pass area_faults env LAYOUT_DIR="${AREA_LAYOUT_DIR:-$layout}" FAULTS_DIR="$out/area" bash tests/area_faults.sh
   expect_pass wire_rc_faults env WIRE_RC_DEF="$layout/${SIGNED_STAGE:-eco}.def" FAULTS_DIR="$out/wire_rc" \
     REQUIRE_LAYOUT=1 bash tests/wire_rc_faults.sh
 fi
