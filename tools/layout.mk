@@ -33,7 +33,7 @@ LAYOUT_LAYER_MAP ?= $(LAYOUT_PLATFORM)/sky130hd.lyt
 
 LAYOUT_ENV = SHIFT_SDC_FILE=$(LAYOUT_SHIFT_SDC) NETLIST=$(LAYOUT_NETLIST) AREA_REPORT=$(LAYOUT_AREA) SDC_FILE=$(LAYOUT_SDC) VIEWS_DIR=$(LAYOUT_VIEWS_DIR) \
 	CELLS_DIR=$(LAYOUT_CELLS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_INPUT_DIR)/parasitics \
-	EXTRACTION_SETUP=tools/extraction.tcl START_DB=$(START_LAYOUT_DIR)/eco.odb
+	EXTRACTION_SETUP=tools/extraction.tcl START_DB=$(START_LAYOUT_DIR)/eco.odb ECO_ROUTER_SETUP=tools/metal_eco.tcl
 LAYOUT_VIEWS = $(LAYOUT_VIEWS_DIR)/sky130_fd_sc_hd_merged.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -141,7 +141,7 @@ $(LAYOUT_DIR)/eco.v: $(call content,$(LAYOUT_DIR)/eco.odb flow/write_netlist.tcl
 # Metal-only ECO on the release 1.0 layout: spare cells rewired and the touched nets routed in a copy
 # where every other wire is held, then those routes spliced into the patched layout and checked
 $(LAYOUT_DIR)/metal_eco.odb $(LAYOUT_DIR)/metal_eco.def &: $(RELEASE_1_0_CHECKED) $(call content,flow/metal_eco.tcl \
-		flow/metal_eco_finish.tcl scripts/splice_routes.py $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
+		flow/metal_eco_finish.tcl tools/metal_eco.tcl scripts/splice_routes.py $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
 	$(call layout_stage,metal_eco,flow/metal_eco.tcl)
 	@python3 scripts/splice_routes.py --base $(LAYOUT_DIR)/metal_eco_base.def --routes $(LAYOUT_DIR)/metal_eco_routes.def \
 		--nets $(LAYOUT_DIR)/metal_eco_nets.txt --out $(LAYOUT_DIR)/metal_eco_spliced.def
