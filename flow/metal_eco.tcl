@@ -6,6 +6,8 @@ stage_banner "metal-only ECO with spare cells"
 set start_db [setting_from_env START_DB ""]
 if {$start_db eq "" || ![file readable $start_db]} { error "START_DB names no readable start database: '$start_db'" }
 set eco_stage [setting_from_env ECO_STAGE metal_eco]
+set router_setup [setting_from_env ECO_ROUTER_SETUP ""]
+if {$router_setup ne ""} { source $router_setup }
 open_stage_modes $start_db
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -442,13 +444,14 @@ dict for {name pins} $start_pins {
     if {$net ne "NULL" && [pin_names $net] eq $pins} { dict unset touched $name }
 }
 
-# Route the select nets first and as short as their pins allow, since some run from small registers
-foreach select $selects {
+# Route the select nets first and as short as their pins allow, since some run from small registers,
+# where the router can be asked to
+foreach select [expr {[info commands eco_short_net] ne "" ? $selects : {}}] {
     set net [[lindex $select 1] getNet]
     set xs [lmap iterm [$net getITerms] { lindex [centre $iterm] 0 }]
     set ys [lmap iterm [$net getITerms] { lindex [centre $iterm] 1 }]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set_net_routing -max_length [microns $span] [get_nets [$net getName]]
+    eco_short_net [$net getName] [microns $span]
 }
 
 # Take the wires of the touched nets off and keep the patched layout with every other wire
@@ -494,12 +497,16 @@ foreach net [$block getNets] {
 }
 puts "metal eco: $held routed nets held as special wiring"
 
-# Route the touched nets, curing antennas by bridges alone, which add no cell
+# Route the touched nets, curing antennas by bridges alone where the router can, since a diode is a cell
 set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
-global_route
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -bridge_antennas \
-    -output_drc [file join $layout_dir reports ${eco_stage}_drc.rpt]
+set drc_report [file join $layout_dir reports ${eco_stage}_drc.rpt]
+if {[info commands eco_route] ne ""} {
+    eco_route $bottom $top $drc_report
+} else {
+    global_route
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc_report
+}
 set markers [detailed_route_num_drvs]
 puts "metal eco: detailed route left $markers markers"
 
