@@ -165,7 +165,7 @@ $(LAYOUT_DIR)/reports/clock_%.done: $(call content,scripts/clock_report.tcl $(LA
 	@touch $@
 
 .PHONY: floorplan spares global-place place place-report cts-trial check-floorplan check-floorplan-faults picture early \
-	cts post-cts route final eco metal-eco gds clock-cts clock-final
+	cts post-cts route final eco metal-eco eco-picture gds clock-cts clock-final
 cts: $(LAYOUT_DIR)/cts.odb
 post-cts: $(LAYOUT_DIR)/post_cts.odb
 route: $(LAYOUT_DIR)/route.odb
@@ -192,6 +192,11 @@ check-floorplan-faults: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.tcl test
 picture: $(PICTURE_DEF) scripts/layout_picture.tcl
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(LAYOUT_DIR)/reports/layout.png \
 		$(LAYOUT_VIEWER) -no_init -exit scripts/layout_picture.tcl
+
+# The nets that the metal-only ECO routed, over the macros, with the spare cells on them
+eco-picture: $(LAYOUT_DIR)/metal_eco.def scripts/net_picture.py
+	@$(GDS_TOOL) -zz -r scripts/net_picture.py -rd def_file=$(LAYOUT_DIR)/metal_eco.def -rd nets=$(LAYOUT_DIR)/metal_eco_nets.txt \
+		-rd lefs="$(wildcard $(LAYOUT_VIEWS_DIR)/sky130_sram_*.lef)" -rd png=$(LAYOUT_DIR)/reports/metal_eco_nets.png
 
 # The placed DEF holds the stitched scan ports that the constraints name
 early: $(LAYOUT_DIR)/place.odb
