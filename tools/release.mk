@@ -86,3 +86,23 @@ release-1.0: $(RELEASE_1_0_CHECKED)
 # The comparison alone, on whatever START_LAYOUT_DIR holds
 check-release-1.0:
 	$(release_1_0_compare)
+
+# The release 1.0 abstract and pin order, written by the 1.0 flow, which those of a metal-only
+# change must equal: no pin or strap moves. Antenna figures of a pin may differ.
+RELEASE_1_0_VIEWS := $(RELEASE_1_0_DIR)/build/handoff/mtse.lef $(RELEASE_1_0_DIR)/build/handoff/mtse_pins.csv
+$(RELEASE_1_0_VIEWS) &: $(RELEASE_1_0_CHECKED)
+	@echo "release-1.0: writing the 1.0 abstract and pin order in $(RELEASE_1_0_DIR)"
+	@$(RELEASE_1_0_MAKE) build/handoff/mtse.lef build/handoff/mtse_pins.csv > $(RELEASE_1_0_DIR).views.log 2>&1 || { \
+		tail -n 20 $(RELEASE_1_0_DIR).views.log; echo "release-1.0: the 1.0 views failed"; exit 1; }
+
+VIEW_LEF ?= $(HANDOFF_DIR)/mtse.lef
+VIEW_PINS ?= $(HANDOFF_DIR)/mtse_pins.csv
+.PHONY: check-release-1.0-views
+check-release-1.0-views: $(RELEASE_1_0_VIEWS) $(VIEW_LEF) $(VIEW_PINS)
+	@if cmp -s $(RELEASE_1_0_DIR)/build/handoff/mtse_pins.csv $(VIEW_PINS); then \
+		echo "check-release-1.0-views: $(VIEW_PINS) equals the release 1.0 pin order"; \
+	else \
+		diff $(RELEASE_1_0_DIR)/build/handoff/mtse_pins.csv $(VIEW_PINS) | head -n 6; \
+		echo "check-release-1.0-views: FAIL, $(VIEW_PINS) differs from the release 1.0 pin order"; exit 1; \
+	fi
+	@python3 scripts/compare_abstracts.py --reference $(RELEASE_1_0_DIR)/build/handoff/mtse.lef --lef $(VIEW_LEF)

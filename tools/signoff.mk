@@ -121,7 +121,7 @@ signoff:
 	@$(MAKE) --no-print-directory handoff
 	@failed=""; \
 	for check in signoff-run area-report check-cells check-hold check-floorplan scan-sim deselect-sim xcheck clock-final \
-		$(HANDOFF_CHECKS) check-models own-faults; do \
+		$(HANDOFF_CHECKS) $(if $(filter metal_eco,$(SIGNED_STAGE)),check-release-1.0-views) check-models own-faults; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
