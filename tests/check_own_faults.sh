@@ -109,6 +109,27 @@ PY
   done
 fi
 
+# Move one pin of a copy of the hand-off abstract, and number one pin of a copy of the pin order
+# differently, against those of release 1.0
+handoff=${HANDOFF_DIR:-build/handoff}
+if [ ! -r "$handoff/mtse.lef" ] || [ ! -r "$handoff/mtse_pins.csv" ] || [ ! -r "$release/eco.def" ]; then
+  if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
+    echo "FAIL  release 1.0 view checks: the hand-off views or the release 1.0 layout are missing"
+    failed=$((failed + 1))
+  else
+    echo "skip  release 1.0 view checks: the hand-off views or the release 1.0 layout are missing (make handoff release-1.0)"
+  fi
+else
+  mkdir -p "$out/views"
+  awk '/^  PIN smp_valid/ { pin = 1 } pin && /^ *RECT / && !moved { sub(/RECT +[0-9.]+/, "RECT  0.5"); moved = 1 } { print }' \
+    "$handoff/mtse.lef" > "$out/views/mtse.lef"
+  awk -F, 'NR == 3 { $2 = $2 + 1 } { print }' OFS=, "$handoff/mtse_pins.csv" > "$out/views/mtse_pins.csv"
+  expect_failure_on release_abstract_moved_pin 'compare_abstracts: pin smp_valid has other shapes' \
+    make --no-print-directory check-release-1.0-views VIEW_LEF="$out/views/mtse.lef"
+  expect_failure_on release_pin_order_renumbered 'differs from the release 1.0 pin order' \
+    make --no-print-directory check-release-1.0-views VIEW_PINS="$out/views/mtse_pins.csv"
+fi
+
 # Checks of the signed-off layout, on copies of its netlist. CI builds no routed layout, so there
 # they are skipped and say so; `make signoff` runs them on the layout that it builds.
 layout=${LAYOUT_DIR:-build/layout}
