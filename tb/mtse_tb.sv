@@ -884,15 +884,15 @@ module mtse_tb;
     if (status[DROPPED] !== 1'b0) fail("writing 1 to STATUS.dropped did not clear it");
     $display("drops: %0d spectra exact around dropped frame %0d", spectra_done, dropped_frame);
 
-    // Run one frame in test mode with scan_en low, which works as in functional mode
+    // Run one frame after test mode, which selects no SRAM while it lasts
+    leave_test_mode();
     load_case("short");
     program_case();
     ready_mode = READY_RANDOM;
     spectra_done = 0;
-    run_frames(1, "run in test mode");
-    if (spectra_done != 1) fail($sformatf("%0d spectra in test mode, 1 expected", spectra_done));
-    leave_test_mode();
-    $display("drops: rst_n in test mode cleared DROPS, one spectrum exact in test mode");
+    run_frames(1, "run after test mode");
+    if (spectra_done != 1) fail($sformatf("%0d spectra after test mode, 1 expected", spectra_done));
+    $display("drops: rst_n in test mode cleared DROPS, one spectrum exact after test mode");
     check_quiet(200);
   endtask
 
