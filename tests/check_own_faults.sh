@@ -130,6 +130,17 @@ else
     make --no-print-directory check-release-1.0-views VIEW_PINS="$out/views/mtse_pins.csv"
 fi
 
+# Run the scan test on the memory wrappers and top of release 1.0, which select the SRAMs in test mode
+release_wrappers() {
+  local file
+  mkdir -p "$out/release-1.0/rtl"
+  for file in rtl/mtse.sv rtl/mtse_sram256.sv rtl/mtse_sram512.sv; do
+    git show "4ac85e3:$file" > "$out/release-1.0/$file" || { echo "cannot take $file of release 1.0 from git"; return 1; }
+  done
+  BENCH_RTL="$out/release-1.0" BENCH_BUILD="$out/release-1.0/bench" bash tests/bench/run.sh "+test=test_mode_deselect +seed=12"
+}
+expect_failure_on bench_deselect_release_1_0 'test=test_mode_deselect,seed=12: BENCH FAIL: SRAM ports selected in test mode' release_wrappers
+
 # Checks of the signed-off layout, on copies of its netlist. CI builds no routed layout, so there
 # they are skipped and say so; `make signoff` runs them on the layout that it builds.
 layout=${LAYOUT_DIR:-build/layout}
