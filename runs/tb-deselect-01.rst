@@ -130,4 +130,6 @@ On the RTL the taper memory is only read during the window of release 1.0, becau
 rejects taper writes while a run is active. Random writes into it, as real chain contents would
 give, are left to the gate-level runs, which this record did not run. The final netlist of the
 release 1.0 layout will fail this run until the layout change carries the OR of test_mode into
-every select pin. The unit benches and the rest of tests/check_own_faults.sh were not run again.
+every select pin. tests/check_own_faults.sh ran without a layout and gave 7 passed, 0 failed, with
+deselect_release_1_0 among them and the checks of the final layout skipped. Of the unit benches
+only fft_tb ran again, inside that script's butterfly case.
