@@ -16,12 +16,13 @@ ci-function:
 	@echo "ci: function checks $(CI_FUNCTION_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function -j 4
 
-# Layout: synthesis through placement, the clock tree on the placement, equivalence, early sign-off, floorplan check
+# Layout: synthesis through placement, the clock tree on the placement, equivalence, early sign-off, and the
+# floorplan check on that placement rather than on the release 1.0 layout that the judged stage starts from
 ci-layout:
 	@echo "ci: layout through placement"
 	$(MAKE) --no-print-directory cells views synth
 	$(MAKE) --no-print-directory place place-report clock-cts
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-faults
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-faults SIGNED_STAGE=eco
 	$(MAKE) --no-print-directory $(LAYOUT_DIR)/place.v
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(LAYOUT_DIR)/place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out build/signoff/ci-early
