@@ -435,7 +435,7 @@ puts "metal eco: [llength $joined] spare buffers carry test_mode"
 foreach net [$block getNets] {
     if {[string match spare_*_tie_lo [$net getName]]} { $net setDoNotTouch 1 }
 }
-puts "metal eco: [llength $used] spare cells used"
+puts "metal eco: [llength [concat {*}[lmap entry $used { lindex $entry 2 }]]] spare cells used"
 foreach entry $used { puts "metal eco: used [join $entry { }]" }
 
 # Keep the wires of nets that ended with the pins they had
