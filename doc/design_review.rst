@@ -189,7 +189,9 @@ architecture is reviewed the same way and adds its rows here.
      - Each memory wrapper drives csb0, and csb1 where port 1 is used, as the OR of its select
        register and test_mode, so with test_mode at 1 no SRAM port is selected. Made in release
        1.1 as a metal-only change of the release 1.0 layout with spare cells.
-     - testbench test_mode_deselect (random chain contents and SRAM controls in shift and
-       capture, every select pin high and every memory unchanged), and the gate-level check of
-       the routed netlist with test_mode at 1
-     - open
+     - testbench run test_mode_deselect (random scan, sample and register-port inputs in shift
+       and capture with the engine busy, every select pin high at every clock edge and every
+       memory unchanged, in the SRAM models), and `make deselect-sim` on the routed netlist
+       (random chains in shift and capture, every used select pin high at every edge and change);
+       both fail on release 1.0 (runs/tb-deselect-01.rst, runs/eco-01.rst)
+     - closed

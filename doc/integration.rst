@@ -225,12 +225,14 @@ The shift constraints time every path at 25 MHz with both pins in phase, the fun
 between clk and cfg_clk included, because the scan flops' data checks do not depend on scan_en. A
 capture pulse at the shift rate or slower, from the same tester clock, is therefore covered by that
 timing. Both constraint sets hold scan_en constant, so its own tree is not timed, and you must
-change it only while both clocks are stopped. The nine SRAMs are in no chain, so mask the read-data
-registers beside them in capture unless your pattern writes and reads the memory first.
+change it only while both clocks are stopped.
 
-Note that a scan test can overwrite the SRAMs. Their address, control and write-data registers are
-scan flops, and the macros are clocked during shift with whatever the chains hold, so write the
-taper memory again after every scan test.
+While test_mode is 1, no port of any SRAM is selected, in shift and in capture, whatever the chains
+hold. The macros are neither read nor written during a scan test, so every memory keeps its
+contents through it and the taper memory need not be written again afterwards. The nine SRAMs are
+in no chain, and a read-data register beside a macro captures the macro's unchanged output in
+capture, so mask those registers in your patterns. Release 1.0 selected the macros at random in test
+mode, and lost the memories' contents in a scan test.
 
 Spare cells
 -----------
@@ -274,6 +276,10 @@ change that it implements beside it:
    project's own checks.
 #. Write every hand-off view again and run its checks (see Hand-off views).
 
+Release 1.1 is such a change: the gate-level check `make deselect-sim` and runs/eco-01.rst show
+it, with the 36 spare cells that it uses: 11 ORs of the selects and test_mode built from a21o or
+nor2 and inverter cells, and spare buffers that carry test_mode and drive the longer select wires.
+
 A spare flop that is used must have its clock joined to the nearest leaf net of its tree, where
 it adds a sink, so measure the clock figures again with `make clock-final`. It stays out of the
 scan chains. After the change you receive a new GDS, netlist, SPEF and Liberty models, and the
@@ -282,12 +288,14 @@ LEF and pin-order file are written and checked again, though the pins and straps
 Hand-off views
 --------------
 
-`make handoff` writes every view into build/handoff/ from the layout that the sign-off judges, the
-ECO's layout build/layout/eco.def (on the layout of runs/signoff-07.rst the ECO changed no cell, so
-it equals the finished layout in cells and wires). The timing models and the SPEF rest on the
-sign-off's own extraction of that layout, with maximum RC at ss_100C_1v60, typical RC at
-tt_025C_1v80 and minimum RC at ff_n40C_1v95, from a run of its timing checks alone, which must pass
-or have its misses listed as open. That layout passed the whole sign-off (runs/signoff-07.rst).
+`make handoff` writes every view into build/handoff/ from the layout that the sign-off judges,
+release 1.1's metal-only ECO build/layout/metal_eco.def on the release 1.0 layout. The timing
+models and the SPEF rest on the sign-off's own extraction of that layout, with maximum RC at
+ss_100C_1v60, typical RC at tt_025C_1v80 and minimum RC at ff_n40C_1v95, from a run of its timing
+checks alone, which must pass or have its misses listed as open. That layout passed the whole
+sign-off (runs/signoff-08.rst). The pin order and the abstract's pins, outline and obstructions
+equal those that the release 1.0 flow writes (`make check-release-1.0-views`); only the antenna
+figures of test_mode differ, since its net now drives a spare buffer.
 CORNER below stands for each of the three corners.
 
 =============================  ====================================================================

@@ -832,6 +832,39 @@ change. Before the crossing channel was widened, about 30 nets that cross the ce
 taken round it in every round, and ECO rounds that routed only their changes again took new
 repeaters round the crowded places too and broke setup (runs/closure-01.rst, runs/closure-02.rst).
 
+Metal-only change of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 holds every SRAM select high in test mode as a metal-only change of the release 1.0
+layout (flow/metal_eco.tcl). `make release-1.0` first rebuilds that layout from the repository's
+history and checks it against the recorded sums of its DEF and GDS. The stage then works on it
+without moving, adding or resizing any cell:
+
+1. It finds the 11 select pins in use, csb0 of every macro and csb1 of the two FFT banks. The
+   other seven csb1 pins stay on their tie cells.
+2. For each, starting with the one that has the longest wire, it takes the spare cluster that
+   gives the shortest wire from the select's driver through the cluster to the pin. The OR is the
+   cluster's a21o (select on A1, A2 on the tie cell's high output, test_mode on B1), or else a nor2
+   and an inverter. An OR that lies more than 75 µm from its pin drives it through a buffer of the
+   same cluster.
+3. test_mode reaches the ORs through a tree of spare buffers. Each OR hangs on a buffer within
+   200 µm of it. The tree grows from the buffer nearest the test_mode pin, with lengths measured on
+   a 10 µm grid around the macros, and a buffer drives at most 400 µm of wire (a buf_2 half that).
+   Buffers that lead nowhere are given back to their clusters.
+4. Each select net is held to the span of its pins in routing, since some come from sdfstp_1
+   registers: u_capture_ram1's read 0.54 ns of slew, over the 0.5 ns limit, when the router took
+   it 160.8 µm for pins 150 µm apart.
+5. Every net whose pins changed loses its wires. Every other routed net is made special wiring, so
+   that the router takes its shapes as fixed, and the touched nets are routed alone, with antenna
+   violations cured by metal bridges alone. In trial runs without the hold, the router moved 11 to 15
+   neighbouring nets to make way (8 with every other net marked do-not-touch), and once cured an
+   antenna violation with a new diode.
+6. The routes of the touched nets are spliced into the patched layout, which is read again and
+   checked for wiring faults and antennas, and timed on the flow's extraction
+   (flow/metal_eco_finish.tcl).
+
+The sign-off's frozen check compares the result with the release 1.0 layout (runs/eco-01.rst).
+
 Scan
 ----
 
