@@ -8,11 +8,11 @@ mtse,core_area_um2,3.17515e+06
 mtse,die_area_um2,3.27684e+06
 mtse,excepted_endpoints,442
 mtse,exceptions,14
-mtse,hold_slack_ns,0.082737
+mtse,hold_slack_ns,0.0831
 mtse,max_delays_ns,13
 mtse,period_ns,13.02
-mtse,power_mw,84.0012
-mtse,setup_slack_ns,1.07328
-mtse,synth_cells,36761
-mtse,timed_endpoints,31497
-mtse,wire_length_um,2.29312e+06
+mtse,power_mw,84.0085
+mtse,setup_slack_ns,1.07342
+mtse,synth_cells,36932
+mtse,timed_endpoints,31486
+mtse,wire_length_um,2.30004e+06
