@@ -321,6 +321,30 @@ area without the tap cells.
      - 0
      - 0
      - 549,877
+   * - `tb-deselect-01`_, testbench run test_mode_deselect (release 1.1 RTL)
+     - RTL testbench
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not a layout run
+   * - `eco-01`_, metal-only ECO of release 1.1 on the release 1.0 layout
+     - detailed route of 75 nets, spliced
+     - +1.073
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 549,877
+   * - `signoff-08`_, whole sign-off of that layout
+     - SIGNOFF PASS
+     - +1.073
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 549,877
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
@@ -346,3 +370,6 @@ area without the tap cells.
 .. _closure-02: closure-02.rst
 .. _signoff-07: signoff-07.rst
 .. _area-03: area-03.rst
+.. _tb-deselect-01: tb-deselect-01.rst
+.. _eco-01: eco-01.rst
+.. _signoff-08: signoff-08.rst
