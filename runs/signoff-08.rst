@@ -83,4 +83,7 @@ ns and skew 0.575, 0.334 and 0.221 ns at ss, tt and ff), `make handoff`, `make p
 check-abstract`, `make check-handoff-cells`, `make check-release-1.0-views` (pin order equal to
 release 1.0's, the abstract's pins, outline and obstructions equal, test_mode's antenna figures
 changed), `make check-models` (every corner, 326 port checks and 4 insertion limits, no failure) and
-`make area-report` (the metal ECO stage adds no area) passed.
+`make area-report` (the metal ECO stage adds no area) passed, and `make own-faults` passed 25 of
+25, the new cases included: the release 1.0 sums on a DEF and a GDS with one bit flipped, the
+release 1.0 view check on a moved pin and a renumbered pin, test_mode_deselect on the release 1.0
+RTL and `make deselect-sim` on the release 1.0 routed netlist.
