@@ -96,7 +96,7 @@ Your share, up to the strap ends          2%                           36 mV
 The block's measured drop (estimate)      0.1875%                      3.4 mV
 ========================================  ===========================  ===========================
 
-The measured drop is the static drop on the worse rail at tt_025C_1v80 in runs/signoff-07.rst,
+The measured drop is the static drop on the worse rail at tt_025C_1v80 in runs/signoff-08.rst,
 at the power of the testbench's workload run on the routed netlist. That power was
 84.0 mW, 56.3 mW of it in the SRAMs, where the plan assumed
 76 mW (each SRAM at the specification's 4 mW and 40 mW in the standard cells). The sign-off holds
@@ -126,7 +126,7 @@ arrival of clk, because scan shift times both pins as one clock.
      - ff_n40C_1v95
      - Limit
    * - clk mean arrival
-     - 2.964
+     - 2.966
      - 1.628
      - 1.077
      -
@@ -141,12 +141,12 @@ arrival of clk, because scan shift times both pins as one clock.
      - 1.207
      - 3.5
    * - clk skew
-     - 0.578
-     - 0.335
-     - 0.222
+     - 0.575
+     - 0.334
+     - 0.221
      - 0.7
 
-The mean arrivals are the sign-off's own figures in runs/signoff-07.rst. Insertion delay and
+The mean arrivals are the sign-off's own figures in runs/signoff-08.rst. Insertion delay and
 skew come from `make clock-final` on the same layout and count every register and SRAM clock pin on
 clk, the insertion delay being the latest arrival. They are estimates, because the SRAM clock pins
 rest on typical-only models. The Liberty models give the latency as the min_clock_tree_path and
@@ -410,8 +410,8 @@ estimates:
 What the sign-off did not check
 -------------------------------
 
-The block's sign-off in runs/signoff-07.rst passed every check, and the project's clock check finds
-0.578 ns of skew at the slow corner against 0.7 ns. These points were left out of the sign-off or
+The block's sign-off in runs/signoff-08.rst passed every check, and the project's clock check finds
+0.575 ns of skew at the slow corner against 0.7 ns. These points were left out of the sign-off or
 only partly covered:
 
 - Metal density. The DRC deck ran without its density rules, and the block's GDS holds no metal
@@ -422,13 +422,14 @@ only partly covered:
   Its limit is the full 3%, and the block's 1% share is held as a goal of the sign-off
   configuration.
 - Equivalence with the RTL. The rtl check compares the final netlist with the RTL only with
-  scan_en and test_mode at 0 and without scan_out, and 534 of 20,322 compare points rest on random
-  cycles (runs/signoff-07.rst). The final netlist is proved equal to the synthesized one, and the placed
+  scan_en and test_mode at 0 and without scan_out, and 535 of 20,322 compare points rest on random
+  cycles (runs/signoff-08.rst). The final netlist is proved equal to the synthesized one, and the placed
   netlist to the RTL by the project's own equivalence check.
 - Crossings. The crossing check is structural, and it leaves Gray coding, pulse widths and the
   stability of held data to the testbench. It does not search the shift mode.
-- Scan. The project simulates a shift through every chain on the final netlist. It generates no
-  test patterns, so no fault coverage is known, and capture is timed only as far as the shift
+- Scan. The project simulates a shift through every chain on the final netlist, and shift and
+  capture with random data to show every SRAM select held high (`make deselect-sim`). It generates
+  no test patterns, so no fault coverage is known, and capture is timed only as far as the shift
   constraints reach (see Scan).
 - Clock slew. The 150 ps limit at the clock pins is judged at the typical corner only, and the slow
   and fast corners are held to the 0.5 ns design limit.

@@ -1,5 +1,88 @@
-Telluride-MTSE release 1.0
-==========================
+Telluride-MTSE release notes
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 of the block `mtse` is commit 6b27e9f. `make signoff` from a clean clone of that
+commit (80 minutes) rebuilt the release 1.0 layout from the repository's history, checked it against its
+recorded sums, made the metal-only change, wrote the hand-off views, ran the whole sign-off with the
+release bars and every own check, and passed (runs/release-1.1.rst). Every figure below comes from
+that run unless its row names another.
+
+What changed
+~~~~~~~~~~~~
+
+- With test_mode at 1, no port of any SRAM is selected, in shift and in capture, whatever the scan
+  chains hold. A scan test neither reads nor writes any memory, so every memory keeps its contents
+  and the taper memory need not be written again after it. With test_mode at 0 nothing changes,
+  cycle for cycle (doc/specification.rst, Test; doc/interface.rst).
+- The RTL: each memory wrapper drives csb0, and csb1 where port 1 is used, as the OR of its select
+  register and test_mode. The testbench has a run for it, test_mode_deselect, and the drops run
+  leaves test mode before its last frame, since it wrote the taper memory in test mode.
+- The layout: a metal-only change of the release 1.0 layout with 36 of its 588 spare cells. No cell
+  is added, removed, resized or moved, and only the 75 nets that the change touches are routed
+  again (runs/eco-01.rst). The pins, the straps, the pin order and the abstract's pins, outline and
+  obstructions equal release 1.0's; only the antenna figures of the test_mode pin differ.
+- Every hand-off view is written again from the new layout: GDS, netlist, SPEF, Liberty models,
+  LEF and pin order.
+- `make release-1.0` rebuilds the release 1.0 layout, which stays buildable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0
+     - Release 1.1
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks, frozen included
+   * - Setup slack, ss_100C_1v60, func
+     - not negative
+     - +1.073 ns
+     - +1.073 ns
+   * - Hold slack, ff_n40C_1v95, func
+     - not negative
+     - +0.083 ns
+     - +0.083 ns
+   * - Worst slew, ss_100C_1v60
+     - 0.5 ns
+     - 0.481 ns
+     - 0.496 ns, on the new select wire of u_capture_ram1
+   * - Frozen: cells added, removed, resized, moved; nets routed again
+     - none given
+     - not applicable
+     - 0, 0, 0, 0; 75
+   * - Clock insertion / skew on clk at ss_100C_1v60 (estimates)
+     - 3.5 / 0.7 ns
+     - 3.265 / 0.578 ns
+     - 3.265 / 0.575 ns
+   * - Standard-cell area (sign-off's count)
+     - none given
+     - 549,877 µm² in 56,069 cells
+     - 549,877 µm² in 56,069 cells
+   * - Wire
+     - none given
+     - 2,293.1 mm
+     - 2,300.0 mm
+   * - Power on the bench workload (estimate)
+     - none given
+     - 84.0 mW
+     - 84.0 mW
+   * - Line and branch coverage; mutants caught
+     - 90%; 85% and 70%
+     - 99.4% and 99.2%; 96.7% and 80%
+     - 99.5% and 99.4%; 96.7% and 80%
+
+What the release 1.0 notes below say of the estimates and of what the sign-off did not check holds
+for release 1.1 too. In addition, the worst slew of the block now leaves 4 ps to its limit, and the
+RTL testbench reaches the wrapper registers only through the design's own paths, so random writes
+into the taper memory in test mode are checked on the routed netlist alone (`make deselect-sim`).
+
+Release 1.0
+-----------
 
 Release 1.0 of the block `mtse` is commit 4ac85e3. `make signoff` from a clean clone of that
 commit rebuilt the block from RTL to GDS and the hand-off views, ran the whole sign-off with the
@@ -7,7 +90,7 @@ release bars and every own check, and passed (runs/release-1.0.rst). Every figur
 that run unless its row names another.
 
 Delivered
----------
+~~~~~~~~~
 
 - RTL (rtl/), constraints (constraints/func.sdc, constraints/shift.sdc), the sign-off configuration
   (signoff/) and the flow that builds the layout (flow/, scripts/, tools/).
@@ -20,7 +103,7 @@ Delivered
   and the integration notes (doc/), and the run records (runs/).
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +137,7 @@ Figures
      - 549,877 µm² in 56,069 cells (runs/area-03.rst for the breakdown)
    * - Hold buffers
      - under 8% of cell area
-     - +0.083 nsBUF
+     - 0.75% (864 buffers, 4,073.9 µm²)
    * - Static IR drop (estimate)
      - 1% of the 3%
      - 0.1875%, 3.4 mV
@@ -66,7 +149,7 @@ Figures
      - 99.4% and 99.2%; 96.7% and 80%
 
 Estimates
----------
+~~~~~~~~~
 
 The SRAM macros have typical Liberty views only. Every path that touches an SRAM at the slow and
 fast corners, the half-cycle read path, the clock insertion delay and skew (which count the SRAM
@@ -74,7 +157,7 @@ clock pins), the block's power and the static IR drop rest on them and are estim
 block's timing and in its Liberty models.
 
 Not signed off or not checked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing stands open in signoff/pending. The sign-off did not check metal density (no fill is in the
 GDS), crosstalk, electromigration or dynamic drop; its rtl check compares with scan_en and
@@ -84,7 +167,7 @@ testbench, four proved equivalent and one argued by a written bound. doc/integra
 sign-off did not check, gives each with its figure.
 
 Rebuild
--------
+~~~~~~~
 
 From a clean clone, with the installed tools that tools/README.rst lists and the kit in
 ``$PDK_ROOT``::
