@@ -276,8 +276,9 @@ change that it implements beside it:
    project's own checks.
 #. Write every hand-off view again and run its checks (see Hand-off views).
 
-Release 1.1 is such a change: the gate-level check `make deselect-sim` and runs/eco-01.rst show
-it, with the 36 spare cells that it uses: 11 ORs of the selects and test_mode built from a21o or
+Release 1.1 is such a change, kept as ECO 01 with its RTL patch in eco/01_test_mode_deselect and its
+sign-off configuration in signoff/mtse_eco1.toml. The gate-level check `make deselect-sim` and
+runs/eco-01.rst show it, with the 36 spare cells that it uses: 11 ORs of the selects and test_mode built from a21o or
 nor2 and inverter cells, and spare buffers that carry test_mode and drive the longer select wires.
 
 A spare flop that is used must have its clock joined to the nearest leaf net of its tree, where
@@ -289,12 +290,13 @@ Hand-off views
 --------------
 
 `make handoff` writes every view into build/handoff/ from the layout that the sign-off judges,
-release 1.1's metal-only ECO build/layout/metal_eco.def on the release 1.0 layout. The timing
+release 1.1's metal-only ECO build/layout/metal_eco.def on the release 1.0 layout, which
+signoff/mtse_eco1.toml judges. The timing
 models and the SPEF rest on the sign-off's own extraction of that layout, with maximum RC at
 ss_100C_1v60, typical RC at tt_025C_1v80 and minimum RC at ff_n40C_1v95, from a run of its timing
 checks alone, which must pass or have its misses listed as open. That layout passed the whole
 sign-off (runs/signoff-08.rst). The pin order and the abstract's pins, outline and obstructions
-equal those that the release 1.0 flow writes (`make check-release-1.0-views`); only the antenna
+equal those written from the release 1.0 layout (`make check-release-1.0-views`); only the antenna
 figures of test_mode differ, since its net now drives a spare buffer.
 CORNER below stands for each of the three corners.
 

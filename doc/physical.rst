@@ -836,8 +836,10 @@ Metal-only change of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 holds every SRAM select high in test mode as a metal-only change of the release 1.0
-layout (flow/metal_eco.tcl). `make release-1.0` first rebuilds that layout from the repository's
-history and checks it against the recorded sums of its DEF and GDS. The stage then works on it
+layout (flow/metal_eco.tcl), ECO 01 of this repository. The RTL change stands as a patch in
+eco/01_test_mode_deselect, which `make eco-tree` applies to a copy, while rtl/ and the flow keep
+release 1.0's content. `make` rebuilds the release 1.0 layout from them, and `make release-1.0`
+checks it against the recorded sums of its DEF and GDS. The stage then works on that layout
 without moving, adding or resizing any cell:
 
 1. It finds the 11 select pins in use, csb0 of every macro and csb1 of the two FFT banks. The
@@ -863,7 +865,8 @@ without moving, adding or resizing any cell:
    checked for wiring faults and antennas, and timed on the flow's extraction
    (flow/metal_eco_finish.tcl).
 
-The sign-off's frozen check compares the result with the release 1.0 layout (runs/eco-01.rst).
+signoff/mtse_eco1.toml judges the result. Its frozen check compares it with the release 1.0 layout,
+and its goals allow no cell added, removed, resized or moved (runs/eco-01.rst).
 
 Scan
 ----

@@ -421,6 +421,10 @@ included, keeps its contents through it. With test_mode at 0 the selects follow 
 cycle for cycle as in release 1.0. The unused csb1 of the other seven macros is tied high as
 before.
 
+Release 1.1 introduced this deselection, as a metal-only ECO on the release 1.0 layout
+(eco/01_test_mode_deselect). In release 1.0 the selects follow their registers in test mode too,
+so a scan test there selects the macros with whatever the chains hold and can change any memory.
+
 SRAM read timing
 ----------------
 

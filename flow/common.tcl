@@ -222,13 +222,12 @@ proc pad_cells {} {
     }
 }
 
-# Load a stage, a database named by its path, or with no name the design already read, with its clock
-# tree built, timed in func and shift at the slow and fast corners; func stays the mode of commands. The
-# shift scenes are made before their constraints are read, so that the port budgets there count from
-# that mode's own clock arrival.
+# Load a stage with its clock tree built, timed in func and shift at the slow and fast corners; func
+# stays the mode of commands. The shift scenes are made before their constraints are read, so that the
+# port budgets there count from that mode's own clock arrival.
 proc open_stage_modes {name} {
     global corners
-    if {$name ne ""} { read_db [expr {[file extension $name] eq ".odb" ? $name : [stage_file $name odb]}] }
+    read_db [stage_file $name odb]
     read_timing_views {slow fast}
     set ::clock_tree_built 1
     set_mode func

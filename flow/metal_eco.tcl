@@ -1,6 +1,6 @@
 # Metal-only ECO: SRAM selects held high in test mode
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] metal_eco_common.tcl]
 
 stage_banner "metal-only ECO with spare cells"
 set start_db [setting_from_env START_DB ""]
@@ -8,7 +8,7 @@ if {$start_db eq "" || ![file readable $start_db]} { error "START_DB names no re
 set eco_stage [setting_from_env ECO_STAGE metal_eco]
 set router_setup [setting_from_env ECO_ROUTER_SETUP ""]
 if {$router_setup ne ""} { source $router_setup }
-open_stage_modes $start_db
+open_design_modes $start_db
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,6 +1,6 @@
 # Metal-only ECO: spliced layout
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] metal_eco_common.tcl]
 
 stage_banner "metal-only ECO, spliced layout"
 set eco_stage [setting_from_env ECO_STAGE metal_eco]
@@ -8,7 +8,7 @@ set router_setup [setting_from_env ECO_ROUTER_SETUP ""]
 if {$router_setup ne ""} { source $router_setup }
 read_abstracts
 read_def [file join $layout_dir ${eco_stage}_spliced.def]
-open_stage_modes ""
+open_design_modes ""
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 

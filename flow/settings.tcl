@@ -115,14 +115,6 @@ set spare_cluster {
     flop sky130_fd_sc_hd__sdfxtp_1
 }
 
-# Metal-only ECO: longest wire that a spare OR drives to a select pin; wire that a spare buf_4 drives on
-# the test_mode net in all (a buf_2 half that), and to an OR; grid on which lengths around the macros
-# are measured
-set or_reach 75
-set test_mode_net_length 400
-set test_mode_stub 200
-set test_mode_grid 10
-
 # Scan
 set scan_chains 8
 set scan_balance 0.01

@@ -298,7 +298,6 @@ module mtse #(
   mtse_sram512 u_capture_ram0 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
-    .test_mode (test_mode),
     .p0_enable (capture_ram0_enable),
     .p0_write  (capture_ram0_write),
     .p0_mask   (capture_ram0_mask),
@@ -313,7 +312,6 @@ module mtse #(
   mtse_sram256 u_capture_ram1 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
-    .test_mode (test_mode),
     .p0_enable (capture_ram1_enable),
     .p0_write  (capture_ram1_write),
     .p0_mask   (capture_ram1_mask),
@@ -352,7 +350,6 @@ module mtse #(
   mtse_sram512 u_taper_ram (
     .clk       (clk),
     .rst_n     (clk_rst_n),
-    .test_mode (test_mode),
     .p0_enable (taper_ram_enable),
     .p0_write  (taper_ram_write),
     .p0_mask   (4'hF),
@@ -403,7 +400,6 @@ module mtse #(
   mtse_sram256 #(.USE_PORT1(1'b1)) u_fft_bank0 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
-    .test_mode (test_mode),
     .p0_enable (bank0_p0_enable),
     .p0_write  (bank0_p0_write),
     .p0_mask   (bank0_p0_mask),
@@ -418,7 +414,6 @@ module mtse #(
   mtse_sram256 #(.USE_PORT1(1'b1)) u_fft_bank1 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
-    .test_mode (test_mode),
     .p0_enable (bank1_p0_enable),
     .p0_write  (bank1_p0_write),
     .p0_mask   (bank1_p0_mask),
@@ -460,7 +455,6 @@ module mtse #(
   mtse_sram512 u_eigen_ram0 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
-    .test_mode (test_mode),
     .p0_enable (eigen_enable[0]),
     .p0_write  (power_enable[0]),
     .p0_mask   (power_mask[0]),
@@ -475,7 +469,6 @@ module mtse #(
   mtse_sram512 u_eigen_ram1 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
-    .test_mode (test_mode),
     .p0_enable (eigen_enable[1]),
     .p0_write  (power_enable[1]),
     .p0_mask   (power_mask[1]),
@@ -490,7 +483,6 @@ module mtse #(
   mtse_sram512 u_eigen_ram2 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
-    .test_mode (test_mode),
     .p0_enable (eigen_enable[2]),
     .p0_write  (power_enable[2]),
     .p0_mask   (power_mask[2]),
@@ -505,7 +497,6 @@ module mtse #(
   mtse_sram512 u_eigen_ram3 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
-    .test_mode (test_mode),
     .p0_enable (eigen_enable[3]),
     .p0_write  (power_enable[3]),
     .p0_mask   (power_mask[3]),

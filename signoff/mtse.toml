@@ -6,21 +6,14 @@ design = "design.json"
 # The two shift clocks come from one tester clock, and the shift SDC times them together.
 related_clocks = [["scan_clk", "scan_cfg_clk"]]
 
-# The judged layout is release 1.1's metal-only ECO on the release 1.0 layout; -D layout=eco judges the
-# layout that the whole flow builds
+# The judged layout is the ECO's on the sign-off's parasitics; -D layout=final judges the ECO's input
 [vars]
-layout = "metal_eco"
+layout = "eco"
 
 [files]
 synth = "build/synth/mtse.v"
 def = "build/layout/$layout.def"
 gds = "build/layout/$layout.gds"
-
-# Release 1.1 changes the release 1.0 layout in metal alone
-[frozen]
-start = "build/release-1.0/build/layout/eco.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "Release 1.1 rewires spare cells that release 1.0 placed, to hold the SRAM selects high in test mode, and routes again only the nets that it touches; every cell, pin and strap stays where it was."
 
 # The block's own share of the specification's 3% static drop; the chip's grid takes the rest
 [[goal]]

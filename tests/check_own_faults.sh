@@ -80,7 +80,7 @@ expect_failure_on butterfly_bench 'sky130_sram_1kbyte_1rw1r_32x256_8\.v:[0-9]+: 
 
 # Flip one bit of a copy of the rebuilt release 1.0 DEF, and of its GDS. CI builds no such layout,
 # so there the cases are skipped and say so.
-release=${START_LAYOUT_DIR:-build/release-1.0/build/layout}
+release=${LAYOUT_DIR:-build/layout}
 if [ ! -r "$release/eco.def" ] || [ ! -r "$release/eco.gds" ]; then
   if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
     echo "FAIL  release 1.0 layout checks: $release/eco.def or eco.gds is missing (make release-1.0)"
@@ -105,7 +105,7 @@ PY
     cp --remove-destination "$release/$file" "$out/$name/$file"
     flip_middle_bit "$out/$name/$file"
     expect_failure_on "$name" "release-1.0: ${file/./\\.} differs" \
-      make --no-print-directory check-release-1.0 START_LAYOUT_DIR="$out/$name"
+      make --no-print-directory check-release-1.0 RELEASE_1_0_LAYOUT="$out/$name"
   done
 fi
 
@@ -130,16 +130,21 @@ else
     make --no-print-directory check-release-1.0-views VIEW_PINS="$out/views/mtse_pins.csv"
 fi
 
-# Run the scan test on the memory wrappers and top of release 1.0, which select the SRAMs in test mode
-release_wrappers() {
-  local file
-  mkdir -p "$out/release-1.0/rtl"
-  for file in rtl/mtse.sv rtl/mtse_sram256.sv rtl/mtse_sram512.sv; do
-    git show "4ac85e3:$file" > "$out/release-1.0/$file" || { echo "cannot take $file of release 1.0 from git"; return 1; }
-  done
-  BENCH_RTL="$out/release-1.0" BENCH_BUILD="$out/release-1.0/bench" bash tests/bench/run.sh "+test=test_mode_deselect +seed=12"
+# Apply a copy of the ECO's RTL patch whose first hunk names a line that the checkout lacks
+mkdir -p "$out/eco_broken"
+cp eco/01_test_mode_deselect/*.patch "$out/eco_broken/"
+awk '/^@@/ && !done { hunk = 1 } hunk && /^ / && !done { sub(/^ /, " stale "); done = 1 } { print }' \
+  eco/01_test_mode_deselect/rtl.patch > "$out/eco_broken/rtl.patch"
+expect_failure_on eco_patch_stale 'eco_tree: FAIL, .*rtl\.patch does not apply cleanly' \
+  make --no-print-directory eco-tree ECO_SOURCE="$out/eco_broken" ECO_DIR="$out/eco_broken/build"
+
+# Run the ECO's testbench on the checkout's RTL, whose memory wrappers select the SRAMs in test mode
+eco_tree=build/eco/01_test_mode_deselect/tree
+unpatched_rtl() {
+  make --no-print-directory eco-tree || return 1
+  BENCH_RTL="$PWD" BENCH_BUILD=build/bench-unpatched bash "$eco_tree/tests/bench/run.sh" "+test=test_mode_deselect +seed=12"
 }
-expect_failure_on bench_deselect_release_1_0 'test=test_mode_deselect,seed=12: BENCH FAIL: SRAM ports selected in test mode' release_wrappers
+expect_failure_on bench_deselect_unpatched 'test=test_mode_deselect,seed=12: BENCH FAIL: SRAM ports selected in test mode' unpatched_rtl
 
 # Checks of the signed-off layout, on copies of its netlist. CI builds no routed layout, so there
 # they are skipped and say so; `make signoff` runs them on the layout that it builds.
@@ -242,6 +247,24 @@ PY
   expect_failure_on xcheck_no_reset 'cfg_ack is x' \
     make --no-print-directory xcheck XCHECK_NETLIST="$out/final/ack_no_reset.v" CHECK_DIR="$out/final/checks"
 
+  # Take one chip select OR out of the metal-only ECO's netlist, which gives that select its release
+  # 1.0 wiring, and expect the equivalence check with the patched RTL to find it
+  if [ ! -r "$layout/metal_eco.v" ]; then
+    if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
+      echo "FAIL  eco_select_or_removed: $layout/metal_eco.v is missing"
+      failed=$((failed + 1))
+    else
+      echo "skip  eco_select_or_removed: $layout/metal_eco.v is missing (make metal-eco)"
+    fi
+  elif python3 tests/faults/remove_select_or.py "$layout/metal_eco.v" "$out/final/select_or_removed.v" \
+      > "$out/select_or_removed_edit.log" 2>&1; then
+    expect_failure_on eco_select_or_removed 'differs at u_[a-z0-9_]+\.u_macro\.csb[01]$' \
+      make --no-print-directory eco-eqcheck ECO_EQ_NETLIST="$out/final/select_or_removed.v"
+  else
+    echo "FAIL  eco_select_or_removed: no select OR found to take out, see $out/select_or_removed_edit.log"
+    failed=$((failed + 1))
+  fi
+
   # The fault scripts of the hand-off checks, the timing model check, the area breakdown and the wire RC fit,
   # each of which passes only when every fault it plants is caught
   expect_pass() {
@@ -258,26 +281,25 @@ PY
   }
   expect_pass handoff_faults make --no-print-directory handoff-faults LAYOUT_DIR="$layout" SIGNED_STAGE="${SIGNED_STAGE:-eco}"
   expect_pass model_faults make --no-print-directory model-faults
-  expect_pass area_faults env LAYOUT_DIR="${AREA_LAYOUT_DIR:-$layout}" FAULTS_DIR="$out/area" bash tests/area_faults.sh
+  expect_pass area_faults env LAYOUT_DIR="$layout" FAULTS_DIR="$out/area" bash tests/area_faults.sh
   expect_pass wire_rc_faults env WIRE_RC_DEF="$layout/${SIGNED_STAGE:-eco}.def" FAULTS_DIR="$out/wire_rc" \
     REQUIRE_LAYOUT=1 bash tests/wire_rc_faults.sh
 fi
 
 # Run the memory deselect check on the release 1.0 layout, whose SRAM selects follow the scan flops
 # in test mode
-start_layout=${START_LAYOUT_DIR:-build/release-1.0/build/layout}
-if [ ! -r "$start_layout/eco.v" ]; then
+if [ ! -r "$release/eco.v" ]; then
   if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
-    echo "FAIL  deselect_release_1_0: $start_layout/eco.v is missing"
+    echo "FAIL  deselect_release_1_0: $release/eco.v is missing"
     failed=$((failed + 1))
   else
-    echo "skip  deselect_release_1_0: $start_layout/eco.v is missing (the release 1.0 build)"
+    echo "skip  deselect_release_1_0: $release/eco.v is missing (the release 1.0 build)"
   fi
 else
-  record=$start_layout/logs/scan_stitch.log
+  record=$release/logs/scan_stitch.log
   [ -r "$record" ] || record=
   expect_failure_on deselect_release_1_0 'DESELECT FAIL: [0-9]+ of [0-9]+ select pins not held high \([1-9][0-9]* seen low\)' \
-    make --no-print-directory deselect-sim DESELECT_NETLIST="$start_layout/eco.v" DESELECT_RECORD="$record" \
+    make --no-print-directory deselect-sim DESELECT_NETLIST="$release/eco.v" DESELECT_RECORD="$record" \
     CHECK_DIR="$out/start/checks"
 fi
 
