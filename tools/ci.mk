@@ -1,28 +1,34 @@
 # Checks that CI runs on every landing
 
-.PHONY: ci ci-function ci-layout ci-own tools-present
+.PHONY: ci ci-function ci-function-eco ci-layout ci-own tools-present
 
 SIGNOFF_CONFIG := signoff/mtse.toml
 LAYOUT_DIR ?= build/layout
-CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_ECO_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Netlist of the placed design for the equivalence check
 $(LAYOUT_DIR)/place.v: $(call content,$(LAYOUT_DIR)/place.odb flow/write_netlist.tcl)
 	$(LAYOUT_ENV) STAGE=place laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/write_netlist.tcl \
 		> $(LAYOUT_DIR)/logs/write_netlist.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/write_netlist.log; exit 1; }
 
-# Function: lock, design, bench and mutants on the RTL
+# Function: the release 1.0 RTL with its testbench, and the patched RTL of the ECO, which is shipped, with
+# coverage and mutants as well
 ci-function:
-	@echo "ci: function checks $(CI_FUNCTION_CHECKS)"
+	@echo "ci: function checks $(CI_FUNCTION_CHECKS) of release 1.0"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function -j 4
 
-# Layout: synthesis through placement, the clock tree on the placement, equivalence, early sign-off, and the
-# floorplan check on that placement rather than on the release 1.0 layout that the judged stage starts from
+ci-function-eco:
+	@echo "ci: function checks $(CI_ECO_FUNCTION_CHECKS) of the ECO"
+	$(MAKE) --no-print-directory eco-tree
+	signoff run $(ECO_CONFIG) --only $(CI_ECO_FUNCTION_CHECKS) --out build/signoff/ci-function-eco1 -j 4
+
+# Layout: synthesis through placement, the clock tree on the placement, equivalence, early sign-off, floorplan check
 ci-layout:
 	@echo "ci: layout through placement"
 	$(MAKE) --no-print-directory cells views synth
 	$(MAKE) --no-print-directory place place-report clock-cts
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-faults SIGNED_STAGE=eco
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-faults
 	$(MAKE) --no-print-directory $(LAYOUT_DIR)/place.v
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(LAYOUT_DIR)/place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out build/signoff/ci-early
@@ -35,6 +41,7 @@ ci-own:
 	bash tests/unit/run_control.sh
 	bash tests/unit/run_engine.sh
 	bash tests/unit/run_weighting.sh
+	$(MAKE) --no-print-directory eco-unit
 	bash tests/check_own_faults.sh
 	bash tests/mutants/run.sh
 
@@ -45,5 +52,6 @@ tools-present:
 	done
 
 ci: tools-present
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-own
+	@$(MAKE) --no-print-directory eco-tree
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-function-eco ci-layout ci-own
 	@echo "ci: every check passed"

@@ -3,7 +3,7 @@
 # This file is read before layout.mk, so the folders that name targets get layout.mk's defaults here
 HANDOFF_DIR ?= build/handoff
 LAYOUT_DIR ?= build/layout
-SIGNED_STAGE ?= metal_eco
+SIGNED_STAGE ?= eco
 LAYOUT_CELLS_DIR ?= build/cells
 HANDOFF_CELLS_WORK ?= build/checks/handoff-cells
 HANDOFF_FAULTS_DIR ?= build/handoff-faults

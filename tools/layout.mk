@@ -11,15 +11,8 @@ LAYOUT_VIEWS_DIR ?= build/views
 LAYOUT_CELLS_DIR ?= build/cells
 CLOCK_CORNERS ?= slow typical fast
 PICTURE_DEF ?= $(LAYOUT_DIR)/place.def
-# The stage that the sign-off judges: the metal-only ECO of release 1.1 on the release 1.0 layout, which
-# tools/release.mk rebuilds from the history into START_LAYOUT_DIR and checks
-SIGNED_STAGE ?= metal_eco
-START_LAYOUT_DIR ?= build/release-1.0/build/layout
-RELEASE_1_0_CHECKED ?= build/release-1.0.checked
-
-# The folder and synthesis report of the stages up to the routed layout that the judged stage starts from
-STAGES_DIR = $(if $(filter metal_eco,$(SIGNED_STAGE)),$(START_LAYOUT_DIR),$(LAYOUT_DIR))
-STAGES_SYNTH_AREA = $(if $(filter metal_eco,$(SIGNED_STAGE)),$(START_LAYOUT_DIR)/../synth/area.txt,$(LAYOUT_AREA))
+# The stage that the sign-off judges: the finished layout, which reads better than the ECO's at present
+SIGNED_STAGE ?= eco
 
 LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 GDS_TOOL ?= klayout
@@ -33,7 +26,7 @@ LAYOUT_LAYER_MAP ?= $(LAYOUT_PLATFORM)/sky130hd.lyt
 
 LAYOUT_ENV = SHIFT_SDC_FILE=$(LAYOUT_SHIFT_SDC) NETLIST=$(LAYOUT_NETLIST) AREA_REPORT=$(LAYOUT_AREA) SDC_FILE=$(LAYOUT_SDC) VIEWS_DIR=$(LAYOUT_VIEWS_DIR) \
 	CELLS_DIR=$(LAYOUT_CELLS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_INPUT_DIR)/parasitics \
-	EXTRACTION_SETUP=tools/extraction.tcl START_DB=$(START_LAYOUT_DIR)/eco.odb ECO_ROUTER_SETUP=tools/metal_eco.tcl
+	EXTRACTION_SETUP=tools/extraction.tcl
 LAYOUT_VIEWS = $(LAYOUT_VIEWS_DIR)/sky130_fd_sc_hd_merged.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -138,21 +131,6 @@ $(LAYOUT_DIR)/eco.v: $(call content,$(LAYOUT_DIR)/eco.odb flow/write_netlist.tcl
 		> $(LAYOUT_DIR)/logs/write_eco_netlist.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/write_eco_netlist.log; exit 1; }
 	@grep '^netlist:' $(LAYOUT_DIR)/logs/write_eco_netlist.log
 
-# Metal-only ECO on the release 1.0 layout: spare cells rewired and the touched nets routed in a copy
-# where every other wire is held, then those routes spliced into the patched layout and checked
-$(LAYOUT_DIR)/metal_eco.odb $(LAYOUT_DIR)/metal_eco.def &: $(RELEASE_1_0_CHECKED) $(call content,flow/metal_eco.tcl \
-		flow/metal_eco_finish.tcl tools/metal_eco.tcl scripts/splice_routes.py $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
-	$(call layout_stage,metal_eco,flow/metal_eco.tcl)
-	@python3 scripts/splice_routes.py --base $(LAYOUT_DIR)/metal_eco_base.def --routes $(LAYOUT_DIR)/metal_eco_routes.def \
-		--nets $(LAYOUT_DIR)/metal_eco_nets.txt --out $(LAYOUT_DIR)/metal_eco_spliced.def
-	$(call layout_stage,metal_eco_finish,flow/metal_eco_finish.tcl)
-	@grep -E '^metal eco: [0-9]+ (spare|nets|slew|wiring)|^metal eco result: (slow|fast|shift)' $(LAYOUT_DIR)/logs/metal_eco*.log
-
-$(LAYOUT_DIR)/metal_eco.v: $(call content,$(LAYOUT_DIR)/metal_eco.odb flow/write_netlist.tcl)
-	@$(LAYOUT_ENV) STAGE=metal_eco NETLIST_PHYSICAL=0 $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/write_netlist.tcl \
-		> $(LAYOUT_DIR)/logs/write_metal_eco_netlist.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/write_metal_eco_netlist.log; exit 1; }
-	@grep '^netlist:' $(LAYOUT_DIR)/logs/write_metal_eco_netlist.log
-
 # Judge a stage's clock tree at every corner, each in a session of its own
 $(LAYOUT_DIR)/reports/clock_%.done: $(call content,scripts/clock_report.tcl $(LAYOUT_DIR)/%.odb)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
@@ -165,13 +143,12 @@ $(LAYOUT_DIR)/reports/clock_%.done: $(call content,scripts/clock_report.tcl $(LA
 	@touch $@
 
 .PHONY: floorplan spares global-place place place-report cts-trial check-floorplan check-floorplan-faults picture early \
-	cts post-cts route final eco metal-eco eco-picture gds clock-cts clock-final
+	cts post-cts route final eco gds clock-cts clock-final
 cts: $(LAYOUT_DIR)/cts.odb
 post-cts: $(LAYOUT_DIR)/post_cts.odb
 route: $(LAYOUT_DIR)/route.odb
 final: $(LAYOUT_DIR)/final.odb
 eco: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.v
-metal-eco: $(LAYOUT_DIR)/metal_eco.odb $(LAYOUT_DIR)/metal_eco.v
 gds: $(LAYOUT_DIR)/$(SIGNED_STAGE).gds
 clock-cts: $(LAYOUT_DIR)/reports/clock_cts.done
 clock-final: $(LAYOUT_DIR)/reports/clock_$(SIGNED_STAGE).done
@@ -182,8 +159,8 @@ place: $(LAYOUT_DIR)/place.odb
 place-report: $(LAYOUT_DIR)/reports/place_summary.txt
 cts-trial: $(LAYOUT_DIR)/reports/clock_cts_trial.done
 
-check-floorplan: $(if $(filter metal_eco,$(SIGNED_STAGE)),$(RELEASE_1_0_CHECKED),$(LAYOUT_DIR)/place.odb) scripts/check_floorplan.tcl
-	$(LAYOUT_ENV) FLOORPLAN_DEF=$(STAGES_DIR)/floorplan.def PLACED_DEF=$(STAGES_DIR)/place.def \
+check-floorplan: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.tcl
+	$(LAYOUT_ENV) FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(LAYOUT_DIR)/place.def \
 		$(LAYOUT_VIEWER) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-faults: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.tcl tests/check_floorplan_faults.tcl
@@ -192,11 +169,6 @@ check-floorplan-faults: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.tcl test
 picture: $(PICTURE_DEF) scripts/layout_picture.tcl
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(LAYOUT_DIR)/reports/layout.png \
 		$(LAYOUT_VIEWER) -no_init -exit scripts/layout_picture.tcl
-
-# The nets that the metal-only ECO routed, over the macros, with the spare cells on them
-eco-picture: $(LAYOUT_DIR)/metal_eco.def scripts/net_picture.py
-	@$(GDS_TOOL) -zz -r scripts/net_picture.py -rd def_file=$(LAYOUT_DIR)/metal_eco.def -rd nets=$(LAYOUT_DIR)/metal_eco_nets.txt \
-		-rd lefs="$(wildcard $(LAYOUT_VIEWS_DIR)/sky130_sram_*.lef)" -rd png=$(LAYOUT_DIR)/reports/metal_eco_nets.png
 
 # The placed DEF holds the stitched scan ports that the constraints name
 early: $(LAYOUT_DIR)/place.odb

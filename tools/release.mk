@@ -1,43 +1,11 @@
-# Release 1.0 layout
+# Release 1.0 layout, rebuilt from this checkout and compared with the released files
 
-.PHONY: release-1.0 check-release-1.0
+.PHONY: release-1.0 check-release-1.0 check-release-1.0-views
 
-RELEASE_1_0_COMMIT := 4ac85e3f80d478f6b05118345a7a1251c1acd2ca
-RELEASE_1_0_DIR ?= build/release-1.0
 RELEASE_1_0_SUMS ?= flow/release_1_0.sha256
 RELEASE_1_0_CHECKED ?= build/release-1.0.checked
-START_LAYOUT_DIR ?= $(RELEASE_1_0_DIR)/build/layout
+RELEASE_1_0_LAYOUT ?= $(LAYOUT_DIR)
 RELEASE_1_0_FILES := eco.def eco.gds
-RELEASE_1_0_LAYOUT := $(RELEASE_1_0_DIR)/build/layout
-RELEASE_1_0_OUTPUTS := $(addprefix $(RELEASE_1_0_LAYOUT)/,eco.odb eco.def eco.v eco.gds)
-
-# Extract the 1.0 tree when it is missing or of another commit. Its build folder is kept, since the
-# 1.0 flow's content stamps redo only the stages whose inputs differ.
-$(RELEASE_1_0_DIR).commit: FORCE
-	@if [ ! -f $(RELEASE_1_0_DIR)/Makefile ] || [ "$$(cat $@ 2>/dev/null)" != "$(RELEASE_1_0_COMMIT)" ]; then \
-		git cat-file -e $(RELEASE_1_0_COMMIT)^{commit} 2>/dev/null || { \
-			echo "release-1.0: commit $(RELEASE_1_0_COMMIT) is not in this repository's history"; \
-			echo "release-1.0: a shallow clone lacks it, so fetch it first (git fetch --unshallow)"; exit 1; }; \
-		echo "release-1.0: extracting $(RELEASE_1_0_COMMIT) into $(RELEASE_1_0_DIR)"; \
-		rm -f $@ && mkdir -p $(RELEASE_1_0_DIR) && \
-		find $(RELEASE_1_0_DIR) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} + && \
-		git archive -o $(RELEASE_1_0_DIR).tar $(RELEASE_1_0_COMMIT) && \
-		tar -x -f $(RELEASE_1_0_DIR).tar -C $(RELEASE_1_0_DIR) && rm -f $(RELEASE_1_0_DIR).tar || { \
-			echo "release-1.0: extracting $(RELEASE_1_0_COMMIT) failed"; exit 1; }; \
-		echo $(RELEASE_1_0_COMMIT) > $@; \
-	fi
-
-# Build the judged 1.0 layout by the 1.0 flow, in the environment of the release run (PATH, HOME
-# and the kit's folders alone). Variables of this make's command line would otherwise reach the
-# nested build and could change its layout.
-RELEASE_1_0_MAKE = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
-	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR) THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS)
-$(RELEASE_1_0_OUTPUTS) &: $(RELEASE_1_0_DIR).commit
-	@echo "release-1.0: building the 1.0 layout in $(RELEASE_1_0_DIR) on $(THREADS) and $(LAYOUT_THREADS) threads"
-	@start=$$(date +%s); \
-	$(RELEASE_1_0_MAKE) cells views synth && $(RELEASE_1_0_MAKE) eco gds || { \
-		echo "release-1.0: the 1.0 build failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
-	echo "release-1.0: built in $$(( $$(date +%s) - start )) s"
 
 # The GDS writer stamps the library and every structure with the time of writing, so a rebuilt GDS
 # is summed with those dates set to the released file's (year, month, day, hour, minute, second).
@@ -58,51 +26,60 @@ define release_1_0_compare
 	@failed=0; for file in $(RELEASE_1_0_FILES); do \
 		recorded=$$(awk -v name=$$file '!/^#/ && $$2 == name { print $$1 }' $(RELEASE_1_0_SUMS)); \
 		built=missing; note=; \
-		if [ ! -r $(START_LAYOUT_DIR)/$$file ]; then :; \
+		if [ ! -r $(RELEASE_1_0_LAYOUT)/$$file ]; then :; \
 		elif [ "$${file%.gds}" != "$$file" ]; then \
-			built=$$($(call gds_sha256,$(START_LAYOUT_DIR)/$$file)) || built=unreadable; \
+			built=$$($(call gds_sha256,$(RELEASE_1_0_LAYOUT)/$$file)) || built=unreadable; \
 			note=", with its write dates set to the release's"; \
-		else built=$$(sha256sum < $(START_LAYOUT_DIR)/$$file | cut -d' ' -f1); fi; \
+		else built=$$(sha256sum < $(RELEASE_1_0_LAYOUT)/$$file | cut -d' ' -f1); fi; \
 		if [ -n "$$recorded" ] && [ "$$recorded" = "$$built" ]; then \
 			echo "release-1.0: $$file matches, sha256 $$built$$note"; \
 		else \
 			echo "release-1.0: $$file differs"; \
 			echo "  recorded $${recorded:-none} ($(RELEASE_1_0_SUMS))"; \
-			echo "  built    $$built ($(START_LAYOUT_DIR)/$$file$$note)"; \
+			echo "  built    $$built ($(RELEASE_1_0_LAYOUT)/$$file$$note)"; \
 			failed=1; \
 		fi; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "release-1.0: FAIL, $(START_LAYOUT_DIR) is not the released layout"; exit 1; fi
+	if [ $$failed -ne 0 ]; then echo "release-1.0: FAIL, $(RELEASE_1_0_LAYOUT) is not the released layout"; exit 1; fi
 endef
 
 # The stamp that the ECO's stage depends on
-$(RELEASE_1_0_CHECKED): $(call content,tools/release.mk $(RELEASE_1_0_SUMS) $(START_LAYOUT_DIR)/eco.def $(START_LAYOUT_DIR)/eco.gds)
+$(RELEASE_1_0_CHECKED): $(call content,tools/release.mk $(RELEASE_1_0_SUMS) $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco.gds)
 	$(release_1_0_compare)
 	@mkdir -p $(@D) && touch $@
 
 release-1.0: $(RELEASE_1_0_CHECKED)
-	@echo "release-1.0: $(START_LAYOUT_DIR) holds the released layout of commit $(RELEASE_1_0_COMMIT)"
+	@echo "release-1.0: $(LAYOUT_DIR) holds the released layout"
 
-# The comparison alone, on whatever START_LAYOUT_DIR holds
+# The comparison alone, on whatever RELEASE_1_0_LAYOUT holds
 check-release-1.0:
 	$(release_1_0_compare)
 
-# The release 1.0 abstract and pin order, written by the 1.0 flow, which those of a metal-only
-# change must equal: no pin or strap moves. Antenna figures of a pin may differ.
-RELEASE_1_0_VIEWS := $(RELEASE_1_0_DIR)/build/handoff/mtse.lef $(RELEASE_1_0_DIR)/build/handoff/mtse_pins.csv
-$(RELEASE_1_0_VIEWS) &: $(RELEASE_1_0_CHECKED)
-	@echo "release-1.0: writing the 1.0 abstract and pin order in $(RELEASE_1_0_DIR)"
-	@$(RELEASE_1_0_MAKE) build/handoff/mtse.lef build/handoff/mtse_pins.csv > $(RELEASE_1_0_DIR).views.log 2>&1 || { \
-		tail -n 20 $(RELEASE_1_0_DIR).views.log; echo "release-1.0: the 1.0 views failed"; exit 1; }
+# The release 1.0 abstract and pin order, written from the release 1.0 layout, which those of a
+# metal-only change must equal: no pin or strap moves. Antenna figures of a pin may differ.
+RELEASE_1_0_HANDOFF ?= build/handoff-1.0
+RELEASE_1_0_VIEWS := $(RELEASE_1_0_HANDOFF)/mtse.lef $(RELEASE_1_0_HANDOFF)/mtse_pins.csv
+$(RELEASE_1_0_HANDOFF)/mtse.lef: $(RELEASE_1_0_CHECKED) $(call content,flow/views.tcl $(LAYOUT_COMMON))
+	@mkdir -p $(RELEASE_1_0_HANDOFF) $(LAYOUT_DIR)/logs
+	@$(LAYOUT_ENV) VIEW=lef VIEW_STAGE=eco VIEW_DIR=$(RELEASE_1_0_HANDOFF) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) \
+		-no_splash -exit flow/views.tcl > $(LAYOUT_DIR)/logs/view_lef_1_0.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/logs/view_lef_1_0.log; echo "release-1.0: LEF failed"; exit 1; }
+	@grep '^views:' $(LAYOUT_DIR)/logs/view_lef_1_0.log
+
+$(RELEASE_1_0_HANDOFF)/mtse_pins.csv: $(RELEASE_1_0_CHECKED) $(call content,scripts/write_pin_order.py doc/interface.rst doc/integration.rst)
+	@mkdir -p $(RELEASE_1_0_HANDOFF)
+	@python3 scripts/write_pin_order.py --def $(LAYOUT_DIR)/eco.def --interface doc/interface.rst \
+		--integration doc/integration.rst --out $@ > $(RELEASE_1_0_HANDOFF)/pin_order.log 2>&1 \
+		|| { tail -n 20 $(RELEASE_1_0_HANDOFF)/pin_order.log; echo "release-1.0: pin order failed"; exit 1; }
+	@tail -n 1 $(RELEASE_1_0_HANDOFF)/pin_order.log
 
 VIEW_LEF ?= $(HANDOFF_DIR)/mtse.lef
 VIEW_PINS ?= $(HANDOFF_DIR)/mtse_pins.csv
-.PHONY: check-release-1.0-views
 check-release-1.0-views: $(RELEASE_1_0_VIEWS) $(VIEW_LEF) $(VIEW_PINS)
-	@if cmp -s $(RELEASE_1_0_DIR)/build/handoff/mtse_pins.csv $(VIEW_PINS); then \
+	@if cmp -s $(RELEASE_1_0_HANDOFF)/mtse_pins.csv $(VIEW_PINS); then \
 		echo "check-release-1.0-views: $(VIEW_PINS) equals the release 1.0 pin order"; \
 	else \
-		diff $(RELEASE_1_0_DIR)/build/handoff/mtse_pins.csv $(VIEW_PINS) | head -n 6; \
+		diff $(RELEASE_1_0_HANDOFF)/mtse_pins.csv $(VIEW_PINS) | head -n 6; \
 		echo "check-release-1.0-views: FAIL, $(VIEW_PINS) differs from the release 1.0 pin order"; exit 1; \
 	fi
-	@python3 scripts/compare_abstracts.py --reference $(RELEASE_1_0_DIR)/build/handoff/mtse.lef --lef $(VIEW_LEF)
+	@python3 scripts/compare_abstracts.py --reference $(RELEASE_1_0_HANDOFF)/mtse.lef --lef $(VIEW_LEF)

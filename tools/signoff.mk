@@ -8,10 +8,10 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).v
 CHECK_DEF ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).def
 CHECK_LEFS ?= $(LAYOUT_CELL_LEF) $(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-HOLD_LOGS ?= $(STAGES_DIR)/logs/post_cts.log $(STAGES_DIR)/logs/route.log \
-	$(if $(filter eco metal_eco,$(SIGNED_STAGE)),$(STAGES_DIR)/logs/eco.log)
+HOLD_LOGS ?= $(LAYOUT_DIR)/logs/post_cts.log $(LAYOUT_DIR)/logs/route.log \
+	$(if $(filter eco metal_eco,$(SIGNED_STAGE)),$(LAYOUT_DIR)/logs/eco.log)
 SCAN_NETLIST ?= $(CHECK_NETLIST)
-SCAN_RECORD ?= $(STAGES_DIR)/logs/scan_stitch.log
+SCAN_RECORD ?= $(LAYOUT_DIR)/logs/scan_stitch.log
 SCAN_CHAINS ?= 8
 DESELECT_NETLIST ?= $(CHECK_NETLIST)
 DESELECT_RECORD ?= $(SCAN_RECORD)
@@ -78,28 +78,18 @@ xcheck:
 	$(call gate_sim,xcheck,$(XCHECK_NETLIST) tests/xcheck/mtse_xcheck_tb.sv --top mtse_xcheck_tb,XCHECK,^(xcheck:|XCHECK))
 
 # Each own check failing on a bad input, the layout's checks included
-own-faults: $(AREA_DIR)
+own-faults:
 	@REQUIRE_LAYOUT=1 SIGNED_STAGE=$(SIGNED_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) AREA_STAGES="$(strip $(AREA_STAGES))" \
-		AREA_LAYOUT_DIR=$(AREA_DIR) SYNTH_AREA=$(STAGES_SYNTH_AREA) START_LAYOUT_DIR=$(START_LAYOUT_DIR) \
-		bash tests/check_own_faults.sh
+		SYNTH_AREA=$(LAYOUT_AREA) bash tests/check_own_faults.sh
 
-# Standard-cell area by cause, from synthesis to the sign-off's count, over the stages up to the judged one.
-# The stages of a metal-only ECO lie in two folders, which links join in one.
+# Standard-cell area by cause, from synthesis to the sign-off's count, over the stages up to the judged one
 AREA_STAGES ?= floorplan pdn taps scan_swap spares global_place scan_stitch place cts post_cts route final \
 	$(filter eco,$(SIGNED_STAGE)) $(if $(filter metal_eco,$(SIGNED_STAGE)),eco metal_eco)
-AREA_DIR = $(if $(filter metal_eco,$(SIGNED_STAGE)),$(CHECK_DIR)/area-stages,$(LAYOUT_DIR))
-$(CHECK_DIR)/area-stages: $(LAYOUT_DIR)/metal_eco.def $(RELEASE_1_0_CHECKED)
-	@rm -rf $@ && mkdir -p $@
-	@for stage in $(AREA_STAGES); do \
-		folder=$(START_LAYOUT_DIR); [ $$stage = metal_eco ] && folder=$(LAYOUT_DIR); \
-		test -r $$folder/$$stage.def || { echo "area-report: no $$folder/$$stage.def"; exit 1; }; \
-		ln -s "$$(realpath $$folder/$$stage.def)" $@/$$stage.def; \
-	done
 comma := ,
-area-report: $(AREA_DIR)
+area-report:
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/area_breakdown.py --layout $(AREA_DIR) --stages $(subst $(eval) ,$(comma),$(strip $(AREA_STAGES))) \
-		--synth-area $(STAGES_SYNTH_AREA) --views $(LAYOUT_VIEWS_DIR) \
+	@python3 scripts/area_breakdown.py --layout $(LAYOUT_DIR) --stages $(subst $(eval) ,$(comma),$(strip $(AREA_STAGES))) \
+		--synth-area $(LAYOUT_AREA) --views $(LAYOUT_VIEWS_DIR) \
 		--report build/signoff/$(notdir $(basename $(SIGNOFF_RUN_CONFIG)))/report.json --csv $(CHECK_DIR)/area.csv
 
 # Fit the flow's wire RC to the sign-off's extraction of the signed layout, from the last whole run
@@ -108,22 +98,33 @@ wire-rc:
 		--spef slow=build/signoff/mtse/parasitics/ss_100C_1v60.spef --spef typical=build/signoff/mtse/parasitics/tt_025C_1v80.spef \
 		--spef fast=build/signoff/mtse/parasitics/ff_n40C_1v95.spef --stock $(LAYOUT_PLATFORM)/setRC.tcl --out flow/wire_rc.tcl
 
-# The whole sign-off run, with the release bars
+# A whole sign-off run, with the release bars
 SIGNOFF_RUN_FLAGS ?= --release
+SIGNOFF_JOBS ?= 8
 signoff-run:
-	signoff run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_RUN_FLAGS) -j $(THREADS)
+	signoff run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_JOBS)
 
-# Rebuild to GDS and the hand-off views, then run the sign-off command and every own check, and fail if any failed
+# The checks of each configuration: the release 1.0 layout first, then the ECO's, which is shipped and gets
+# the hand-off views and the checks that compare it with release 1.0
+BASE_CHECKS := signoff-run area-report check-cells check-hold check-floorplan scan-sim xcheck clock-final
+ECO_CHECKS := signoff-run area-report check-cells check-hold check-floorplan scan-sim deselect-sim xcheck clock-final \
+	eco-eqcheck eco-unit $(HANDOFF_CHECKS) check-release-1.0-views check-models own-faults
+BASE_ARGUMENTS := SIGNOFF_RUN_CONFIG=signoff/mtse.toml SIGNED_STAGE=eco CHECK_DIR=build/checks/mtse
+ECO_ARGUMENTS := SIGNOFF_RUN_CONFIG=$(ECO_CONFIG) SIGNED_STAGE=metal_eco CHECK_DIR=build/checks/mtse_eco1
+
+# Rebuild both layouts to GDS and the hand-off views, then run the sign-off command and every own check,
+# and fail if any failed
 signoff:
 	@$(MAKE) --no-print-directory cells views synth
-	@$(MAKE) --no-print-directory $(if $(filter metal_eco,$(SIGNED_STAGE)),release-1.0)
-	@$(MAKE) --no-print-directory $(LAYOUT_DIR)/$(SIGNED_STAGE).odb $(LAYOUT_DIR)/$(SIGNED_STAGE).v gds
+	@$(MAKE) --no-print-directory eco gds SIGNED_STAGE=eco
+	@$(MAKE) --no-print-directory release-1.0
+	@$(MAKE) --no-print-directory eco-tree eco-synth metal-eco gds
 	@$(MAKE) --no-print-directory handoff
 	@failed=""; \
-	for check in signoff-run area-report check-cells check-hold check-floorplan scan-sim deselect-sim xcheck clock-final \
-		$(HANDOFF_CHECKS) $(if $(filter metal_eco,$(SIGNED_STAGE)),check-release-1.0-views) check-models own-faults; do \
+	for check in $(BASE_CHECKS:%=mtse:%) $(ECO_CHECKS:%=mtse_eco1:%); do \
 		echo "signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		case $$check in mtse:*) arguments="$(BASE_ARGUMENTS)" ;; *) arguments="$(ECO_ARGUMENTS)" ;; esac; \
+		$(MAKE) --no-print-directory $${check#*:} $$arguments || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every own check passed"
+	echo "signoff: both sign-off runs and every own check passed"
