@@ -2,7 +2,8 @@
 
 .PHONY: signoff signoff-run area-report wire-rc check-cells check-hold scan-sim deselect-sim xcheck own-faults
 
-SIGNOFF_RUN_CONFIG ?= signoff/mtse.toml
+SIGNOFF_RUN_CONFIG ?= $(if $(filter metal_eco,$(SIGNED_STAGE)),$(ECO_CONFIG),signoff/mtse.toml)
+SIGNOFF_RUN_DIR = build/signoff/$(notdir $(basename $(SIGNOFF_RUN_CONFIG)))
 CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).v
 CHECK_DEF ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).def
@@ -80,7 +81,7 @@ xcheck:
 # Each own check failing on a bad input, the layout's checks included
 own-faults:
 	@REQUIRE_LAYOUT=1 SIGNED_STAGE=$(SIGNED_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) AREA_STAGES="$(strip $(AREA_STAGES))" \
-		SYNTH_AREA=$(LAYOUT_AREA) bash tests/check_own_faults.sh
+		SYNTH_AREA=$(LAYOUT_AREA) WIRE_RC_PARASITICS=$(SIGNOFF_RUN_DIR)/parasitics bash tests/check_own_faults.sh
 
 # Standard-cell area by cause, from synthesis to the sign-off's count, over the stages up to the judged one
 AREA_STAGES ?= floorplan pdn taps scan_swap spares global_place scan_stitch place cts post_cts route final \
@@ -90,13 +91,13 @@ area-report:
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/area_breakdown.py --layout $(LAYOUT_DIR) --stages $(subst $(eval) ,$(comma),$(strip $(AREA_STAGES))) \
 		--synth-area $(LAYOUT_AREA) --views $(LAYOUT_VIEWS_DIR) \
-		--report build/signoff/$(notdir $(basename $(SIGNOFF_RUN_CONFIG)))/report.json --csv $(CHECK_DIR)/area.csv
+		--report $(SIGNOFF_RUN_DIR)/report.json --csv $(CHECK_DIR)/area.csv
 
 # Fit the flow's wire RC to the sign-off's extraction of the signed layout, from the last whole run
 wire-rc:
 	python3 scripts/derive_wire_rc.py --def $(CHECK_DEF) --tech-lef $(LAYOUT_TECH_LEF) \
-		--spef slow=build/signoff/mtse/parasitics/ss_100C_1v60.spef --spef typical=build/signoff/mtse/parasitics/tt_025C_1v80.spef \
-		--spef fast=build/signoff/mtse/parasitics/ff_n40C_1v95.spef --stock $(LAYOUT_PLATFORM)/setRC.tcl --out flow/wire_rc.tcl
+		--spef slow=$(SIGNOFF_RUN_DIR)/parasitics/ss_100C_1v60.spef --spef typical=$(SIGNOFF_RUN_DIR)/parasitics/tt_025C_1v80.spef \
+		--spef fast=$(SIGNOFF_RUN_DIR)/parasitics/ff_n40C_1v95.spef --stock $(LAYOUT_PLATFORM)/setRC.tcl --out flow/wire_rc.tcl
 
 # A whole sign-off run, with the release bars
 SIGNOFF_RUN_FLAGS ?= --release
