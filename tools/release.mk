@@ -1,6 +1,6 @@
 # Release 1.0 layout, rebuilt from this checkout and compared with the released files
 
-.PHONY: release-1.0 check-release-1.0 check-release-1.0-views
+.PHONY: check-release-1.0 check-release-1.0-views
 
 RELEASE_1_0_SUMS ?= flow/release_1_0.sha256
 RELEASE_1_0_CHECKED ?= build/release-1.0.checked
@@ -48,10 +48,7 @@ $(RELEASE_1_0_CHECKED): $(call content,tools/release.mk $(RELEASE_1_0_SUMS) $(LA
 	$(release_1_0_compare)
 	@mkdir -p $(@D) && touch $@
 
-release-1.0: $(RELEASE_1_0_CHECKED)
-	@echo "release-1.0: $(LAYOUT_DIR) holds the released layout"
-
-# The comparison alone, on whatever RELEASE_1_0_LAYOUT holds
+# The comparison alone, on whatever RELEASE_1_0_LAYOUT holds, which writes no stamp
 check-release-1.0:
 	$(release_1_0_compare)
 

@@ -118,7 +118,7 @@ ECO_ARGUMENTS := SIGNOFF_RUN_CONFIG=$(ECO_CONFIG) SIGNED_STAGE=metal_eco CHECK_D
 signoff:
 	@$(MAKE) --no-print-directory cells views synth
 	@$(MAKE) --no-print-directory eco gds SIGNED_STAGE=eco
-	@$(MAKE) --no-print-directory release-1.0
+	@$(MAKE) --no-print-directory $(RELEASE_1_0_CHECKED)
 	@$(MAKE) --no-print-directory eco-tree eco-synth metal-eco gds
 	@$(MAKE) --no-print-directory handoff
 	@failed=""; \
