@@ -838,7 +838,7 @@ Metal-only change of release 1.1
 Release 1.1 holds every SRAM select high in test mode as a metal-only change of the release 1.0
 layout (flow/metal_eco.tcl), ECO 01 of this repository. The RTL change stands as a patch in
 eco/01_test_mode_deselect, which `make eco-tree` applies to a copy, while rtl/ and the flow keep
-release 1.0's content. `make` rebuilds the release 1.0 layout from them, and `make release-1.0`
+release 1.0's content. make rebuilds the release 1.0 layout from them, and `make check-release-1.0`
 checks it against the recorded sums of its DEF and GDS. The stage then works on that layout
 without moving, adding or resizing any cell:
 

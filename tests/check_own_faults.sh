@@ -83,10 +83,10 @@ expect_failure_on butterfly_bench 'sky130_sram_1kbyte_1rw1r_32x256_8\.v:[0-9]+: 
 release=${LAYOUT_DIR:-build/layout}
 if [ ! -r "$release/eco.def" ] || [ ! -r "$release/eco.gds" ]; then
   if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
-    echo "FAIL  release 1.0 layout checks: $release/eco.def or eco.gds is missing (make release-1.0)"
+    echo "FAIL  release 1.0 layout checks: $release/eco.def or eco.gds is missing (make eco gds SIGNED_STAGE=eco)"
     failed=$((failed + 1))
   else
-    echo "skip  release 1.0 layout checks: $release/eco.def or eco.gds is missing (make release-1.0)"
+    echo "skip  release 1.0 layout checks: $release/eco.def or eco.gds is missing (make eco gds SIGNED_STAGE=eco)"
   fi
 else
   flip_middle_bit() {
@@ -117,7 +117,7 @@ if [ ! -r "$handoff/mtse.lef" ] || [ ! -r "$handoff/mtse_pins.csv" ] || [ ! -r "
     echo "FAIL  release 1.0 view checks: the hand-off views or the release 1.0 layout are missing"
     failed=$((failed + 1))
   else
-    echo "skip  release 1.0 view checks: the hand-off views or the release 1.0 layout are missing (make handoff release-1.0)"
+    echo "skip  release 1.0 view checks: the hand-off views or the release 1.0 layout are missing (make handoff, and make eco gds SIGNED_STAGE=eco)"
   fi
 else
   mkdir -p "$out/views"

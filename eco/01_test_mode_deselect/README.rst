@@ -41,7 +41,7 @@ pointing into the copy. `make eco-synth` synthesizes the patched RTL with the re
 synthesis script, and that netlist is the ECO's files.synth.
 
 `make metal-eco` runs flow/metal_eco.tcl and flow/metal_eco_finish.tcl on build/layout/eco.odb,
-the release 1.0 layout that `make` rebuilds from this checkout, once `make release-1.0` has found
+the release 1.0 layout that make rebuilds from this checkout, once `make check-release-1.0` has found
 it equal to the released DEF and GDS. The stage rewires spare cells that release 1.0 placed, and
 routes only the nets that it touches (doc/physical.rst, Metal-only change of release 1.1). It
 writes build/layout/metal_eco.def, .gds and .v.
