@@ -1,6 +1,52 @@
 Telluride-MTSE release notes
 ============================
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 of the block `mtse` is commit a05ca78. It has no change of design or layout: its
+layout equals release 1.1's byte for byte, and every figure of release 1.1 below stands. It
+changes only how the repository holds release 1.1, so that the repository builds both releases
+from its own files, with no history:
+
+- rtl/, tb/ (the SRAM models included), constraints/, design.json and the flow's scripts are back
+  at release 1.0's content, and make rebuilds the release 1.0 layout from them. `make
+  release-1.0` still compares it with the released DEF (byte for byte) and GDS (with its write
+  dates set to the released file's).
+- Release 1.1's change is ECO 01, eco/01_test_mode_deselect: a patch of the RTL (the memory
+  wrappers and the top), a patch of the testbench, the SRAM models and the unit testbenches, and
+  a README. `make eco-tree` applies them to a copy under build/ and stops on any hunk that does
+  not apply exactly. The metal-only change (flow/metal_eco.tcl) runs on the rebuilt release 1.0
+  layout.
+- signoff/mtse.toml judges the release 1.0 layout again, and the new signoff/mtse_eco1.toml judges
+  the ECO with the same limits, the `[frozen]` table of release 1.1 and the goals cells_added,
+  cells_removed, cells_resized and cells_moved at most 0. runs/signoff.csv holds the figures of
+  both. `make signoff` runs both with the release bars.
+- `make eco-eqcheck` proves the ECO's routed netlist equal to the patched RTL with scan_en at 0 and
+  test_mode free, which covers the 535 compare points that the sign-off's rtl check leaves to
+  random cycles.
+- CI runs the function checks of both configurations, with coverage and mutants on the ECO's.
+
+`make signoff` in an unpacked `git archive` of commit a05ca78, with an empty HOME and only PATH
+and PDK_ROOT set, passed both configurations and every own check in 74 minutes
+(runs/release-1.1.1.rst). The sums of that run's layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - build/layout/eco.def (release 1.0)
+     - 4625c2bad89900c62afdf0604a65e21386b9622b02ca622e118fb54463876dc3
+   * - build/layout/eco.gds (release 1.0, write dates set to the released file's)
+     - bae8db010d0856f78c151b63e82bd27a76154633a9fac99bf6ec382148bc91f6
+   * - build/layout/metal_eco.def (releases 1.1 and 1.1.1)
+     - 49878dbc52ac60bdeffa82fba1cdf539cbbb2089b7178d6bd0b78addc0a56094
+
+What the release 1.1 and 1.0 notes below say of the estimates, of what the sign-off did not check
+and of the weaknesses holds for release 1.1.1 unchanged. In particular the worst slew of the block
+is still the new select wire of u_capture_ram1, 0.4958 ns against the 0.5 ns limit.
+
 Release 1.1
 -----------
 

@@ -345,6 +345,30 @@ area without the tap cells.
      - 0
      - 0
      - 549,877
+   * - `release-1.0`_, release 1.0: make signoff from a clean clone
+     - SIGNOFF PASS
+     - +1.073
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 549,877
+   * - `release-1.1`_, release 1.1: make signoff from a clean clone, the ECO on the rebuilt release 1.0 layout
+     - SIGNOFF PASS
+     - +1.073
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 549,877
+   * - `release-1.1.1`_, release 1.1.1: make signoff in an unpacked source archive, both configurations
+     - SIGNOFF PASS
+     - +1.073
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 549,877
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
@@ -373,3 +397,6 @@ area without the tap cells.
 .. _tb-deselect-01: tb-deselect-01.rst
 .. _eco-01: eco-01.rst
 .. _signoff-08: signoff-08.rst
+.. _release-1.0: release-1.0.rst
+.. _release-1.1: release-1.1.rst
+.. _release-1.1.1: release-1.1.1.rst
