@@ -19,10 +19,11 @@ The rebuilt release 1.0 layout equalled the released one, and the ECO's layout e
     release-1.0: eco.gds matches, sha256 bae8db010d0856f78c151b63e82bd27a76154633a9fac99bf6ec382148bc91f6, with its write dates set to the release's
     eco_tree: applied eco/01_test_mode_deselect/rtl.patch to 3 files
     eco_tree: applied eco/01_test_mode_deselect/tb.patch to 8 files
-    49878dbc52ac60bdeffa82fba1cdf539cbbb2089b7178d6bd0b78addc0a56094  build/layout/metal_eco.def
+    49878dbc52ac60bdeffa82fba1cdf539cbbb2089b7178d6bd0b78addc0a56094  build/layout/metal_eco.def (this run)
+    49878dbc52ac60bdeffa82fba1cdf539cbbb2089b7178d6bd0b78addc0a56094  metal_eco.def of the release 1.1 run
 
-The last sum is the one that runs/eco-01.rst, runs/signoff-08.rst and runs/release-1.1.rst give
-for release 1.1's metal_eco.def. The synthesis of the patched RTL gave a netlist equal byte for byte to
+The second sum was taken from the build folder that the run of runs/release-1.1.rst left on this
+machine (its metal_eco.def written at 23:43 on 25 December); that record gives no sum of its own. The synthesis of the patched RTL gave a netlist equal byte for byte to
 release 1.1's synthesis of its RTL, kept from the release 1.1 work (36,941 cells by the synthesis'
 count, 36,932 by the sign-off's).
 
