@@ -74,7 +74,8 @@
       "+test=reset_clk +seed=8",
       "+test=reset_cfg +seed=9",
       "+test=reset_both +seed=10 +verilator+rand+reset+2",
-      "+test=reset_sweep +seed=11"
+      "+test=reset_sweep +seed=11",
+      "+test=test_mode_deselect +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

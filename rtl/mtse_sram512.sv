@@ -5,6 +5,8 @@ module mtse_sram512 #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  // Test mode: at 1 no port of the macro is selected, whatever the scan chains hold
+  input  logic        test_mode,
 
   input  logic        p0_enable,
   input  logic        p0_write,
@@ -74,16 +76,18 @@ module mtse_sram512 #(
     assign p1_rdata    = '0;
   end
 
+  // In test mode both selects are held high, so a scan test neither reads nor writes the macro and
+  // every word keeps its contents; with test_mode at 0 the selects follow their registers
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
-    .csb0   (p0_select_n),
+    .csb0   (p0_select_n | test_mode),
     .web0   (p0_write_n),
     .wmask0 (p0_mask_q),
     .addr0  (p0_addr_q),
     .din0   (p0_wdata_q),
     .dout0  (p0_dout),
     .clk1   (port1_clk),
-    .csb1   (p1_select_n),
+    .csb1   (p1_select_n | test_mode),
     .addr1  (p1_addr_q),
     .dout1  (p1_dout)
   );

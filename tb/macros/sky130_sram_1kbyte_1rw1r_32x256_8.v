@@ -108,6 +108,17 @@ package sram256_butterflies;
 
 endpackage
 
+// Scan test watch over every 32x256 memory, which the testbench turns on while test_mode is 1
+package sram256_watch;
+
+  bit     on = 1'b0;
+  longint checks = 0;
+  int     selected = 0;
+  int     compared = 0;
+  int     changed = 0;
+
+endpackage
+
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input         clk0,
   input         csb0,
@@ -224,6 +235,52 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     if (!sram256_butterflies::reported && sram256_butterflies::count > 0) begin
       sram256_butterflies::reported = 1'b1;
       $display("FIGURE butterfly_latency_cycles %0d", sram256_butterflies::largest);
+    end
+  end
+
+  // Scan test watch: both selects high at every clock edge, and every word kept
+  reg [31:0] kept [0:255];
+  int        selected0 = 0;
+  int        selected1 = 0;
+  int        changes;
+  int        first;
+
+  always @(posedge sram256_watch::on) begin
+    selected0 = 0;
+    selected1 = 0;
+    for (int word = 0; word < 256; word++) kept[word] = mem[word];
+  end
+
+  always @(negedge sram256_watch::on) begin
+    changes = 0;
+    first = 0;
+    for (int word = 0; word < 256; word++) begin
+      if (mem[word] !== kept[word]) begin
+        if (changes == 0) first = word;
+        changes++;
+      end
+    end
+    sram256_watch::compared++;
+    sram256_watch::changed += changes;
+    if (changes > 0) begin
+      $display("%m: %0d of 256 words changed in test mode, first word %0d from 0x%08x to 0x%08x",
+               changes, first, kept[first], mem[first]);
+    end
+  end
+
+  always @(posedge clk0 or negedge clk0) begin
+    if (sram256_watch::on) begin
+      sram256_watch::checks += 2;
+      if (csb0 !== 1'b1) begin
+        if (selected0 == 0) $display("%m: csb0 is %b in test mode at %t", csb0, $realtime);
+        selected0++;
+        sram256_watch::selected++;
+      end
+      if (csb1 !== 1'b1) begin
+        if (selected1 == 0) $display("%m: csb1 is %b in test mode at %t", csb1, $realtime);
+        selected1++;
+        sram256_watch::selected++;
+      end
     end
   end
 

@@ -1,5 +1,16 @@
 // Simulation model of sky130_sram_2kbyte_1rw1r_32x512_8
 
+// Scan test watch over every 32x512 memory, which the testbench turns on while test_mode is 1
+package sram512_watch;
+
+  bit     on = 1'b0;
+  longint checks = 0;
+  int     selected = 0;
+  int     compared = 0;
+  int     changed = 0;
+
+endpackage
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input         clk0,
   input         csb0,
@@ -55,6 +66,52 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   always @(negedge clk1) begin
     if (!csb1_q) begin
       dout1 <= mem[addr1_q];
+    end
+  end
+
+  // Scan test watch: both selects high at every clock edge, and every word kept
+  reg [31:0] kept [0:511];
+  int        selected0 = 0;
+  int        selected1 = 0;
+  int        changes;
+  int        first;
+
+  always @(posedge sram512_watch::on) begin
+    selected0 = 0;
+    selected1 = 0;
+    for (int word = 0; word < 512; word++) kept[word] = mem[word];
+  end
+
+  always @(negedge sram512_watch::on) begin
+    changes = 0;
+    first = 0;
+    for (int word = 0; word < 512; word++) begin
+      if (mem[word] !== kept[word]) begin
+        if (changes == 0) first = word;
+        changes++;
+      end
+    end
+    sram512_watch::compared++;
+    sram512_watch::changed += changes;
+    if (changes > 0) begin
+      $display("%m: %0d of 512 words changed in test mode, first word %0d from 0x%08x to 0x%08x",
+               changes, first, kept[first], mem[first]);
+    end
+  end
+
+  always @(posedge clk0 or negedge clk0) begin
+    if (sram512_watch::on) begin
+      sram512_watch::checks += 2;
+      if (csb0 !== 1'b1) begin
+        if (selected0 == 0) $display("%m: csb0 is %b in test mode at %t", csb0, $realtime);
+        selected0++;
+        sram512_watch::selected++;
+      end
+      if (csb1 !== 1'b1) begin
+        if (selected1 == 0) $display("%m: csb1 is %b in test mode at %t", csb1, $realtime);
+        selected1++;
+        sram512_watch::selected++;
+      end
     end
   end
 

@@ -96,6 +96,7 @@ module fft_tb;
   mtse_sram256 #(.USE_PORT1(1'b1)) u_bank0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
     .p0_enable (bank0_p0_enable),
     .p0_write  (bank0_p0_write),
     .p0_mask   (bank0_p0_mask),
@@ -110,6 +111,7 @@ module fft_tb;
   mtse_sram256 #(.USE_PORT1(1'b1)) u_bank1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
     .p0_enable (bank1_p0_enable),
     .p0_write  (bank1_p0_write),
     .p0_mask   (bank1_p0_mask),

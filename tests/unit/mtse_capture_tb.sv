@@ -111,6 +111,7 @@ module mtse_capture_tb;
   mtse_sram512 u_ram0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
     .p0_enable (ram0_p0_enable),
     .p0_write  (ram0_p0_write),
     .p0_mask   (ram0_p0_mask),
@@ -125,6 +126,7 @@ module mtse_capture_tb;
   mtse_sram256 u_ram1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
     .p0_enable (ram1_p0_enable),
     .p0_write  (ram1_p0_write),
     .p0_mask   (ram1_p0_mask),

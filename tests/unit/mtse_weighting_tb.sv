@@ -66,6 +66,7 @@ module mtse_weighting_tb #(
     mtse_sram512 u_eigen_ram (
       .clk       (clk),
       .rst_n     (rst_n),
+      .test_mode (1'b0),
       .p0_enable (load_enable[ram] | eigen_read[ram]),
       .p0_write  (load_enable[ram]),
       .p0_mask   (4'hF),
