@@ -97,3 +97,8 @@ max = 30720
 [[goal]]
 figure = "die_area_um2"
 max = 3276836
+
+# Release 2.0: power of the sustained workload at the typical corner, the SRAM allowance above included
+[[goal]]
+figure = "power_mw"
+max = 72.0
