@@ -400,7 +400,9 @@ module mtse #(
     .bank1_p1_rdata  (bank1_p1_rdata)
   );
 
-  mtse_sram256 #(.USE_PORT1(1'b1)) u_fft_bank0 (
+  // Port 0 of each bank is left ungated. It writes in most cycles of a pass, and the testbench counts
+  // the butterfly latency in edges of this clock, which a gate would turn into a count of writes.
+  mtse_sram256 #(.USE_PORT1(1'b1), .GATE_PORT0(1'b0)) u_fft_bank0 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
     .test_mode (test_mode),
@@ -415,7 +417,7 @@ module mtse #(
     .p1_rdata  (bank0_p1_rdata)
   );
 
-  mtse_sram256 #(.USE_PORT1(1'b1)) u_fft_bank1 (
+  mtse_sram256 #(.USE_PORT1(1'b1), .GATE_PORT0(1'b0)) u_fft_bank1 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
     .test_mode (test_mode),

@@ -1,7 +1,8 @@
 // 256x32 memory wrapper
 
 module mtse_sram256 #(
-  parameter bit USE_PORT1 = 1'b0
+  parameter bit USE_PORT1 = 1'b0,
+  parameter bit GATE_PORT0 = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,6 +27,7 @@ module mtse_sram256 #(
   logic [7:0]  p0_addr_q;
   logic [31:0] p0_wdata_q;
   logic [31:0] p0_dout;
+  logic        port0_clk;
   logic        p1_select_n;
   logic [7:0]  p1_addr_q;
   logic [31:0] p1_dout;
@@ -42,10 +44,18 @@ module mtse_sram256 #(
     end
   end
 
+  // Load the address for an access and the data and mask for a write, so idle cycles switch no pin
   always_ff @(posedge clk) begin
-    p0_mask_q  <= p0_mask;
-    p0_addr_q  <= p0_addr;
-    p0_wdata_q <= p0_wdata;
+    if (p0_enable) begin
+      p0_addr_q <= p0_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p0_enable & p0_write) begin
+      p0_mask_q  <= p0_mask;
+      p0_wdata_q <= p0_wdata;
+    end
   end
 
   // Register read data at the pin, because dout is lost after the next rising edge
@@ -53,10 +63,22 @@ module mtse_sram256 #(
     p0_rdata <= p0_dout;
   end
 
-  // Tie the clock of an unused port low, so it adds no clock sink at the far side of the macro
-  if (USE_PORT1) begin : g_port1
-    assign port1_clk = clk;
+  // Clock port 0 only on the edges where it is selected. The gate is open through test mode, where
+  // the selects are held high, so the tester clock reaches every macro pin.
+  if (GATE_PORT0) begin : g_port0_gate
+    mtse_clock_gate u_port0_gate (
+      .clk         (clk),
+      .enable      (~p0_select_n),
+      .test_enable (test_mode),
+      .gated_clk   (port0_clk)
+    );
+  end else begin : g_port0_free
+    assign port0_clk = clk;
+  end
 
+  // Gate the clock of a used port 1 like port 0's, and tie an unused one low, so it adds no clock
+  // sink at the far side of the macro
+  if (USE_PORT1) begin : g_port1
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         p1_select_n <= 1'b1;
@@ -66,9 +88,21 @@ module mtse_sram256 #(
     end
 
     always_ff @(posedge clk) begin
-      p1_addr_q <= p1_addr;
-      p1_rdata  <= p1_dout;
+      if (p1_enable) begin
+        p1_addr_q <= p1_addr;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      p1_rdata <= p1_dout;
+    end
+
+    mtse_clock_gate u_port1_gate (
+      .clk         (clk),
+      .enable      (~p1_select_n),
+      .test_enable (test_mode),
+      .gated_clk   (port1_clk)
+    );
   end else begin : g_no_port1
     assign port1_clk   = 1'b0;
     assign p1_select_n = 1'b1;
@@ -79,7 +113,7 @@ module mtse_sram256 #(
   // In test mode both selects are held high, so a scan test neither reads nor writes the macro and
   // every word keeps its contents; with test_mode at 0 the selects follow their registers
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clk),
     .csb0   (p0_select_n | test_mode),
     .web0   (p0_write_n),
     .wmask0 (p0_mask_q),
