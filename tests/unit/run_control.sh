@@ -78,7 +78,7 @@ if build_bench capture rtl/mtse_capture.sv rtl/mtse_clock_gate.sv rtl/mtse_sram5
   done
 fi
 
-if build_bench regs rtl/mtse_regs.sv rtl/mtse_sync.sv rtl/mtse_reset_sync.sv rtl/mtse_sram512.sv \
+if build_bench regs rtl/mtse_regs.sv rtl/mtse_sync.sv rtl/mtse_reset_sync.sv rtl/mtse_sram512.sv rtl/mtse_clock_gate.sv \
      tb/macros/*.v; then
   run_bench regs regs
   run_bench regs regs_phase "+cfg_offset=13.7"

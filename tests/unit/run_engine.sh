@@ -25,11 +25,13 @@ for unit in "${units[@]}"; do
   case $unit in
     taper)
       count=48
-      sources=(rtl/mtse_taper.sv rtl/mtse_sram512.sv tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v)
+      sources=(rtl/mtse_taper.sv rtl/mtse_sram512.sv rtl/mtse_clock_gate.sv tests/unit/cells/sky130_fd_sc_hd__sdlclkp_4.v
+               tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v)
       ;;
     fft)
       count=40
-      sources=(rtl/mtse_fft.sv rtl/mtse_butterfly.sv rtl/mtse_twiddle.sv rtl/mtse_sram256.sv
+      sources=(rtl/mtse_fft.sv rtl/mtse_butterfly.sv rtl/mtse_twiddle.sv rtl/mtse_sram256.sv rtl/mtse_clock_gate.sv
+               tests/unit/cells/sky130_fd_sc_hd__sdlclkp_4.v
                tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v)
       ;;
     power)
@@ -40,6 +42,7 @@ for unit in "${units[@]}"; do
       count=12
       sources=(rtl/mtse_taper.sv rtl/mtse_fft.sv rtl/mtse_butterfly.sv rtl/mtse_twiddle.sv
                rtl/mtse_power.sv rtl/mtse_power_bin.sv rtl/mtse_sram512.sv rtl/mtse_sram256.sv
+               rtl/mtse_clock_gate.sv tests/unit/cells/sky130_fd_sc_hd__sdlclkp_4.v
                tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v)
       ;;
     *)
