@@ -1,0 +1,49 @@
+# SRAM port clock gates in the workload run
+
+.PHONY: gating-sim gating-sim-final
+
+GATING_SOURCE ?= .
+GATING_NETLIST ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).v
+GATING_RTL_DIR ?= build/checks/gating-rtl
+GATING_FINAL_DIR ?= build/checks/gating-final
+GATING_RUN ?= +test=workload +seed=1
+GATING_THREADS ?= $(THREADS)
+GATING_TIMEOUT_S ?= 3600
+GATING_KIT ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+GATING_BENCH := tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	tb/mtse_tb.sv tests/gating/port_clock_watch.sv
+GATING_SIM = timeout $(GATING_TIMEOUT_S) poppy sim --threads $(GATING_THREADS) --build-threads $(GATING_THREADS) \
+	--timescale 1ns/1ps --top mtse_tb
+
+# Run the workload with the watch bound to every macro. It passes on exit 0 with the bench's pass line
+# and the single verdict line GATING PASS.
+# $(1) log folder, $(2) design sources and options
+define gating_run
+	@mkdir -p $(1)
+	@echo "gating: simulating $(GATING_RUN), log in $(1)/sim.log"
+	@start=$$(date +%s); \
+	$(GATING_SIM) $(2) $(GATING_BENCH) $(GATING_RUN) > $(1)/sim.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(gating:|BENCH|GATING)' $(1)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $(1)/sim.log \
+			|| [ "$$(grep -E '^GATING ' $(1)/sim.log)" != "GATING PASS" ]; then \
+		grep -m 5 -E '^(ERROR|poppy: error)|: error: ' $(1)/sim.log; \
+		echo "gating: FAIL (exit $$status) after $$seconds s"; exit 1; \
+	fi; \
+	echo "gating: PASS in $$seconds s"
+endef
+
+# RTL of design.json, read from GATING_SOURCE, with the bench's cell models
+gating-sim:
+	@mkdir -p $(GATING_RTL_DIR)
+	@python3 -c 'import json, os, sys; print("\n".join(os.path.join(sys.argv[1], name) for name in json.load(open("design.json"))["files"]))' \
+		$(GATING_SOURCE) > $(GATING_RTL_DIR)/rtl.f
+	@echo "gating: RTL from $(GATING_SOURCE)"
+	$(call gating_run,$(GATING_RTL_DIR),-f $(GATING_RTL_DIR)/rtl.f $(wildcard tests/bench/cells/*.sv))
+
+# Flat netlist with the kit's cell models, from an unknown state
+gating-sim-final:
+	@test -r $(GATING_NETLIST) || { echo "gating: cannot read $(GATING_NETLIST)"; exit 1; }
+	@echo "gating: netlist $(GATING_NETLIST)"
+	$(call gating_run,$(GATING_FINAL_DIR),-D FUNCTIONAL -D UNIT_DELAY=\#1 -nospecify \
+		$(GATING_KIT)/primitives.v $(GATING_KIT)/sky130_fd_sc_hd.v $(GATING_NETLIST))
