@@ -146,6 +146,30 @@ unpatched_rtl() {
 }
 expect_failure_on bench_deselect_unpatched 'test=test_mode_deselect,seed=12: BENCH FAIL: SRAM ports selected in test mode' unpatched_rtl
 
+# Run the SRAM port clock watch on a copy of the RTL with one change, which must match exactly once
+gating_fault() {
+  local name=$1
+  local file=$2
+  rm -rf "$out/$name" && mkdir -p "$out/$name"
+  cp -r rtl "$out/$name/"
+  python3 - "$out/$name/rtl/$file" "$3" "$4" <<'PY' || return 1
+import sys
+path, old, new = sys.argv[1:]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit("%s: %d places match %r, not one" % (path, text.count(old), old))
+open(path, "w").write(text.replace(old, new))
+PY
+  make --no-print-directory gating-sim GATING_SOURCE="$out/$name" GATING_RTL_DIR="$out/$name/checks"
+}
+
+# Hold the port-0 gate of the 256x32 wrapper open, which only u_capture_ram1 uses, and gate port 0 of
+# one FFT bank like the others
+expect_failure_on gating_held_open 'memories checked from clk cycle [0-9]+, 1 failed: u_capture_ram1 port 0$' \
+  gating_fault gating_held_open mtse_sram256.sv '.enable      (~p0_select_n),' ".enable      (1'b1),"
+expect_failure_on gating_fft_port0 'memories checked from clk cycle [0-9]+, 1 failed: u_fft_bank1 port 0$' \
+  gating_fault gating_fft_port0 mtse.sv ".GATE_PORT0(1'b0)) u_fft_bank1" ".GATE_PORT0(1'b1)) u_fft_bank1"
+
 # Checks of the signed-off layout, on copies of its netlist. CI builds no routed layout, so there
 # they are skipped and say so; `make signoff` runs them on the layout that it builds.
 layout=${LAYOUT_DIR:-build/layout}
@@ -246,6 +270,21 @@ open(sys.argv[2], "w").write(text)
 PY
   expect_failure_on xcheck_no_reset 'cfg_ack is x' \
     make --no-print-directory xcheck XCHECK_NETLIST="$out/final/ack_no_reset.v" CHECK_DIR="$out/final/checks"
+
+  # Tie the enable of u_taper_ram's port-0 clock gate high
+  python3 - "$netlist" "$out/final/gate_held_open.v" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(sky130_fd_sc_hd__sdlclkp_[0-9]+ \\u_taper_ram\.g_port0_gate\S*\s*\([^;]*?)\.GATE\([^)]*\)",
+                      r"\1.GATE(1'b1)", text, count=1)
+if count != 1:
+    sys.exit("no port-0 clock gate of u_taper_ram")
+open(sys.argv[2], "w").write(text)
+PY
+  expect_failure_on gating_netlist_held_open 'memories checked from clk cycle [0-9]+, 1 failed: u_taper_ram port 0$' \
+    make --no-print-directory gating-sim-final GATING_NETLIST="$out/final/gate_held_open.v" \
+    GATING_FINAL_DIR="$out/final/checks/gating"
 
   # Take one chip select OR out of the metal-only ECO's netlist, which gives that select its release
   # 1.0 wiring, and expect the equivalence check with the patched RTL to find it
