@@ -1,27 +1,20 @@
 # Checks that CI runs on every landing
 
-.PHONY: ci ci-function ci-function-eco ci-layout ci-own tools-present
+.PHONY: ci ci-function ci-layout ci-own tools-present
 
 SIGNOFF_CONFIG := signoff/mtse.toml
 LAYOUT_DIR ?= build/layout
-CI_FUNCTION_CHECKS ?= lock,design,bench
-CI_ECO_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Netlist of the placed design for the equivalence check
 $(LAYOUT_DIR)/place.v: $(call content,$(LAYOUT_DIR)/place.odb flow/write_netlist.tcl)
 	$(LAYOUT_ENV) STAGE=place laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/write_netlist.tcl \
 		> $(LAYOUT_DIR)/logs/write_netlist.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/write_netlist.log; exit 1; }
 
-# Function: the release 1.0 RTL with its testbench, and the patched RTL of the ECO, which is shipped, with
-# coverage and mutants as well
+# Function: the RTL with its testbench, coverage and mutants
 ci-function:
-	@echo "ci: function checks $(CI_FUNCTION_CHECKS) of release 1.0"
+	@echo "ci: function checks $(CI_FUNCTION_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function -j 4
-
-ci-function-eco:
-	@echo "ci: function checks $(CI_ECO_FUNCTION_CHECKS) of the ECO"
-	$(MAKE) --no-print-directory eco-tree
-	signoff run $(ECO_CONFIG) --only $(CI_ECO_FUNCTION_CHECKS) --out build/signoff/ci-function-eco1 -j 4
 
 # Layout: synthesis through placement, the clock tree on the placement, equivalence, early sign-off, floorplan check
 ci-layout:
@@ -41,7 +34,6 @@ ci-own:
 	bash tests/unit/run_control.sh
 	bash tests/unit/run_engine.sh
 	bash tests/unit/run_weighting.sh
-	$(MAKE) --no-print-directory eco-unit
 	bash tests/check_own_faults.sh
 	bash tests/mutants/run.sh
 
@@ -52,6 +44,5 @@ tools-present:
 	done
 
 ci: tools-present
-	@$(MAKE) --no-print-directory eco-tree
-	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-function-eco ci-layout ci-own
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-layout ci-own
 	@echo "ci: every check passed"

@@ -11,7 +11,7 @@ LAYOUT_VIEWS_DIR ?= build/views
 LAYOUT_CELLS_DIR ?= build/cells
 CLOCK_CORNERS ?= slow typical fast
 PICTURE_DEF ?= $(LAYOUT_DIR)/place.def
-# The stage that the sign-off judges: the finished layout, which reads better than the ECO's at present
+# The stage that the sign-off judges: the routed layout after the timing ECO on the sign-off's parasitics
 SIGNED_STAGE ?= eco
 
 LAYOUT_SHIFT_SDC ?= constraints/shift.sdc

@@ -2,7 +2,7 @@
 
 .PHONY: signoff signoff-run area-report wire-rc check-cells check-hold scan-sim deselect-sim xcheck own-faults
 
-SIGNOFF_RUN_CONFIG ?= $(if $(filter metal_eco,$(SIGNED_STAGE)),$(ECO_CONFIG),signoff/mtse.toml)
+SIGNOFF_RUN_CONFIG ?= signoff/mtse.toml
 SIGNOFF_RUN_DIR = build/signoff/$(notdir $(basename $(SIGNOFF_RUN_CONFIG)))
 CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).v
@@ -10,7 +10,7 @@ CHECK_DEF ?= $(LAYOUT_DIR)/$(SIGNED_STAGE).def
 CHECK_LEFS ?= $(LAYOUT_CELL_LEF) $(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 HOLD_LOGS ?= $(LAYOUT_DIR)/logs/post_cts.log $(LAYOUT_DIR)/logs/route.log \
-	$(if $(filter eco metal_eco,$(SIGNED_STAGE)),$(LAYOUT_DIR)/logs/eco.log)
+	$(if $(filter eco,$(SIGNED_STAGE)),$(LAYOUT_DIR)/logs/eco.log)
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 SCAN_RECORD ?= $(LAYOUT_DIR)/logs/scan_stitch.log
 SCAN_CHAINS ?= 8
@@ -85,7 +85,7 @@ own-faults:
 
 # Standard-cell area by cause, from synthesis to the sign-off's count, over the stages up to the judged one
 AREA_STAGES ?= floorplan pdn taps scan_swap spares global_place scan_stitch place cts post_cts route final \
-	$(filter eco,$(SIGNED_STAGE)) $(if $(filter metal_eco,$(SIGNED_STAGE)),eco metal_eco)
+	$(filter eco,$(SIGNED_STAGE))
 comma := ,
 area-report:
 	@mkdir -p $(CHECK_DIR)
@@ -105,27 +105,21 @@ SIGNOFF_JOBS ?= 8
 signoff-run:
 	signoff run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_JOBS)
 
-# The checks of each configuration: the release 1.0 layout first, then the ECO's, which is shipped and gets
-# the hand-off views and the checks that compare it with release 1.0
-BASE_CHECKS := signoff-run area-report check-cells check-hold check-floorplan scan-sim xcheck clock-final
-ECO_CHECKS := signoff-run area-report check-cells check-hold check-floorplan scan-sim deselect-sim xcheck clock-final \
-	eco-eqcheck eco-unit $(HANDOFF_CHECKS) check-release-1.0-views check-models own-faults
-BASE_ARGUMENTS := SIGNOFF_RUN_CONFIG=signoff/mtse.toml SIGNED_STAGE=eco CHECK_DIR=build/checks/mtse
-ECO_ARGUMENTS := SIGNOFF_RUN_CONFIG=$(ECO_CONFIG) SIGNED_STAGE=metal_eco CHECK_DIR=build/checks/mtse_eco1
+# The own checks of the signed-off layout and its hand-off views, after the whole sign-off run.
+# gating-sim-final and power-report come from their own make includes.
+SIGNOFF_CHECKS := signoff-run area-report check-cells check-hold check-floorplan scan-sim deselect-sim xcheck clock-final \
+	pin-order check-abstract check-handoff-cells check-models check-abstract-1.1.1 gating-sim-final power-report own-faults
 
-# Rebuild both layouts to GDS and the hand-off views, then run the sign-off command and every own check,
-# and fail if any failed
+# Build the layout to GDS and the hand-off views from a clean checkout, then run the sign-off command and
+# every own check, and fail if any failed
 signoff:
 	@$(MAKE) --no-print-directory cells views synth
-	@$(MAKE) --no-print-directory eco gds SIGNED_STAGE=eco
-	@$(MAKE) --no-print-directory $(RELEASE_1_0_CHECKED)
-	@$(MAKE) --no-print-directory eco-tree eco-synth metal-eco gds
+	@$(MAKE) --no-print-directory eco gds
 	@$(MAKE) --no-print-directory handoff
 	@failed=""; \
-	for check in $(BASE_CHECKS:%=mtse:%) $(ECO_CHECKS:%=mtse_eco1:%); do \
+	for check in $(SIGNOFF_CHECKS); do \
 		echo "signoff: $$check"; \
-		case $$check in mtse:*) arguments="$(BASE_ARGUMENTS)" ;; *) arguments="$(ECO_ARGUMENTS)" ;; esac; \
-		$(MAKE) --no-print-directory $${check#*:} $$arguments || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: both sign-off runs and every own check passed"
+	echo "signoff: the sign-off run and every own check passed"
