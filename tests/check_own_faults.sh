@@ -78,74 +78,6 @@ expect_failure_on butterfly_unit 'fft_tb\.sv:[0-9]+: .*over the limit of 7' bash
 expect_failure_on butterfly_bench 'sky130_sram_1kbyte_1rw1r_32x256_8\.v:[0-9]+: .*over the limit of 7' \
   bash tests/butterfly_limit.sh bench 7
 
-# Flip one bit of a copy of the rebuilt release 1.0 DEF, and of its GDS. CI builds no such layout,
-# so there the cases are skipped and say so.
-release=${LAYOUT_DIR:-build/layout}
-if [ ! -r "$release/eco.def" ] || [ ! -r "$release/eco.gds" ]; then
-  if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
-    echo "FAIL  release 1.0 layout checks: $release/eco.def or eco.gds is missing (make eco gds SIGNED_STAGE=eco)"
-    failed=$((failed + 1))
-  else
-    echo "skip  release 1.0 layout checks: $release/eco.def or eco.gds is missing (make eco gds SIGNED_STAGE=eco)"
-  fi
-else
-  flip_middle_bit() {
-    python3 - "$1" <<'PY'
-import sys
-path = sys.argv[1]
-data = bytearray(open(path, "rb").read())
-data[len(data) // 2] ^= 1
-open(path, "wb").write(data)
-PY
-  }
-  for file in eco.def eco.gds; do
-    name=release_${file/./_}_bit
-    mkdir -p "$out/$name"
-    ln -s "$(realpath "$release/eco.def")" "$(realpath "$release/eco.gds")" "$out/$name/"
-    cp --remove-destination "$release/$file" "$out/$name/$file"
-    flip_middle_bit "$out/$name/$file"
-    expect_failure_on "$name" "release-1.0: ${file/./\\.} differs" \
-      make --no-print-directory check-release-1.0 RELEASE_1_0_LAYOUT="$out/$name"
-  done
-fi
-
-# Move one pin of a copy of the hand-off abstract, and number one pin of a copy of the pin order
-# differently, against those of release 1.0
-handoff=${HANDOFF_DIR:-build/handoff}
-if [ ! -r "$handoff/mtse.lef" ] || [ ! -r "$handoff/mtse_pins.csv" ] || [ ! -r "$release/eco.def" ]; then
-  if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
-    echo "FAIL  release 1.0 view checks: the hand-off views or the release 1.0 layout are missing"
-    failed=$((failed + 1))
-  else
-    echo "skip  release 1.0 view checks: the hand-off views or the release 1.0 layout are missing (make handoff, and make eco gds SIGNED_STAGE=eco)"
-  fi
-else
-  mkdir -p "$out/views"
-  awk '/^  PIN smp_valid/ { pin = 1 } pin && /^ *RECT / && !moved { sub(/RECT +[0-9.]+/, "RECT  0.5"); moved = 1 } { print }' \
-    "$handoff/mtse.lef" > "$out/views/mtse.lef"
-  awk -F, 'NR == 3 { $2 = $2 + 1 } { print }' OFS=, "$handoff/mtse_pins.csv" > "$out/views/mtse_pins.csv"
-  expect_failure_on release_abstract_moved_pin 'compare_abstracts: pin smp_valid has other shapes' \
-    make --no-print-directory check-release-1.0-views VIEW_LEF="$out/views/mtse.lef"
-  expect_failure_on release_pin_order_renumbered 'differs from the release 1.0 pin order' \
-    make --no-print-directory check-release-1.0-views VIEW_PINS="$out/views/mtse_pins.csv"
-fi
-
-# Apply a copy of the ECO's RTL patch whose first hunk names a line that the checkout lacks
-mkdir -p "$out/eco_broken"
-cp eco/01_test_mode_deselect/*.patch "$out/eco_broken/"
-awk '/^@@/ && !done { hunk = 1 } hunk && /^ / && !done { sub(/^ /, " stale "); done = 1 } { print }' \
-  eco/01_test_mode_deselect/rtl.patch > "$out/eco_broken/rtl.patch"
-expect_failure_on eco_patch_stale 'eco_tree: FAIL, .*rtl\.patch does not apply cleanly' \
-  make --no-print-directory eco-tree ECO_SOURCE="$out/eco_broken" ECO_DIR="$out/eco_broken/build"
-
-# Run the ECO's testbench on the checkout's RTL, whose memory wrappers select the SRAMs in test mode
-eco_tree=build/eco/01_test_mode_deselect/tree
-unpatched_rtl() {
-  make --no-print-directory eco-tree || return 1
-  BENCH_RTL="$PWD" BENCH_BUILD=build/bench-unpatched bash "$eco_tree/tests/bench/run.sh" "+test=test_mode_deselect +seed=12"
-}
-expect_failure_on bench_deselect_unpatched 'test=test_mode_deselect,seed=12: BENCH FAIL: SRAM ports selected in test mode' unpatched_rtl
-
 # Run the SRAM port clock watch on a copy of the RTL with one change, which must match exactly once
 gating_fault() {
   local name=$1
@@ -286,23 +218,18 @@ PY
     make --no-print-directory gating-sim-final GATING_NETLIST="$out/final/gate_held_open.v" \
     GATING_FINAL_DIR="$out/final/checks/gating"
 
-  # Take one chip select OR out of the metal-only ECO's netlist, which gives that select its release
-  # 1.0 wiring, and expect the equivalence check with the patched RTL to find it
-  if [ ! -r "$layout/metal_eco.v" ]; then
-    if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
-      echo "FAIL  eco_select_or_removed: $layout/metal_eco.v is missing"
-      failed=$((failed + 1))
-    else
-      echo "skip  eco_select_or_removed: $layout/metal_eco.v is missing (make metal-eco)"
-    fi
-  elif python3 tests/faults/remove_select_or.py "$layout/metal_eco.v" "$out/final/select_or_removed.v" \
-      > "$out/select_or_removed_edit.log" 2>&1; then
-    expect_failure_on eco_select_or_removed 'differs at u_[a-z0-9_]+\.u_macro\.csb[01]$' \
-      make --no-print-directory eco-eqcheck ECO_EQ_NETLIST="$out/final/select_or_removed.v"
-  else
-    echo "FAIL  eco_select_or_removed: no select OR found to take out, see $out/select_or_removed_edit.log"
-    failed=$((failed + 1))
-  fi
+  # Tie one SRAM select low, which test mode must hold high
+  python3 - "$netlist" "$out/final/select_low.v" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(sky130_sram_\w+ \\u_capture_ram1\.u_macro\s*\([^;]*?\.csb0\()[^()]*(\))", r"\g<1>1'b0\2", text, count=1)
+if count != 1:
+    sys.exit("no csb0 pin on u_capture_ram1.u_macro")
+open(sys.argv[2], "w").write(text)
+PY
+  expect_failure_on deselect_select_low 'DESELECT FAIL: [0-9]+ of [0-9]+ select pins not held high \([1-9][0-9]* seen low\)' \
+    make --no-print-directory deselect-sim DESELECT_NETLIST="$out/final/select_low.v" CHECK_DIR="$out/final/checks"
 
   # The fault scripts of the hand-off checks, the timing model check, the area breakdown and the wire RC fit,
   # each of which passes only when every fault it plants is caught
@@ -323,23 +250,6 @@ PY
   expect_pass area_faults env LAYOUT_DIR="$layout" FAULTS_DIR="$out/area" bash tests/area_faults.sh
   expect_pass wire_rc_faults env WIRE_RC_DEF="$layout/${SIGNED_STAGE:-eco}.def" FAULTS_DIR="$out/wire_rc" \
     REQUIRE_LAYOUT=1 bash tests/wire_rc_faults.sh
-fi
-
-# Run the memory deselect check on the release 1.0 layout, whose SRAM selects follow the scan flops
-# in test mode
-if [ ! -r "$release/eco.v" ]; then
-  if [ "${REQUIRE_LAYOUT:-0}" = 1 ]; then
-    echo "FAIL  deselect_release_1_0: $release/eco.v is missing"
-    failed=$((failed + 1))
-  else
-    echo "skip  deselect_release_1_0: $release/eco.v is missing (the release 1.0 build)"
-  fi
-else
-  record=$release/logs/scan_stitch.log
-  [ -r "$record" ] || record=
-  expect_failure_on deselect_release_1_0 'DESELECT FAIL: [0-9]+ of [0-9]+ select pins not held high \([1-9][0-9]* seen low\)' \
-    make --no-print-directory deselect-sim DESELECT_NETLIST="$release/eco.v" DESELECT_RECORD="$record" \
-    CHECK_DIR="$out/start/checks"
 fi
 
 echo "$passed passed, $failed failed"

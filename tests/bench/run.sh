@@ -8,16 +8,11 @@ mkdir -p "$out/logs"
 
 # Collect sources, runs and the clk period
 python3 - "$@" > "$out/inputs.txt" <<'PY' || { echo "run.sh: cannot read design.json or tests/bench/bench.json"; exit 1; }
-import glob, json, os, sys
+import glob, json, sys
 design = json.load(open("design.json"))
 bench = json.load(open("tests/bench/bench.json"))
 cells = sorted(glob.glob("tests/bench/cells/*.sv"))
-other = os.environ.get("BENCH_RTL", "")
-rtl = [os.path.join(other, name) if other and os.path.isfile(os.path.join(other, name)) else name for name in design["files"]]
-for name in rtl:
-    if name not in design["files"]:
-        print("OTHER " + name)
-print("FILES " + " ".join(rtl + cells + bench["files"]))
+print("FILES " + " ".join(design["files"] + cells + bench["files"]))
 print("TOP " + bench["top"])
 print("TIMESCALE " + bench.get("timescale", "1ns/1ps"))
 print("PERIOD %s" % design["clocks"][0]["period_ns"])
@@ -29,9 +24,8 @@ top=$(sed -n 's/^TOP //p' "$out/inputs.txt")
 timescale=$(sed -n 's/^TIMESCALE //p' "$out/inputs.txt")
 period=$(sed -n 's/^PERIOD //p' "$out/inputs.txt")
 
-# Build, with the RTL files that BENCH_RTL holds in place of the checkout's
+# Build
 echo "run.sh: building $top"
-sed -n 's/^OTHER /run.sh: in place of the checkout'"'"'s file, /p' "$out/inputs.txt"
 if ! verilator --binary --timing -j 2 --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
     --x-initial unique --x-assign unique --top-module "$top" -o bench --Mdir "$out/obj" $files \
     > "$out/build.log" 2>&1; then
