@@ -11,7 +11,7 @@ HANDOFF_FAULTS_DIR ?= build/handoff-faults
 HANDOFF_DEF = $(LAYOUT_DIR)/$(SIGNED_STAGE).def
 HANDOFF_LIBRARY_LEFS = $(LAYOUT_CELL_LEF) $(LAYOUT_VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(LAYOUT_VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-HANDOFF_CHECKS = pin-order check-abstract check-handoff-cells
+HANDOFF_CHECKS = pin-order check-abstract check-handoff-cells check-abstract-1.1.1
 
 .PHONY: $(HANDOFF_CHECKS) handoff-faults
 
@@ -30,6 +30,13 @@ pin-order: $(HANDOFF_DIR)/mtse_pins.csv
 check-abstract: $(call content,scripts/check_abstract.py $(HANDOFF_DIR)/mtse.lef $(HANDOFF_DEF))
 	@python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/mtse.lef --def $(HANDOFF_DEF) --tech-lef $(LAYOUT_TECH_LEF) \
 		$(HANDOFF_LIBRARY_LEFS:%=--library-lef %)
+
+# Outline and pins of the abstract against the listing of release 1.1.1's, so that the chip can take this
+# release in its place. Obstructions and antenna figures may differ.
+ABSTRACT_1_1_1_LISTING ?= flow/abstract_release_1_1_1.txt
+ABSTRACT_1_1_1_LEF ?= $(HANDOFF_DIR)/mtse.lef
+check-abstract-1.1.1: $(ABSTRACT_1_1_1_LEF) $(ABSTRACT_1_1_1_LISTING) scripts/abstract_listing.py
+	@python3 scripts/abstract_listing.py $(ABSTRACT_1_1_1_LEF) --reference $(ABSTRACT_1_1_1_LISTING)
 
 # Approved list and the script that derives it
 $(HANDOFF_DIR)/mtse_approved_cells.txt: $(call content,$(LAYOUT_CELLS_DIR)/approved.txt)
