@@ -169,6 +169,11 @@ edit_lef "$out/outline.lef" 're.sub(r"SIZE ([0-9.]+) BY", lambda m: "SIZE %.3f B
 expect_failure_on abstract_outline 'outline: SIZE 2290\.339 by' check_abstract "$out/outline.lef" "$def"
 expect_failure_on abstract_missing_lef 'cannot read' check_abstract "$out/none.lef" "$def"
 
+# Move one pin of the abstract by a met2 track, which release 1.1.1's listing does not match
+edit_lef "$out/pin_moved_1_1_1.lef" 're.sub(r"(PIN smp_valid\n.*?RECT\s+)(\S+) (\S+) (\S+)", lambda m: "%s%.3f %s %.3f" % (m.group(1), float(m.group(2)) + 0.46, m.group(3), float(m.group(4)) + 0.46), text, count=1, flags=re.S)'
+expect_failure_on abstract_1_1_1_pin_moved 'abstract_listing: differs in (.*, )?pin smp_valid(,|$)' \
+  make --no-print-directory check-abstract-1.1.1 ABSTRACT_1_1_1_LEF="$out/pin_moved_1_1_1.lef"
+
 # Give one instance of the hand-off netlist a strength that the approved list removes
 sed '0,/^ sky130_fd_sc_hd__buf_2 /s// sky130_fd_sc_hd__buf_12 /' "$netlist" > "$out/off_list.v"
 expect_failure_on cells_off_list 'not approved: sky130_fd_sc_hd__buf_12, 1 instances' \
