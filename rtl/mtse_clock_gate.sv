@@ -7,7 +7,7 @@ module mtse_clock_gate (
   output logic gated_clk
 );
 
-  // Latch-based gate from the kit; scan shift forces it open
+  // Latch-based gate from the kit; the test enable forces it open
   sky130_fd_sc_hd__sdlclkp_4 u_gate (
     .CLK  (clk),
     .GATE (enable),
