@@ -170,6 +170,8 @@ module chain_tb;
   mtse_sram512 u_taper_ram (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .p0_enable (taper_enable | bench_enable),
     .p0_write  (bench_enable),
     .p0_mask   (4'b1111),
@@ -184,6 +186,8 @@ module chain_tb;
   mtse_sram256 #(.USE_PORT1(1'b1)) u_bank0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .p0_enable (bank0_p0_enable),
     .p0_write  (bank0_p0_write),
     .p0_mask   (bank0_p0_mask),
@@ -198,6 +202,8 @@ module chain_tb;
   mtse_sram256 #(.USE_PORT1(1'b1)) u_bank1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .p0_enable (bank1_p0_enable),
     .p0_write  (bank1_p0_write),
     .p0_mask   (bank1_p0_mask),

@@ -71,6 +71,8 @@ module taper_tb;
   mtse_sram512 u_taper_ram (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .p0_enable (taper_enable | bench_enable),
     .p0_write  (bench_enable),
     .p0_mask   (4'b1111),
