@@ -34,7 +34,24 @@ proc centre_of {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# Take each memory clock pin off the tree, noting the registers that capture its read data
+# The port clock gate that drives a memory clock pin alone, or nothing
+proc port_gate {iterm} {
+    set net [$iterm getNet]
+    set loads 0
+    set gate ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set inst [$other getInst]
+            if {[string match $::clock_gate_cell [[$inst getMaster] getName]]} { set gate $inst }
+        } else {
+            incr loads
+        }
+    }
+    expr {$loads == 1 ? $gate : ""}
+}
+
+# Take each memory clock pin off the tree, with the port gate in front of it, noting the registers that
+# capture its read data
 set macro_clocks {}
 foreach macro [macro_instances] {
     foreach iterm [$macro getITerms] {
@@ -47,12 +64,22 @@ foreach macro [macro_instances] {
                 if {$load ne $out && [[$load getMTerm] getName] eq "D"} { lappend captures [$load getInst] }
             }
         }
-        if {![llength $captures]} continue
-        lappend macro_clocks [list $iterm $captures]
-        $iterm disconnect
+        set gate [port_gate $iterm]
+        if {![llength $captures]} {
+            if {$gate ne ""} { error "[$macro getName]/clk$port has a port gate but no read-data register" }
+            continue
+        }
+        if {$gate ne ""} {
+            [$gate findITerm CLK] disconnect
+            lappend macro_clocks [list [$gate findITerm CLK] $captures $iterm]
+        } else {
+            lappend macro_clocks [list $iterm $captures $iterm]
+            $iterm disconnect
+        }
     }
 }
-puts "memory clock pins taken off the tree: [llength $macro_clocks]"
+set gated [llength [lmap entry $macro_clocks { expr {[lindex $entry 0] ne [lindex $entry 2] ? 1 : [continue]} }]]
+puts "memory clock pins taken off the tree: [llength $macro_clocks], $gated of them behind a port gate"
 
 # Gather the sinks of the clock port by the unit clock gate that they sit behind
 set clock_net [[$block findBTerm $clock_port] getNet]
@@ -146,8 +173,8 @@ proc nearest_tap {x y candidates} {
 # of them.
 set capture_place {}
 foreach entry $macro_clocks {
-    lassign $entry iterm captures
-    foreach capture $captures { dict set capture_place [$capture getName] [centre_of $iterm] }
+    lassign $entry - captures pin
+    foreach capture $captures { dict set capture_place [$capture getName] [centre_of $pin] }
 }
 set members {}
 foreach sink $sinks {
@@ -301,14 +328,14 @@ puts "synchronizers: $joined second stages moved to their first stage's leaf"
 
 estimate_parasitics -placement
 
-# Hang each memory clock pin, through one buffer beside it, on the leaf of the read-data register nearest
-# to the pin, so that the memory is clocked after the registers that capture its data. The leaf of the
-# latest register served at first, but a side memory's clock pin lies up to 500 um from its data pins,
-# and that leaf then ran the length of the channel and broke the clock slew limit.
+# Hang each memory clock pin, through its port gate or one buffer beside it, on the leaf of the read-data
+# register nearest to the pin, so that the memory is clocked after the registers that capture its data.
+# The leaf of the latest register served at first, but a side memory's clock pin lies up to 500 um from
+# its data pins, and that leaf then ran the length of the channel and broke the clock slew limit.
 set index 0
 set macro_buffers {}
 foreach entry $macro_clocks {
-    lassign $entry iterm captures
+    lassign $entry input captures iterm
     lassign [centre_of $iterm] pin_x pin_y
     set nearest ""
     foreach capture $captures {
@@ -333,13 +360,19 @@ foreach entry $macro_clocks {
         S { set y [expr {[$box yMin] - $away - 2720}] }
         N { set y [expr {[$box yMax] + $away}] }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$index]
+    if {$input ne $iterm} {
+        set buffer [$input getInst]
+        $buffer swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+        $input connect $leaf
+    } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$index]
+        [$buffer findITerm A] connect $leaf
+        set net [new_net macro_clock_$index]
+        [$buffer findITerm X] connect $net
+        $iterm connect $net
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $leaf
-    set net [new_net macro_clock_$index]
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
     lappend macro_buffers [list $iterm $captures $buffer]
     incr index
 }
@@ -366,12 +399,13 @@ foreach entry $macro_buffers {
         set macro_time [pin_arrival $macro $port]
         set lag [expr {$macro_time - $capture}]
         if {$lag >= $clock_macro_lag * $macro_time || $lag_pads >= 2 * [llength $macro_buffers]} break
-        if {[[$buffer getMaster] getName] ne $macro_clock_weak_buffer} {
-            $buffer swapMaster [[ord::get_db] findMaster $macro_clock_weak_buffer]
+        set weak [expr {[$buffer findITerm CLK] ne "NULL" ? $macro_clock_weak_gate : $macro_clock_weak_buffer}]
+        if {[[$buffer getMaster] getName] ne $weak} {
+            $buffer swapMaster [[ord::get_db] findMaster $weak]
             estimate_parasitics -placement
             continue
         }
-        set input [$buffer findITerm A]
+        set input [$buffer findITerm [expr {[$buffer findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
         lassign [$buffer getLocation] x y
         set pad [new_cell $macro_clock_buffer macro_clock_pad_$lag_pads [expr {$x / $dbu}] [expr {$y / $dbu}]]
         [$pad findITerm A] connect [$input getNet]

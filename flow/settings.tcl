@@ -141,6 +141,8 @@ set clock_branch_diameter 140
 set clock_sink_slew 0.21
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_2
 set macro_clock_weak_buffer sky130_fd_sc_hd__clkbuf_1
+set macro_clock_gate sky130_fd_sc_hd__sdlclkp_2
+set macro_clock_weak_gate sky130_fd_sc_hd__sdlclkp_1
 set clock_macro_lag 0.08
 set clock_max_insertion 3.5
 set clock_max_skew 0.7
