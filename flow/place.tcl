@@ -18,25 +18,25 @@ foreach port {scan_en test_mode} {
         set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
     }
 
-    # Take out the buffers that placement put on the net, gathering its sinks
+    # Take out the buffers that placement put on the net, gathering its sinks. An inverter stays as a
+    # sink: synthesis puts one where logic needs the port inverted (the SRAM selects share the inverted
+    # select with the port clock gates, and take test_mode inverted into a NAND).
     set sinks {}
     set removed {}
-    set frontier [list $net 0]
+    set frontier [list $net]
     while {[llength $frontier]} {
         set next {}
-        foreach {branch parity} $frontier {
+        foreach branch $frontier {
             foreach iterm [$branch getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {[is_buffer_master $master]} {
-                    set inverting [regexp {__(clk)?inv_} $master]
+                if {[is_buffer_master $master] && ![regexp {__(clk)?inv_} $master]} {
                     foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] [expr {$parity ^ $inverting}] }
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
                     }
                     lappend removed $inst
                 } else {
-                    if {$parity} { error "$port reaches [$inst getName] inverted" }
                     lappend sinks $iterm
                 }
             }
