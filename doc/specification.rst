@@ -68,8 +68,9 @@ Memories
 Every macro sits behind a wrapper that registers address, control and write data at the macro's
 pins and registers every read-data bit at its pin. A read presented to a wrapper in cycle t
 returns its data in cycle t+3. A write presented in cycle t is visible to a read presented in
-cycle t+1. The macro drives `dout` to X shortly after each rising edge, so no logic may rely on
-`dout` holding. One address is never read on one port and written on the other in the same cycle.
+cycle t+1. The macro drives `dout` to X shortly after each rising edge at its clock pin, so no
+logic may rely on `dout` holding. One address is never read on one port and written on the other
+in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +108,53 @@ cycle t+1. The macro drives `dout` to X shortly after each rising edge, so no lo
 
 The 32x512 macro is sky130_sram_2kbyte_1rw1r_32x512_8 and the 32x256 macro is
 sky130_sram_1kbyte_1rw1r_32x256_8. In every word, I or the lower-numbered value occupies bits 15:0.
+
+Port clocks
+~~~~~~~~~~~
+
+Every used port is clocked through its own latch-based clock gate (mtse_clock_gate) in the
+wrapper, except port 0 of the two FFT banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock pin
+   * - port 0 of u_capture_ram0, u_capture_ram1, u_taper_ram and u_eigen_ram0 to u_eigen_ram3
+     - gated
+   * - port 1 of u_fft_bank0 and u_fft_bank1
+     - gated
+   * - port 0 of u_fft_bank0 and u_fft_bank1
+     - clk, ungated
+   * - port 1 of the other seven macros
+     - tied low
+
+The gate's enable is the port's registered select, the register that drives csb. The macro acts
+only at a rising edge where csb, registered at the edge before, is low, so the gate passes exactly
+those edges and the falling edge after each, at which the macro reads or writes. No other edge of
+clk reaches the macro.
+
+Port 0 of the FFT banks writes in most cycles of a pass, so a gate there would save only about
+1 mW (plan estimate). It stays ungated because the testbench measures the butterfly's read to
+write-back latency in rising edges of that clock pin. Gated, the pin would rise only for accesses,
+so the testbench would count port-0 accesses instead of cycles, and a late write-back could pass
+the 10-cycle limit.
+
+The address register of a port loads only in a cycle where an access is presented, and the
+write-data and mask registers only where a write is presented. Between accesses the address, data
+and mask pins therefore keep the values of the last access and do not switch. The select and
+write-enable registers load in every cycle.
+
+Read data survive a gated edge. The macro sets dout to X at every rising edge at its clock pin and
+drives the word read after the falling edge that follows. An edge that the gate holds back leaves
+dout as it was. An edge that the gate passes reaches the macro after the wrapper's read-data
+register has captured dout at the same edge of clk, because the macro's clock lags that register's
+clock (see SRAM read timing). A read's data are therefore captured in the cycle after the read,
+whether the next edge is passed or not.
+
+Release 2.0 introduced the port gates and the idle loading of these registers. The function at
+the block's ports is unchanged. Before release 2.0 every used port was clocked in every cycle, and
+the address, data and mask registers loaded in every cycle.
 
 Taper memory layout
 ~~~~~~~~~~~~~~~~~~~
@@ -411,7 +459,7 @@ Full scan is added after synthesis in eight chains stitched by location and bala
 Within a chain the flops of each clock domain are grouped, and a lock-up latch clocked by the
 launching domain stands at every change of domain, so the chain does not depend on the two clock
 pins switching together. No chain ends on a synchronizer's first stage. Each unit's clock gate has
-its test enable on scan_en.
+its test enable on scan_en, and each SRAM port gate has its test enable on test_mode (see below).
 
 With test_mode at 1, no port of any of the nine SRAMs is selected. Each memory wrapper drives the
 macro's csb0, and csb1 where port 1 is used (u_fft_bank0 and u_fft_bank1), as the OR of its select
@@ -421,16 +469,23 @@ included, keeps its contents through it. With test_mode at 0 the selects follow 
 cycle for cycle as in release 1.0. The unused csb1 of the other seven macros is tied high as
 before.
 
-Release 1.1 introduced this deselection, as a metal-only ECO on the release 1.0 layout
-(eco/01_test_mode_deselect). In release 1.0 the selects follow their registers in test mode too,
-so a scan test there selects the macros with whatever the chains hold and can change any memory.
+Release 1.1 introduced this deselection, as a metal-only change of the release 1.0 layout. In
+release 1.0 the selects follow their registers in test mode too, so a scan test there selects the
+macros with whatever the chains hold and can change any memory.
+
+The SRAM port gates are open through the whole of test mode, in shift and in capture, so the
+tester clock reaches every used macro clock pin at every edge while the selects are held high, and
+the macros still neither read nor write. With the test enable on scan_en alone, the gates of idle
+memories would close in every capture cycle, where scan_en is 0, and the macro clocks would then
+depend on what the chains hold.
 
 SRAM read timing
 ----------------
 
 A read's data are captured by the wrapper's read-data register at the rising edge after the
-macro's falling-edge read, and the macro destroys dout shortly after that same edge. The capture
-register's clock must therefore arrive no later than the macro's clock, with an on-chip-variation
-margin of 5% of the macro's clock arrival, at every corner. The clock tree is built so, and the
-project's clock script checks it on the layout, because the hold check of the macro's Liberty,
+macro's falling-edge read, and where the port gate passes that edge, the macro destroys dout
+shortly after it. The capture register's clock must therefore arrive no later than the macro's
+clock, with an on-chip-variation margin of 5% of the macro's clock arrival, at every corner. The
+port gate stands in the macro's clock path and adds to that lag. The clock tree is built so, and
+the project's clock script checks it on the layout, because the hold check of the macro's Liberty,
 which launches dout from the falling edge, does not see this loss.
