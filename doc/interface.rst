@@ -81,7 +81,8 @@ Every pin is on the north edge, in the order of this table from west to east.
      - in
      - static / scan_clk
      - 0 in functional mode, 1 in scan shift; test_mode stays 1 through capture too, and while it
-       is 1 no SRAM port is selected, so every memory keeps its contents through a scan test
+       is 1 no SRAM port is selected, so every memory keeps its contents through a scan test (see
+       Memory pins)
    * - scan_in[7:0], scan_out[7:0]
      - in / out
      - scan_clk
@@ -260,3 +261,55 @@ accepted is edge 3.
 The minimum length lets each synchronizer and clock gate take its reset value at a clock edge
 before the reset ends. Both resets may be asserted together, in any order and from any state.
 No port accepts a transfer while the logic behind it is in reset.
+
+Memory pins
+-----------
+
+What the nine SRAM macros see at their pins is specified here too, because the testbench's memory
+models check it. The macros and the use of their ports are listed in the specification
+(Telluride-MTSE specification, Memories). Every used port except port 0 of u_fft_bank0 and
+u_fft_bank1 has a gated clock pin: port 0 of u_capture_ram0, u_capture_ram1, u_taper_ram and
+u_eigen_ram0 to u_eigen_ram3, and port 1 of the two FFT banks. The table holds with test_mode at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Seen at the pin
+   * - clk0, clk1 of a gated port
+     - Rises at exactly those edges of clk at which the port's csb is low, and falls at the next
+       falling edge of clk. Low at every other edge.
+   * - clk0 of an FFT bank
+     - Follows clk in every cycle.
+   * - csb0, csb1
+     - Low at an edge where the port reads or writes, high otherwise.
+   * - web0
+     - Low only at an edge where csb0 is low and the port writes.
+   * - addr0, addr1
+     - Change only at an edge after which the port's csb is low, to the address of that access.
+       Between accesses they keep the last access's address.
+   * - din0, wmask0
+     - Change only at an edge after which csb0 and web0 are both low, to the data and mask of
+       that write. Between writes they keep the last write's values.
+   * - dout0, dout1
+     - X after every rising edge at the port's clock pin, the word read after the falling edge
+       that follows a read, and unchanged while the clock pin stays low.
+   * - clk1, csb1, addr1 of the seven unused ports
+     - Tied: clk1 low, csb1 high, addr1 constant.
+
+The address, data and mask registers behind these pins have no reset, so the pins are unknown
+until the port's first access or write. The macro ignores them while csb is high.
+
+A gated port thus sees no edge and no pin change between its accesses, and the word that it read
+stays on dout until its next access. The wrapper registers dout at the rising edge of clk after
+the read, which reaches the register before it reaches the macro's clock pin, so the word is taken
+whether the clock pin rises at that edge or not.
+
+With test_mode at 1, in shift and in capture, every used clock pin (clk0 of all nine macros, clk1
+of the two FFT banks) follows the tester clock at every edge, and every used csb0 and csb1 is high
+at each of those edges. web0, the address, data and mask pins carry whatever the scan chains hold.
+No word of any memory changes through a scan test.
+
+Release 2.0 introduced the gated clock pins and the holding of the address, data and mask pins
+between accesses. Before it every used clock pin followed clk, and the address, data and mask
+registers loaded in every cycle. The deselection in test mode dates from release 1.1.
