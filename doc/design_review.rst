@@ -195,3 +195,74 @@ architecture is reviewed the same way and adds its rows here.
        (random chains in shift and capture, every used select pin high at every edge and change);
        both fail on release 1.0 (runs/tb-deselect-01.rst, runs/eco-01.rst)
      - closed
+
+Release 2.0
+-----------
+
+Release 2.0 gates the SRAM port clocks to their accesses and stops the wrappers' idle loading, to
+lower the power of the sustained workload (Telluride-MTSE specification, Port clocks). Its plan was
+reviewed once, by one reviewer who had only the requirements, the plan and the released project.
+The review worked cases through the port gates in operation, at resets and mode changes, and
+against the power, clock and timing budgets, and ran no flow or simulation. It found no fault in a
+read, a write, back-to-back accesses or an access after a long idle gap through a gate, in a reset
+asserted in either phase of an access, in scan shift, or in the 72 mW target. Rows P1 to P4 are
+its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 18 5
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - high
+     - With the port gates' test enable on scan_en alone, every capture cycle of a scan test
+       (scan_en at 0) closes the gates of idle memories. The testbench's test-mode run checks
+       the select pins at both edges of every macro clock in every tester cycle, and
+       u_capture_ram1 alone would miss about 1,100 of those edges, so test_mode_deselect fails on
+       the RTL and on every netlist.
+     - The port gates' test enable is test_mode, so every gate is open through the whole of test
+       mode. The selects stay high there, so no macro reads or writes.
+     - testbench run test_mode_deselect on the RTL and on the synthesized and final netlists, in
+       the sign-off's bench and gatesim checks, and `make deselect-sim` on the routed netlist
+     - open
+   * - P2
+     - medium
+     - With port 0 of an FFT bank gated, the testbench's butterfly monitor counts cycles in edges
+       of that clock pin. The eight butterflies that open each pass before its first write-back
+       are never settled (288 of 9,216 in a frame), and a butterfly written back 12 cycles after
+       its read, with three idle port-0 cycles in between, counts as 9 and passes the 10-cycle
+       limit.
+     - Port 0 of both FFT banks stays ungated, at a cost of about 1 mW. Port 1, which the monitor
+       does not count in, is gated.
+     - the sign-off goal bench_butterfly_latency_cycles (at most 10), and the project's gating
+       simulation, which checks that the FFT banks' port-0 clock pins rise in every cycle:
+       `make gating-sim` on the RTL and `make gating-sim-final` on the routed netlist
+     - open
+   * - P3
+     - low
+     - The plan said that read data survive a gated edge because the macro changes dout only
+       after an edge that it acts on. The macro's model sets dout to X at every rising edge that
+       it sees, selected or not.
+     - Reason corrected: a gated edge leaves dout as it was, and an edge that the gate passes
+       reaches the macro after the read-data register has captured dout.
+     - the testbench's workload and case runs on the routed netlist, with the macro models, in
+       the sign-off's gatesim check
+     - open
+   * - P4
+     - low
+     - The plan gave the SRAM clock power of release 1.1.1 as 19.6 mW, but eleven ports clocked
+       in every cycle draw 6 × 2.12 + 5 × 1.47 = 20.1 mW. With a gate of 0.08 to 0.11 ns in each
+       gated macro's clock path, skew at the slow corner rises from 0.575 ns toward 0.675 ns of
+       the 0.7 ns limit, a tighter margin than insertion delay's, which the plan did not name.
+     - Figures corrected. Skew is named as the binding clock margin (Telluride-MTSE physical
+       design, Clock tree).
+     - the power breakdown of release 1.1.1 in runs/power-01.rst, and the clock script
+       (`make clock-final`) at every corner on every release 2.0 layout
+     - open
+
+The rows stay open until their tests and runs pass on the release 2.0 design and layout.
