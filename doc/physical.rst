@@ -12,6 +12,11 @@ timing plan and the scan structure. Figures computed from the trial standard-cel
 0.45 mm² are marked as plan estimates. The floorplan script recomputes them from every synthesis
 until RTL freeze, when the outline is fixed, and the layout's reports then replace them.
 
+Release 2.0 is a new layout from the whole flow. It keeps release 1.1.1's floorplan, regions, macro
+placement and orientation, pins, power grid, clock trunk and scan plan, and adds the SRAM port
+gates to the clock tree (see Clock tree). Release 1.1 was a metal-only change of the release 1.0
+layout (Telluride-MTSE release notes, Release 1.1).
+
 Floorplan
 ---------
 
@@ -379,12 +384,25 @@ has no clkbuf_16 and no delay cells.
 The macro clock pins all lie within 45 µm of a half-spine once the macros are turned (clk0 of a
 side memory 41.7 µm below its top on the half-spine side, clk0 and clk1 of a 32x256 memory 29.4 µm
 from its west or east end). Before the tree is built, the script takes the SRAM clock pins off the
-net. Afterwards it hangs each macro's clock pin on the leaf net of that macro's own read-data
-registers, through one clkbuf_2 beside the pin. This meets the rule of the specification's SRAM
-read timing section by construction. The buffer makes the macro's clock about 0.31, 0.17 and 0.11 ns
-later than its registers' at ss, tt and ff, about twice the margin that rule asks for. That lag is
-taken from the half-cycle read path and from the skew limit, so the registers' own spread must stay
-within about 0.4 ns at the slow corner.
+net. Afterwards it hangs each macro clock pin on the leaf net of that macro's own read-data
+registers, through one cell beside the pin. For a gated port that cell is the port's clock gate
+(sky130_fd_sc_hd__sdlclkp_4 behind `mtse_clock_gate`, test enable on test_mode), and for port 0 of
+the two FFT banks, which stays ungated, it is a clkbuf_2 (Telluride-MTSE specification, Port
+clocks). This meets the rule of the specification's SRAM read timing section by construction.
+
+The clkbuf_2 makes the macro's clock about 0.31, 0.17 and 0.11 ns later than its registers' at ss,
+tt and ff, about twice the margin that rule asks for. The port gate takes 0.08 to 0.11 ns longer
+than the clkbuf_2 at the slow corner, so a gated macro's clock lags its registers by about 0.41 ns
+there. These are plan estimates until the figures of the release 2.0 layout replace them. The
+larger lag gives the read timing rule more margin and takes about 0.1 ns more from the half-cycle
+read path.
+
+Skew is the binding clock margin in release 2.0, because the lag counts in it. On the release 1.1.1
+layout the latest sink at every corner was the clock pin of u_capture_ram1, which is gated in
+release 2.0, at 3.265 ns of insertion and 0.575 ns of skew at the slow corner. The gate's delay
+takes that skew toward 0.675 ns of the 0.7 ns limit unless the tree takes it out of the gated
+branches, while insertion delay keeps more than 0.1 ns. The registers' own spread must therefore
+stay within about 0.3 ns at the slow corner (plan estimate).
 
 Insertion delay is at most 3.5 ns and skew at most 0.7 ns at every corner, over every register and
 SRAM clock pin on clk. The sign-off command's figures leave the SRAM pins out, so the project's
@@ -415,33 +433,32 @@ read-data register's arrival against its macro's.
      - 1.820 / 0.335 ns
      - 1.207 / 0.222 ns
 
-Every row comes from `make clock-final` on the layout that the run record names, and is an
-estimate, because the SRAM clock pins rest on typical-only models. On the later layouts the latest
-sink is the clock pin of u_capture_ram1 at every corner. With the fitted wire values the tree
-builder sees the clock wires' real resistance (1.70 Ω/µm with vias at the slow corner, against the
-platform's met3 value of 0.157 Ω/µm), and the tree came out about 0.25 ns longer and with 0.19 to
-0.25 ns more skew at the slow corner. The rows up to runs/signoff-05.rst were extracted with the
-router's own engine, which reads the trunk's wires 11% light against the sign-off (Routed extraction,
-below): its 0.735 ns at the slow corner, over the limit, reads 0.596 ns (insertion 3.369 ns) on the
-same layout extracted as the sign-off extracts it (runs/closure-02.rst). The last row is extracted
-that way. Single
-inverters are used along the trunk, because pairs lengthen it, and the leaves stay light enough for
-the sign-off command's 150 ps clock slew at the typical corner (113 ps on the layout of
-runs/signoff-07.rst).
+Every row comes from `make clock-final` on the layout that the run record names, and is an estimate,
+because the SRAM clock pins rest on typical-only models. On the later layouts the latest sink is the
+clock pin of u_capture_ram1 at every corner. With the fitted wire values the tree builder sees the
+clock wires' real resistance (1.70 Ω/µm with vias at the slow corner, against the platform's met3
+value of 0.157 Ω/µm), and the tree came out about 0.25 ns longer and with 0.19 to 0.25 ns more skew
+at the slow corner. The rows up to runs/signoff-05.rst were extracted with the router's own engine,
+which reads the trunk's wires 11% light against the sign-off (Routed extraction, below): its
+0.735 ns at the slow corner, over the limit, reads 0.596 ns (insertion 3.369 ns) on the same layout
+extracted as the sign-off extracts it (runs/closure-02.rst). The last row is extracted that way.
+Single inverters are used along the trunk, because pairs lengthen it, and the leaves stay light
+enough for the sign-off command's 150 ps clock slew at the typical corner (113 ps on the layout of
+runs/signoff-07.rst). The rows are layouts of release 1.0, which release 1.1 kept, and have no port
+gates. The release 2.0 layout is measured the same way, at every corner.
 
-Below the pin, one clkinv_8 for each
-half of the die drives the head of its half-spine and a band driver. Each half-spine's trunk
-reaches four taps, every one four inverters from the pin, and the band has two more. At each tap
-stand a copy of each unit's clock gate for the unit's registers there and a clkbuf_8 for the
-ungated registers, 26 branches in all, and the tree builder works below each branch alone. All
-read-data registers of a memory go to the tap nearest its clock pin, and the memory's clock pin
-hangs on the leaf of the nearest of them through a clkbuf_2, with one more buffer where the lag
-would fall under 8% of the arrival. Early branches are padded with clkbuf_2 cells, and cfg_clk is
-delayed to the mean arrival of clk, because shift mode times both pins as one tester clock.
-Each synchronizer's second stage is then moved onto its first stage's leaf, because the first
-stage's output net is held unbuffered and hold repair cannot mend that hop: on leaves of their own
-the two stages of u_regs.u_run_request_sync stood 0.23 ns apart at the fast corner and missed hold
-by 0.02 ns (runs/closure-02.rst).
+Below the pin, one clkinv_8 for each half of the die drives the head of its half-spine and a band
+driver. Each half-spine's trunk reaches four taps, every one four inverters from the pin, and the
+band has two more. At each tap stand a copy of each unit's clock gate for the unit's registers there
+and a clkbuf_8 for the ungated registers, 26 branches in all, and the tree builder works below each
+branch alone. All read-data registers of a memory go to the tap nearest its clock pin, and each of
+the memory's clock pins hangs on the leaf of the nearest of them through its port gate or clkbuf_2,
+with one more buffer where the lag would fall under 8% of the arrival. Early branches are padded
+with clkbuf_2 cells, and cfg_clk is delayed to the mean arrival of clk, because shift mode times
+both pins as one tester clock. Each synchronizer's second stage is then moved onto its first stage's
+leaf, because the first stage's output net is held unbuffered and hold repair cannot mend that hop:
+on leaves of their own the two stages of u_regs.u_run_request_sync stood 0.23 ns apart at the fast
+corner and missed hold by 0.02 ns (runs/closure-02.rst).
 
 cfg_clk
 ~~~~~~~
@@ -826,47 +843,11 @@ Closure runs in four places, each on better wires than the one before:
    sign-off run of the timing checks alone extracted from that layout, with a 10% slew margin,
    routing only the changed nets again, and up to three more rounds on the flow's extraction.
 
-On the judged layout (runs/signoff-07.rst) the first detailed route left no pin over the slew or
-load limit and setup and hold met, so no routed round repaired anything and the ECO found nothing to
-change. Before the crossing channel was widened, about 30 nets that cross the centre column were
+On the release 1.0 layout (runs/signoff-07.rst) the first detailed route left no pin over the slew
+or load limit and setup and hold met, so no routed round repaired anything and the ECO found nothing
+to change. Before the crossing channel was widened, about 30 nets that cross the centre column were
 taken round it in every round, and ECO rounds that routed only their changes again took new
 repeaters round the crowded places too and broke setup (runs/closure-01.rst, runs/closure-02.rst).
-
-Metal-only change of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 holds every SRAM select high in test mode as a metal-only change of the release 1.0
-layout (flow/metal_eco.tcl), ECO 01 of this repository. The RTL change stands as a patch in
-eco/01_test_mode_deselect, which `make eco-tree` applies to a copy, while rtl/ and the flow keep
-release 1.0's content. make rebuilds the release 1.0 layout from them, and `make check-release-1.0`
-checks it against the recorded sums of its DEF and GDS. The stage then works on that layout
-without moving, adding or resizing any cell:
-
-1. It finds the 11 select pins in use, csb0 of every macro and csb1 of the two FFT banks. The
-   other seven csb1 pins stay on their tie cells.
-2. For each, starting with the one that has the longest wire, it takes the spare cluster that
-   gives the shortest wire from the select's driver through the cluster to the pin. The OR is the
-   cluster's a21o (select on A1, A2 on the tie cell's high output, test_mode on B1), or else a nor2
-   and an inverter. An OR that lies more than 75 µm from its pin drives it through a buffer of the
-   same cluster.
-3. test_mode reaches the ORs through a tree of spare buffers. Each OR hangs on a buffer within
-   200 µm of it. The tree grows from the buffer nearest the test_mode pin, with lengths measured on
-   a 10 µm grid around the macros, and a buffer drives at most 400 µm of wire (a buf_2 half that).
-   Buffers that lead nowhere are given back to their clusters.
-4. Each select net is held to the span of its pins in routing, since some come from sdfstp_1
-   registers: u_capture_ram1's read 0.54 ns of slew, over the 0.5 ns limit, when the router took
-   it 160.8 µm for pins 150 µm apart.
-5. Every net whose pins changed loses its wires. Every other routed net is made special wiring, so
-   that the router takes its shapes as fixed, and the touched nets are routed alone, with antenna
-   violations cured by metal bridges alone. In trial runs without the hold, the router moved 11 to 15
-   neighbouring nets to make way (8 with every other net marked do-not-touch), and once cured an
-   antenna violation with a new diode.
-6. The routes of the touched nets are spliced into the patched layout, which is read again and
-   checked for wiring faults and antennas, and timed on the flow's extraction
-   (flow/metal_eco_finish.tcl).
-
-signoff/mtse_eco1.toml judges the result. Its frozen check compares it with the release 1.0 layout,
-and its goals allow no cell added, removed, resized or moved (runs/eco-01.rst).
 
 Scan
 ----
@@ -884,6 +865,7 @@ what makes the hop safe. The gated branches of clk are one domain and need no la
 synchronizer's first stage is followed in its chain by its own second stage, so no chain ends on a
 first stage and no first stage drives any other flop.
 
-scan_en drives the scan enable of every flop and the test enable of every clock gate, and
-test_mode drives the reset bypasses. Both are buffered as trees from the approved cells, within the
-fanout limit of the flow. Neither is timed at speed, because only the func and shift modes are.
+scan_en drives the scan enable of every flop and the test enable of every unit clock gate. test_mode
+drives the reset bypasses, the ORs that hold the SRAM selects high, and the test enable of every
+SRAM port gate. Both are buffered as trees from the approved cells, within the fanout limit of the
+flow. Neither is timed at speed, because only the func and shift modes are.
