@@ -93,13 +93,14 @@ Part of the drop on each rail             Share of 1.8 V               Drop
 The specification's limit                 3%                           54 mV
 The block's share                         1%                           18 mV
 Your share, up to the strap ends          2%                           36 mV
-The block's measured drop (estimate)      0.1875%                      3.4 mV
+Release 1.1.1's measured drop (estimate)  0.1875%                      3.4 mV
 ========================================  ===========================  ===========================
 
-The measured drop is the static drop on the worse rail at tt_025C_1v80 in runs/signoff-08.rst,
-at the power of the testbench's workload run on the routed netlist. That power was
-84.0 mW, 56.3 mW of it in the SRAMs, where the plan assumed
-76 mW (each SRAM at the specification's 4 mW and 40 mW in the standard cells). The sign-off holds
+The measured drop is release 1.1.1's, the static drop on the worse rail at tt_025C_1v80 in
+runs/signoff-08.rst, at the power of the testbench's workload run on the routed netlist. That power
+was 84.0 mW, 56.3 mW of it in the SRAMs, where the plan assumed 76 mW (each SRAM at the
+specification's 4 mW and 40 mW in the standard cells). Release 2.0 is held to at most 72 mW on the
+same workload, and its own drop comes from its sign-off run. The sign-off holds
 each supply ideal over the whole of the block's met5 pins, which cover every strap from end to end,
 so the figure leaves out the drop along the straps from your feed at their ends. The plan puts that
 part at about 4.5 mV for a strap fed at both ends and about 16 mV for one fed at one end only
@@ -120,7 +121,7 @@ arrival of clk, because scan shift times both pins as one clock.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ns)
+   * - Release 1.1.1 figure (ns)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
@@ -146,12 +147,13 @@ arrival of clk, because scan shift times both pins as one clock.
      - 0.221
      - 0.7
 
-The mean arrivals are the sign-off's own figures in runs/signoff-08.rst. Insertion delay and
-skew come from `make clock-final` on the same layout and count every register and SRAM clock pin on
-clk, the insertion delay being the latest arrival. They are estimates, because the SRAM clock pins
-rest on typical-only models. The Liberty models give the latency as the min_clock_tree_path and
-max_clock_tree_path arcs of clk and cfg_clk, tabulated against the slew at the pin. The mean that
-you balance to is not in the models, so take it from this table.
+These are release 1.1.1's figures. The mean arrivals are the sign-off's own figures in
+runs/signoff-08.rst. Insertion delay and skew come from `make clock-final` on the same layout and
+count every register and SRAM clock pin on clk, the insertion delay being the latest arrival. They
+are estimates, because the SRAM clock pins rest on typical-only models. The Liberty models give the
+latency as the min_clock_tree_path and max_clock_tree_path arcs of clk and cfg_clk, tabulated
+against the slew at the pin. The mean that you balance to is not in the models. Release 2.0 is a new
+layout, so take the mean from its own sign-off run, which reports the same figures.
 
 Resets and bring-up
 -------------------
@@ -204,9 +206,9 @@ netlist holds them, and the RTL ties scan_out low.
 Item                       Value
 =========================  ========================================================================
 Chains                     8, chain i from scan_in[i] to scan_out[i]
-Scan flops in a chain      821 to 822, within 1% of the longest
-Lock-up latches            1, sky130_fd_sc_hd__dlxtn_1, named
-                           scan_lockup_<chain>_<n>
+Scan flops in a chain      within 1% of the longest (821 to 822 in release 1.1.1)
+Lock-up latches            sky130_fd_sc_hd__dlxtn_1, named scan_lockup_<chain>_<n> (1 in
+                           release 1.1.1)
 Shift clock                25 MHz (40 ns) on both clk and cfg_clk, from one tester clock
 test_mode, scan_en         both 1 in shift, both 0 in functional operation
 =========================  ========================================================================
@@ -214,7 +216,9 @@ test_mode, scan_en         both 1 in shift, both 0 in functional operation
 To shift, hold test_mode and scan_en at 1, hold rst_n and cfg_rst_n high, and clock both pins from
 the tester clock. In test_mode each synchronized reset is replaced by its pin, so a reset pin taken
 low clears the flops at once and breaks the shift. scan_en is also the test enable of every unit
-clock gate, so every gated branch runs in shift.
+clock gate, so every gated branch runs in shift. test_mode is the test enable of every SRAM port
+gate, so in shift and in capture every port gate is open and every used macro clock pin carries
+the tester clock.
 
 Within a chain the flops of each clock domain are grouped, so a chain changes domain at most once.
 A lock-up latch clocked by the launching flop's clock stands at each change and gives the hop half
@@ -230,8 +234,8 @@ change it only while both clocks are stopped.
 While test_mode is 1, no port of any SRAM is selected, in shift and in capture, whatever the chains
 hold. The macros are neither read nor written during a scan test, so every memory keeps its
 contents through it and the taper memory need not be written again afterwards. The nine SRAMs are
-in no chain, and a read-data register beside a macro captures the macro's unchanged output in
-capture, so mask those registers in your patterns. Release 1.0 selected the macros at random in test
+in no chain, and a read-data register beside a macro captures an output that no read has defined,
+so mask those registers in your patterns. Release 1.0 selected the macros at random in test
 mode, and lost the memories' contents in a scan test.
 
 Spare cells
@@ -251,7 +255,7 @@ on no clock tree and in no chain. Every spare cell is LOCKED in place, and the s
 tie nets are marked do-not-touch, so that repair leaves them alone.
 
 ==============================  ==========================================================
-Region                          Clusters
+Region                          Clusters in release 1.1.1
 ==============================  ==========================================================
 North band                      3
 West half-spine                 19
@@ -276,10 +280,9 @@ change that it implements beside it:
    project's own checks.
 #. Write every hand-off view again and run its checks (see Hand-off views).
 
-Release 1.1 is such a change, kept as ECO 01 with its RTL patch in eco/01_test_mode_deselect and its
-sign-off configuration in signoff/mtse_eco1.toml. The gate-level check `make deselect-sim` and
-runs/eco-01.rst show it, with the 36 spare cells that it uses: 11 ORs of the selects and test_mode built from a21o or
-nor2 and inverter cells, and spare buffers that carry test_mode and drive the longer select wires.
+Release 1.1 was such a change on the release 1.0 layout, with 36 of its spare cells (Telluride-MTSE
+release notes, Release 1.1). Release 2.0 is a new layout from the whole flow, so its spare cells are
+all unused.
 
 A spare flop that is used must have its clock joined to the nearest leaf net of its tree, where
 it adds a sink, so measure the clock figures again with `make clock-final`. It stays out of the
@@ -289,15 +292,18 @@ LEF and pin-order file are written and checked again, though the pins and straps
 Hand-off views
 --------------
 
-`make handoff` writes every view into build/handoff/ from the layout that the sign-off judges,
-release 1.1's metal-only ECO build/layout/metal_eco.def on the release 1.0 layout, which
-signoff/mtse_eco1.toml judges. The timing
-models and the SPEF rest on the sign-off's own extraction of that layout, with maximum RC at
-ss_100C_1v60, typical RC at tt_025C_1v80 and minimum RC at ff_n40C_1v95, from a run of its timing
-checks alone, which must pass or have its misses listed as open. That layout passed the whole
-sign-off (runs/signoff-08.rst). The pin order and the abstract's pins, outline and obstructions
-equal those written from the release 1.0 layout (`make check-release-1.0-views`); only the antenna
-figures of test_mode differ, since its net now drives a spare buffer.
+`make handoff` writes every view into build/handoff/ from the layout that the sign-off judges, the
+release 2.0 layout build/layout/eco.{def,gds,v} at the end of the whole flow, which
+signoff/mtse.toml judges. The timing models and the SPEF rest on the sign-off's own extraction of
+that layout, with maximum RC at ss_100C_1v60, typical RC at tt_025C_1v80 and minimum RC at
+ff_n40C_1v95, from a run of its timing checks alone, which must pass or have its misses listed as
+open.
+
+Release 2.0 keeps release 1.1.1's outline, pins, pin order and met5 straps, so the abstract's
+outline and pins and the pin-order file equal release 1.1.1's, and the chip can take release 2.0 in
+place of release 1.1.1 without moving the block or changing the wires to it. The antenna figures of
+the pins can differ, because every net behind them is routed anew. The GDS, netlist, SPEF and
+Liberty models are new.
 CORNER below stands for each of the three corners.
 
 =============================  ====================================================================
@@ -412,9 +418,9 @@ estimates:
 What the sign-off did not check
 -------------------------------
 
-The block's sign-off in runs/signoff-08.rst passed every check, and the project's clock check finds
-0.575 ns of skew at the slow corner against 0.7 ns. These points were left out of the sign-off or
-only partly covered:
+Release 1.1.1's sign-off in runs/signoff-08.rst passed every check, and the project's clock check
+found 0.575 ns of skew at the slow corner against 0.7 ns. Release 2.0 runs the same checks. These
+points are left out of the sign-off or only partly covered:
 
 - Metal density. The DRC deck ran without its density rules, and the block's GDS holds no metal
   fill. Check density at your level with the block's area as it stands.
@@ -424,9 +430,9 @@ only partly covered:
   Its limit is the full 3%, and the block's 1% share is held as a goal of the sign-off
   configuration.
 - Equivalence with the RTL. The rtl check compares the final netlist with the RTL only with
-  scan_en and test_mode at 0 and without scan_out, and 535 of 20,322 compare points rest on random
-  cycles (runs/signoff-08.rst). The final netlist is proved equal to the synthesized one, and the placed
-  netlist to the RTL by the project's own equivalence check.
+  scan_en and test_mode at 0 and without scan_out, and in release 1.1.1 535 of 20,322 compare
+  points rested on random cycles (runs/signoff-08.rst). The final netlist is proved equal to the
+  synthesized one, and the placed netlist to the RTL by the project's own equivalence check.
 - Crossings. The crossing check is structural, and it leaves Gray coding, pulse widths and the
   stability of held data to the testbench. It does not search the shift mode.
 - Scan. The project simulates a shift through every chain on the final netlist, and shift and
