@@ -1,6 +1,43 @@
 Telluride-MTSE release notes
 ============================
 
+Release 2.0
+-----------
+
+Release 2.0 of the block `mtse` lowers the power of the sustained workload. It is a new layout from
+the whole flow, made from the release 1.1.1 RTL with the changes below, and not a metal-only change.
+The function, the clocks, the outline, the pins and their order, the macro placement and every
+target of release 1.1.1 stay as they were.
+
+What changed
+~~~~~~~~~~~~
+
+- Port clock gates. Each used SRAM port is clocked through its own latch-based clock gate in the
+  memory wrapper, enabled by the port's registered select, so the macro sees only the clock edges
+  at which it reads or writes. Port 0 of the two FFT banks stays ungated. The gates are open
+  through the whole of test mode, where the selects stay high, so a scan test still neither reads
+  nor writes any memory (Telluride-MTSE specification, Port clocks; Telluride-MTSE interface,
+  Memory pins).
+- Idle loading. The wrappers' address registers load only for an access, and their write-data and
+  mask registers only for a write, so the macro pins do not switch between accesses.
+- Function. What is seen at the block's ports is unchanged, and the testbench is release 1.1.1's.
+- Power goal. The sign-off holds the power of the testbench's workload run on the routed netlist,
+  at the typical corner and with the 4 mW allowance for each SRAM, to at most 72 mW (goal
+  power_mw). Release 1.1.1 drew 84.0 mW (estimate) on the same run.
+- Abstract and pin order. The outline, the pins, their order and the met5 straps are release
+  1.1.1's, so the chip can take release 2.0 in place of release 1.1.1 without moving the block or
+  changing the wires to it.
+- Timing models and views. The Liberty models, the SPEF, the netlist and the GDS are written again
+  from the new layout. The clock latency arcs and the mean clock arrival that the chip balances to
+  change with the new tree (Telluride-MTSE integration notes, Clocks).
+- Clock tree. Each port gate stands where the clock buffer beside its macro clock pin stood, so the
+  gated macros' clocks lag their read-data registers more, and skew is the binding clock margin
+  (Telluride-MTSE physical design, Clock tree).
+
+The power and the clock insertion delay and skew rest on the SRAMs' typical-only views and are
+estimates, as in earlier releases. The design review's rows P1 to P4 name the test or run that
+covers each finding of the release 2.0 review (Telluride-MTSE design review, Release 2.0).
+
 Release 1.1.1
 -------------
 
