@@ -48,7 +48,7 @@ from its own files, with no history:
 
 - rtl/, tb/ (the SRAM models included), constraints/, design.json and the flow's scripts are back
   at release 1.0's content, and make rebuilds the release 1.0 layout from them. `make
-  release-1.0` still compares it with the released DEF (byte for byte) and GDS (with its write
+  check-release-1.0` compares it with the released DEF (byte for byte) and GDS (with its write
   dates set to the released file's).
 - Release 1.1's change is ECO 01, eco/01_test_mode_deselect: a patch of the RTL (the memory
   wrappers and the top), a patch of the testbench, the SRAM models and the unit testbenches, and
