@@ -289,8 +289,8 @@ u_eigen_ram0 to u_eigen_ram3, and port 1 of the two FFT banks. The table holds w
      - Change only at an edge after which the port's csb is low, to the address of that access.
        Between accesses they keep the last access's address.
    * - din0, wmask0
-     - Change only at an edge after which csb0 and web0 are both low, to the data and mask of
-       that write. Between writes they keep the last write's values.
+     - Change only at an edge after which csb0 is low, to the data and mask presented with that
+       access. For a read they are not used. Between accesses they keep their values.
    * - dout0, dout1
      - X after every rising edge at the port's clock pin, the word read after the falling edge
        that follows a read, and unchanged while the clock pin stays low.

@@ -140,10 +140,12 @@ write-back latency in rising edges of that clock pin. Gated, the pin would rise 
 so the testbench would count port-0 accesses instead of cycles, and a late write-back could pass
 the 10-cycle limit.
 
-The address register of a port loads only in a cycle where an access is presented, and the
-write-data and mask registers only where a write is presented. Between accesses the address, data
-and mask pins therefore keep the values of the last access and do not switch. The select and
-write-enable registers load in every cycle.
+Port 0's address, write-data and mask registers are clocked through a second gate in the
+wrapper, enabled by the port's request (p0_enable), so they load only in a cycle where an access
+is presented. Its test enable is scan_en, as for the unit gates, so the scan chains shift through
+them. Port 1's address register takes an enable instead, since eight registers do not warrant a
+clock branch of their own. Between accesses the address, data and mask pins keep the values of the
+last access and do not switch. The select and write-enable registers load in every cycle.
 
 Read data survive a gated edge. The macro sets dout to X at every rising edge at its clock pin and
 drives the word read after the falling edge that follows. An edge that the gate holds back leaves
