@@ -102,6 +102,13 @@ expect_failure_on gating_held_open 'memories checked from clk cycle [0-9]+, 1 fa
 expect_failure_on gating_fft_port0 'memories checked from clk cycle [0-9]+, 1 failed: u_fft_bank1 port 0$' \
   gating_fault gating_fft_port0 mtse.sv ".GATE_PORT0(1'b0)) u_fft_bank1" ".GATE_PORT0(1'b1)) u_fft_bank1"
 
+# Read port 1 of both FFT banks in every cycle from the first after reset. The testbench and the port
+# clocks pass it, because the gates open for every select, so only the read balance sees the reads.
+expect_failure_on gating_fft_reads \
+  'memories checked from clk cycle [0-9]+, 2 failed: u_fft_bank[01] read balance, u_fft_bank[01] read balance$' \
+  gating_fault gating_fft_reads mtse_fft.sv 'read_enable      <= (state == ISSUE) || (state == UNLOAD);' \
+  "read_enable      <= 1'b1;"
+
 # Checks of the signed-off layout, on copies of its netlist. CI builds no routed layout, so there
 # they are skipped and say so; `make signoff` runs them on the layout that it builds.
 layout=${LAYOUT_DIR:-build/layout}

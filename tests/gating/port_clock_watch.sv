@@ -11,7 +11,8 @@ package port_clock_watch_results;
   int     watchers = 0;
   int     reported = 0;
   int     failures = 0;
-  string  failed_ports [$];
+  int     balances = 0;
+  string  failed_checks [$];
   int     found [MEMORIES];
   bit     started = 1'b0;
   longint first_cycle = 0;
@@ -36,6 +37,7 @@ endpackage
 module port_clock_watch (
   input logic clk0,
   input logic csb0,
+  input logic web0,
   input logic clk1,
   input logic csb1
 );
@@ -43,6 +45,10 @@ module port_clock_watch (
   import port_clock_watch_results::*;
 
   typedef enum {GATED, FREE, UNUSED} kind_t;
+
+  // Each FFT run writes 256 words of a bank through port 0 at the load and in each of the 9 passes,
+  // and reads as many through port 1 in the passes and the unload.
+  localparam longint FFT_RUN_ACCESSES = 2560;
 
   string  path;
   int     memory;
@@ -65,6 +71,11 @@ module port_clock_watch (
   longint unknown [2] = '{0, 0};
   realtime first_fault [2] = '{0.0, 0.0};
   bit     faulted [2] = '{1'b0, 1'b0};
+
+  // Accesses of an FFT bank over the judged cycles
+  bit     fft_bank = 1'b0;
+  longint writes = 0;
+  longint reads = 0;
 
   // State of the open windows
   bit     reset_seen = 1'b0;
@@ -89,6 +100,8 @@ module port_clock_watch (
       found[memory]++;
     end
     if (memory >= 0 && contains(NAMES[memory], "fft_bank")) begin
+      fft_bank = 1'b1;
+      balances++;
       kind[0] = FREE;
       kind[1] = GATED;
     end else begin
@@ -117,6 +130,15 @@ module port_clock_watch (
 
   always @(pin[0]) follow(0);
   always @(pin[1]) follow(1);
+
+  // Count the accesses that the macro takes at the rising edges of its own pins
+  always @(posedge clk0) begin
+    if (counting && csb0 === 1'b0 && web0 === 1'b0) writes++;
+  end
+
+  always @(posedge clk1) begin
+    if (counting && csb1 === 1'b0) reads++;
+  end
 
   // Judge the rises between two falling edges of clk, where the rising edge between them acts on
   // the select sampled at the first. The window ends in the middle of the low phase, so a gate's
@@ -202,7 +224,7 @@ module port_clock_watch (
       $display("gating: %s port %0d %s %7d edges seen, %7d acting cycles, %7d clk cycles: %s", padded(name, 14),
                port, padded(kind_name(kind[port]), 6), edges[port], acting[port], cycles[port], bad ? "FAIL" : "pass");
       if (bad) begin
-        failed_ports.push_back($sformatf("%s port %0d", name, port));
+        failed_checks.push_back($sformatf("%s port %0d", name, port));
         if (faulted[port])
           $display("gating: %s port %0d: %0d edges not expected, %0d missing, %0d without a fall, %0d unknown, first at %0.2f ns",
                    name, port, extra[port], missing[port], unfallen[port], unknown[port], first_fault[port]);
@@ -210,6 +232,20 @@ module port_clock_watch (
           $display("gating: %s port %0d: no clk cycle counted", name, port);
         else
           $display("gating: %s port %0d: never selected", name, port);
+      end
+    end
+
+    // Expect every word that an FFT bank takes to be read back, over whole FFT runs
+    if (fft_bank) begin
+      bad = reads != writes || writes % FFT_RUN_ACCESSES != 0;
+      $display("gating: %s %s %7d port-0 writes, %7d port-1 reads, %0d per FFT run: %s", padded(name, 14),
+               padded("read balance", 13), writes, reads, FFT_RUN_ACCESSES, bad ? "FAIL" : "pass");
+      if (bad) begin
+        failed_checks.push_back($sformatf("%s read balance", name));
+        if (reads != writes)
+          $display("gating: %s read balance: %0d port-1 reads against %0d port-0 writes", name, reads, writes);
+        else
+          $display("gating: %s read balance: %0d accesses on each port, not a whole number of FFT runs", name, writes);
       end
     end
     reported++;
@@ -222,10 +258,10 @@ module port_clock_watch (
         end
       end
       list = "";
-      foreach (failed_ports[i]) list = {list, i == 0 ? ": " : ", ", failed_ports[i]};
-      $display("gating: %0d ports of %0d memories checked from clk cycle %0d, %0d failed%s",
-               2 * watchers, watchers, first_cycle, failed_ports.size(), list);
-      if (failures == 0 && failed_ports.size() == 0 && watchers == MEMORIES) $display("GATING PASS");
+      foreach (failed_checks[i]) list = {list, i == 0 ? ": " : ", ", failed_checks[i]};
+      $display("gating: %0d ports and %0d read balances of %0d memories checked from clk cycle %0d, %0d failed%s",
+               2 * watchers, balances, watchers, first_cycle, failed_checks.size(), list);
+      if (failures == 0 && failed_checks.size() == 0 && watchers == MEMORIES) $display("GATING PASS");
       else $display("GATING FAIL");
     end
   end
@@ -236,6 +272,7 @@ endmodule
 bind sky130_sram_2kbyte_1rw1r_32x512_8 port_clock_watch u_port_clock_watch (
   .clk0 (clk0),
   .csb0 (csb0),
+  .web0 (web0),
   .clk1 (clk1),
   .csb1 (csb1)
 );
@@ -243,6 +280,7 @@ bind sky130_sram_2kbyte_1rw1r_32x512_8 port_clock_watch u_port_clock_watch (
 bind sky130_sram_1kbyte_1rw1r_32x256_8 port_clock_watch u_port_clock_watch (
   .clk0 (clk0),
   .csb0 (csb0),
+  .web0 (web0),
   .clk1 (clk1),
   .csb1 (csb1)
 );
