@@ -108,8 +108,9 @@ proc region_densities {regions} {
 # the cells. Their width goes to the memory pins' registers and to the routes that cross between the
 # half-spines; logic that the placer put there overflowed the channels' mouths at global routing. Hold the
 # band to its density ceiling too: the capture logic follows the capture memory's data pins, which face the
-# band, and filled it past its ceiling. The caller removes the blockages before legalization, which would
-# otherwise push the pin registers out of the channels.
+# band, and filled it past its ceiling. Hold the side columns' channels to their own ceiling, since the data
+# of their memory run along them to the half-spine. The caller removes the blockages before legalization,
+# which would otherwise push the pin registers out of the channels.
 proc place_blockages {} {
     set block [ord::get_db_block]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -120,6 +121,9 @@ proc place_blockages {} {
         if {$kind eq "channel" && [llength $mouths] == 2 && $y0 > double([[$block getCoreArea] yMin]) / $dbu + 1e-3} {
             lappend blockages [create_blockage -region $box -soft]
             puts [format "%s: kept free of logic from %.2f to %.2f um" $name $y0 $y1]
+        } elseif {$kind eq "channel" && [llength $mouths] == 1} {
+            lappend blockages [create_blockage -region $box -max_density [expr {round(100 * $::side_channel_density)}]]
+            puts [format "%s: density held to %.0f%% during global placement" $name [expr {100 * $::side_channel_density}]]
         } elseif {$kind eq "band"} {
             set ceiling [expr {round(100 * [dict get $::region_density band]) - 5}]
             lappend blockages [create_blockage -region $box -max_density $ceiling]

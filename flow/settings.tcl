@@ -64,6 +64,9 @@ set macro_lowered {u_fft_bank0 2}
 
 # Region density targets
 set region_density {band 0.45 spine 0.65 channel 0.51}
+# Density ceiling of the side columns' channels during global placement. Unheld they took 37 to 44% of
+# logic, and the first global route of release 2.0 overflowed at their spine ends (runs/route-04.rst).
+set side_channel_density 0.30
 
 # Pins from west to east, all on the north edge
 set pin_layer met2
@@ -159,11 +162,18 @@ set design_wire_length 1000
 set routed_setup_margin 0.1
 set routed_hold_margin 0.05
 set routed_repair_rounds 3
-set routed_repair_reroute_all 1
+# A round routes again only its changed nets: rounds that routed every net again drew new detours each
+# time on release 2.0 (runs/route-04.rst)
+set routed_repair_reroute_all 0
 set hold_buffer_share 0.08
 
 # Routing
 set route_layer_adjustments {}
+# A net is taken for a detour at twice its pins' span and 150 um over it, and is routed again within 1.3
+# times its span
+set detour_ratio 2.0
+set detour_excess 150.0
+set detour_bound 1.3
 
 # Extraction of the routed wires with the kit's rules at each corner, as the sign-off extracts them
 set extraction_rules {}
