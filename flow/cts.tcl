@@ -295,13 +295,15 @@ foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
 
 # Build the trees below the branches, and the cfg_clk tree alone. The tree is built at the slow corner,
 # where a register clock pin's slew is about 1.6 times that at the typical corner, whose 150 ps the
-# sign-off holds it to; routing adds about a tenth.
+# sign-off holds it to; routing adds about a tenth. Only the roots below the branches take the double
+# spacing rule: with it on half the levels the global router had to drop it on dozens of nets in the
+# memory channels, and the first route overflowed there (runs/route-04.rst).
 estimate_parasitics -placement
 set cfg_net [[$block findBTerm cfg_clk] getNet]
 clock_tree_synthesis -clk_nets [concat [lmap net $branch_nets { $net getName }] [$cfg_net getName]] \
     -root_buf $clock_branch_root -buf_list $clock_tree_cells \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_branch_diameter \
-    -max_sink_slew $clock_sink_slew
+    -max_sink_slew $clock_sink_slew -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
 # Clock each synchronizer's second stage from the leaf of its first. The first stage's output net is
