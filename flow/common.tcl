@@ -421,6 +421,73 @@ proc unroute_changes {before label} {
     return [dict size $touched]
 }
 
+# Nets that the router took far round a crowded place: wire longer than detour_ratio times the
+# span of their pins and longer than it by detour_excess um. Returns {net span length} in um.
+proc detoured_nets {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set length [expr {double([$wire getLength]) / $dbu}]
+        if {$length < $::detour_excess} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                set box [$pin getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
+            }
+        }
+        if {[llength $xs] < 2} continue
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        if {$length > $::detour_ratio * $span && $length > $span + $::detour_excess} {
+            lappend found [list [$net getName] $span $length]
+        }
+    }
+    return $found
+}
+
+# Route again the detoured nets, each held to a length near its pins' span, where the router offers a
+# bound on a net's length (route_net_short, from the router's setup file); the bounded nets go first and
+# give way last. Returns the number of nets routed again.
+proc shorten_detours {label drc_report} {
+    global signal_layers
+    if {[info commands route_net_short] eq ""} {
+        puts "$label: no bound on net length in this router, detours left as they are"
+        return 0
+    }
+    set detours [detoured_nets]
+    if {![llength $detours]} {
+        puts "$label: no detoured net"
+        return 0
+    }
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach entry $detours {
+        lassign $entry name span length
+        route_net_short $name [expr {max($::detour_bound * $span, $span + 2 * $::detour_excess / 3.0)}]
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+        -output_drc $drc_report
+    set worst [lindex [lsort -real -decreasing -index 2 $detours] 0]
+    puts [format "%s: %d detoured nets routed again with a bound, the longest %s at %.0f um for a span of %.0f um" \
+        $label [llength $detours] [lindex $worst 0] [lindex $worst 2] [lindex $worst 1]]
+    return [llength $detours]
+}
+
 # Repair antenna violations and route again, for up to three rounds, starting from the markers that the
 # last detailed route left; returns the routing markers and the nets still over the ratio
 proc antenna_rounds {label drc_report markers} {

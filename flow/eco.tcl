@@ -9,6 +9,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 stage_banner "ECO on the routed layout"
+set router_setup [setting_from_env ROUTER_SETUP ""]
+if {$router_setup ne ""} { source $router_setup }
 set parasitics_dir [setting_from_env ECO_PARASITICS ""]
 if {$parasitics_dir eq "" || ![file isdirectory $parasitics_dir]} {
     error "ECO_PARASITICS names no folder of sign-off parasitics: '$parasitics_dir'"
@@ -79,6 +81,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
         -output_drc [file join $layout_dir reports eco_drc.rpt]
+    shorten_detours "eco round $round" [file join $layout_dir reports eco_drc.rpt]
     set markers [detailed_route_num_drvs]
     puts "eco round $round: detailed route left $markers markers"
 }

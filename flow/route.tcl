@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 stage_banner "routing"
+set router_setup [setting_from_env ROUTER_SETUP ""]
+if {$router_setup ne ""} { source $router_setup }
 open_stage_modes post_cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -44,8 +46,18 @@ global_route -congestion_iterations $route_congestion_iterations \
 # Route in detail on met1 to met4
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
     -output_drc [file join $layout_dir reports route_drc.rpt]
+shorten_detours "detailed route" [file join $layout_dir reports route_drc.rpt]
 set markers [detailed_route_num_drvs]
 puts "detailed route: $markers markers left"
+
+# Repair setup, slew and load on the extracted wires with the router's own repair where it offers one,
+# which routes its changes and takes back a round that loses. Hold, the scan_en and test_mode trees and
+# whatever it leaves go to the rounds below.
+if {[info commands routed_repair] ne ""} {
+    routed_repair $routed_setup_margin $design_slew_margin $design_cap_margin [dict get $extraction_rules slow] \
+        [lindex [split $signal_layers -] 0] [lindex [split $signal_layers -] 1]
+    shorten_detours "router's repair" [file join $layout_dir reports route_drc.rpt]
+}
 
 # Repair what timing, slew and load the detailed routes lost, on wires extracted as the sign-off extracts
 # them, and route the changes again, until a round finds nothing to repair. The scan_en and test_mode
@@ -105,6 +117,7 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
     }
     detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
         -output_drc [file join $layout_dir reports route_drc.rpt]
+    shorten_detours "routed round $round" [file join $layout_dir reports route_drc.rpt]
     puts "routed round $round: [detailed_route_num_drvs] markers left"
 }
 lassign [antenna_rounds route [file join $layout_dir reports route_drc.rpt] [detailed_route_num_drvs]] markers antennas
