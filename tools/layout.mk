@@ -94,7 +94,7 @@ $(LAYOUT_DIR)/cts.odb: $(call content,flow/cts.tcl flow/scan_cells.tcl flow/regi
 $(LAYOUT_DIR)/post_cts.odb: $(call content,flow/post_cts.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
 	$(call layout_stage,post_cts,flow/post_cts.tcl)
 
-$(LAYOUT_DIR)/route.odb: $(call content,flow/route.tcl $(LAYOUT_DIR)/post_cts.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
+$(LAYOUT_DIR)/route.odb: $(call content,flow/route.tcl tools/router.tcl $(LAYOUT_DIR)/post_cts.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
 	$(call layout_stage,route,flow/route.tcl)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(call content,flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
@@ -122,7 +122,7 @@ $(ECO_SPEFS) &: $(call content,$(LAYOUT_DIR)/final.odb signoff/mtse.toml $(LAYOU
 	if [ $$status -gt 1 ]; then echo "eco: the timing run ended with exit $$status"; exit 1; fi
 	@for spef in $(ECO_SPEFS); do test -s $$spef || { echo "eco: no parasitics in $$spef"; exit 1; }; done
 
-$(LAYOUT_DIR)/eco.odb: $(call content,flow/eco.tcl $(LAYOUT_DIR)/final.odb $(ECO_SPEFS) $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
+$(LAYOUT_DIR)/eco.odb: $(call content,flow/eco.tcl tools/router.tcl $(LAYOUT_DIR)/final.odb $(ECO_SPEFS) $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC))
 	$(call layout_stage,eco,flow/eco.tcl)
 
 # The netlist of the signed-off layout, without fill, decap and tap cells
