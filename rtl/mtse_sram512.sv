@@ -8,7 +8,6 @@ module mtse_sram512 #(
   input  logic        rst_n,
   // Test mode: at 1 no port of the macro is selected, whatever the scan chains hold
   input  logic        test_mode,
-  input  logic        scan_en,
 
   input  logic        p0_enable,
   input  logic        p0_write,
@@ -29,7 +28,6 @@ module mtse_sram512 #(
   logic [31:0] p0_wdata_q;
   logic [31:0] p0_dout;
   logic        port0_clk;
-  logic        register_clk;
   logic        p1_select_n;
   logic [8:0]  p1_addr_q;
   logic [31:0] p1_dout;
@@ -46,15 +44,7 @@ module mtse_sram512 #(
     end
   end
 
-  // Clock the address, data and mask registers only for an access, so idle cycles switch no pin
-  mtse_clock_gate u_register_gate (
-    .clk         (clk),
-    .enable      (p0_enable),
-    .test_enable (scan_en),
-    .gated_clk   (register_clk)
-  );
-
-  always_ff @(posedge register_clk) begin
+  always_ff @(posedge clk) begin
     p0_mask_q  <= p0_mask;
     p0_addr_q  <= p0_addr;
     p0_wdata_q <= p0_wdata;
@@ -90,9 +80,7 @@ module mtse_sram512 #(
     end
 
     always_ff @(posedge clk) begin
-      if (p1_enable) begin
-        p1_addr_q <= p1_addr;
-      end
+      p1_addr_q <= p1_addr;
     end
 
     always_ff @(posedge clk) begin
