@@ -126,7 +126,6 @@ module mtse_regs_tb;
     .clk       (clk),
     .rst_n     (clk_rst_n),
     .test_mode (1'b0),
-    .scan_en   (1'b0),
     .p0_enable (taper_enable),
     .p0_write  (taper_write),
     .p0_mask   (4'hF),

@@ -67,7 +67,6 @@ module mtse_weighting_tb #(
       .clk       (clk),
       .rst_n     (rst_n),
       .test_mode (1'b0),
-      .scan_en   (1'b0),
       .p0_enable (load_enable[ram] | eigen_read[ram]),
       .p0_write  (load_enable[ram]),
       .p0_mask   (4'hF),

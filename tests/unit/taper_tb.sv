@@ -72,7 +72,6 @@ module taper_tb;
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (1'b0),
-    .scan_en   (1'b0),
     .p0_enable (taper_enable | bench_enable),
     .p0_write  (bench_enable),
     .p0_mask   (4'b1111),
