@@ -199,7 +199,7 @@ architecture is reviewed the same way and adds its rows here.
 Release 2.0
 -----------
 
-Release 2.0 gates the SRAM port clocks to their accesses and stops the wrappers' idle loading, to
+Release 2.0 gates the SRAM port clocks to their accesses, to
 lower the power of the sustained workload (Telluride-MTSE specification, Port clocks). Its plan was
 reviewed once, by one reviewer who had only the requirements, the plan and the released project.
 The review worked cases through the port gates in operation, at resets and mode changes, and

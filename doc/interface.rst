@@ -285,12 +285,9 @@ u_eigen_ram0 to u_eigen_ram3, and port 1 of the two FFT banks. The table holds w
      - Low at an edge where the port reads or writes, high otherwise.
    * - web0
      - Low only at an edge where csb0 is low and the port writes.
-   * - addr0, addr1
-     - Change only at an edge after which the port's csb is low, to the address of that access.
-       Between accesses they keep the last access's address.
-   * - din0, wmask0
-     - Change only at an edge after which csb0 is low, to the data and mask presented with that
-       access. For a read they are not used. Between accesses they keep their values.
+   * - addr0, addr1, din0, wmask0
+     - Follow the wrapper's registers, which load in every cycle. They are read only at an edge
+       where the port's csb is low.
    * - dout0, dout1
      - X after every rising edge at the port's clock pin, the word read after the falling edge
        that follows a read, and unchanged while the clock pin stays low.
@@ -298,10 +295,11 @@ u_eigen_ram0 to u_eigen_ram3, and port 1 of the two FFT banks. The table holds w
      - Tied: clk1 low, csb1 high, addr1 constant.
 
 The address, data and mask registers behind these pins have no reset, so the pins are unknown
-until the port's first access or write. The macro ignores them while csb is high.
+until the first clock edge after the design's inputs are known. The macro ignores them while csb
+is high.
 
-A gated port thus sees no edge and no pin change between its accesses, and the word that it read
-stays on dout until its next access. The wrapper registers dout at the rising edge of clk after
+A gated port thus sees no clock edge between its accesses, and the word that it read stays on
+dout until its next access. The wrapper registers dout at the rising edge of clk after
 the read, which reaches the register before it reaches the macro's clock pin, so the word is taken
 whether the clock pin rises at that edge or not.
 
@@ -310,6 +308,5 @@ of the two FFT banks) follows the tester clock at every edge, and every used csb
 at each of those edges. web0, the address, data and mask pins carry whatever the scan chains hold.
 No word of any memory changes through a scan test.
 
-Release 2.0 introduced the gated clock pins and the holding of the address, data and mask pins
-between accesses. Before it every used clock pin followed clk, and the address, data and mask
-registers loaded in every cycle. The deselection in test mode dates from release 1.1.
+Release 2.0 introduced the gated clock pins. Before it every used clock pin followed clk. The
+deselection in test mode dates from release 1.1.

@@ -18,9 +18,6 @@ What changed
   through the whole of test mode, where the selects stay high, so a scan test still neither reads
   nor writes any memory (Telluride-MTSE specification, Port clocks; Telluride-MTSE interface,
   Memory pins).
-- Idle loading. Each wrapper's port-0 address, write-data and mask registers are clocked through a
-  gate of their own that opens only for an access, and port 1's address register loads only for
-  an access, so the macro pins do not switch between accesses.
 - Function. What is seen at the block's ports is unchanged, and the testbench is release 1.1.1's.
 - Power goal. The sign-off holds the power of the testbench's workload run on the routed netlist,
   at the typical corner and with the 4 mW allowance for each SRAM, to at most 72 mW (goal

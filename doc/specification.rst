@@ -140,12 +140,9 @@ write-back latency in rising edges of that clock pin. Gated, the pin would rise 
 so the testbench would count port-0 accesses instead of cycles, and a late write-back could pass
 the 10-cycle limit.
 
-Port 0's address, write-data and mask registers are clocked through a second gate in the
-wrapper, enabled by the port's request (p0_enable), so they load only in a cycle where an access
-is presented. Its test enable is scan_en, as for the unit gates, so the scan chains shift through
-them. Port 1's address register takes an enable instead, since eight registers do not warrant a
-clock branch of their own. Between accesses the address, data and mask pins keep the values of the
-last access and do not switch. The select and write-enable registers load in every cycle.
+The address, write-data and mask registers load in every cycle, as in release 1.1.1. While csb is
+high the macro ignores them, and the port gate keeps its clock pin low, so they cost the macro
+nothing. The select and write-enable registers load in every cycle too.
 
 Read data survive a gated edge. The macro sets dout to X at every rising edge at its clock pin and
 drives the word read after the falling edge that follows. An edge that the gate holds back leaves
@@ -154,9 +151,8 @@ register has captured dout at the same edge of clk, because the macro's clock la
 clock (see SRAM read timing). A read's data are therefore captured in the cycle after the read,
 whether the next edge is passed or not.
 
-Release 2.0 introduced the port gates and the idle loading of these registers. The function at
-the block's ports is unchanged. Before release 2.0 every used port was clocked in every cycle, and
-the address, data and mask registers loaded in every cycle.
+Release 2.0 introduced the port gates. The function at the block's ports is unchanged. Before
+release 2.0 every used port was clocked in every cycle.
 
 Taper memory layout
 ~~~~~~~~~~~~~~~~~~~
