@@ -34,6 +34,7 @@ ci-own:
 	bash tests/unit/run_control.sh
 	bash tests/unit/run_engine.sh
 	bash tests/unit/run_weighting.sh
+	$(MAKE) --no-print-directory gating-sim
 	bash tests/check_own_faults.sh
 	bash tests/mutants/run.sh
 
