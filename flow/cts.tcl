@@ -443,9 +443,22 @@ proc tree_sinks {net} {
     return $found
 }
 
-# The output net of a clock buffer or inverter, empty for any other cell
+# The output net of a clock buffer or inverter, or of a port gate, whose memory clock pin then counts as a
+# sink of its branch; empty for any other cell. The memory clock pins are the latest sinks, 0.35 ns after
+# their read-data registers, and with the gates hidden from it the balancing left the early branches
+# 0.83 ns before them.
 proc tree_output {inst} {
-    if {[[$inst getMaster] isBlock] || ![regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} { return "" }
+    if {[[$inst getMaster] isBlock]} { return "" }
+    if {[string match $::clock_gate_cell [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return $net }
+            }
+        }
+        return ""
+    }
+    if {![regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} { return "" }
     foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return [$out getNet] }
     }

@@ -34,6 +34,152 @@ proc read_signoff_parasitics {parasitics_dir} {
     }
 }
 
+# Late arrival of a pin at the slow corner, or nothing. With both corners loaded the timer gives the fast
+# corner's early arrival and the slow corner's late one, so the late arrival stands for the slow corner.
+proc late_arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e3} { return "" }
+    return $late
+}
+
+# The clock net of the port gate of the memory whose read data a register takes, or nothing
+proc read_gate_leaf {inst} {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} { return "" }
+    foreach source [[$data getNet] getITerms] {
+        if {![$source isOutputSignal] || ![[[$source getInst] getMaster] isBlock]} continue
+        set port [string index [[$source getMTerm] getName] 4]
+        set clock [[$source getInst] findITerm clk$port]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+        foreach driver [[$clock getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match $::clock_gate_cell [[[$driver getInst] getMaster] getName]]} {
+                return [[[$driver getInst] findITerm CLK] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# Delay the leaves whose registers the clock reaches far ahead of its latest sink, since after routing the
+# memory clocks behind their port gates lay 0.707 to 0.742 ns after the earliest registers: put one pad
+# ahead of each such leaf's driver where that makes no register or memory clock the latest sink and keeps
+# every read-data register ahead of its memory's clock by the capture margin. The late arrival's 5% derate
+# makes the aim 5% stricter than the clock check's. Memory clock pins count as sinks.
+proc pad_early_leaves {} {
+    global clock_max_skew clock_skew_aim clock_pad_cell clock_port
+    set block [ord::get_db_block]
+    set ::clock_touched_nets {}
+    set times {}
+    set early_registers {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock_port] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set time [late_arrival $pin]
+        if {$time eq ""} continue
+        lappend times $time
+        lappend early_registers [list $inst $time]
+    }
+    foreach macro [macro_instances] {
+        foreach iterm [$macro getITerms] {
+            if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set time [late_arrival [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]]
+            if {$time ne ""} { lappend times $time }
+        }
+    }
+    set latest [tcl::mathfunc::max {*}$times]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set floor [expr {$latest - $clock_skew_aim}]
+    puts [format "clock: late arrivals from %.3f to %.3f ns, skew %.3f ns, aim %.3f ns" \
+        $earliest $latest [expr {$latest - $earliest}] $clock_skew_aim]
+    if {$latest - $earliest <= $clock_skew_aim} { return 0 }
+
+    # Gather the leaf drivers of the early registers
+    set leaves {}
+    foreach entry $early_registers {
+        lassign $entry inst time
+        if {$time >= $floor} continue
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { dict set leaves [[$iterm getInst] getName] [$iterm getInst] }
+        }
+    }
+
+    # Pad each leaf whose latest register stays ahead of the latest sink by more than a pad. A leaf that
+    # clocks a memory's port gate is left alone, since padded the memory clock became the latest sink, and
+    # so is one with a read-data register that a pad would take past its memory's capture margin.
+    set pads 0
+    set moved 0
+    foreach {name driver} $leaves {
+        set output [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        set late 0.0
+        set room 1e3
+        set gated_macros {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match $::clock_gate_cell [[$inst getMaster] getName]]} {
+                foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                    if {![[[$load getInst] getMaster] isBlock]} continue
+                    lappend gated_macros [[$load getInst] getName]
+                    set time [late_arrival [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+                    if {$time ne ""} { set late [expr {max($late, $time)}] }
+                }
+            }
+            set data [$inst findITerm D]
+            if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+                foreach source [[$data getNet] getITerms] {
+                    if {![$source isOutputSignal] || ![[[$source getInst] getMaster] isBlock]} continue
+                    # A read-data register must stay ahead of its memory's clock by the capture margin
+                    set macro [$source getInst]
+                    set port [string index [[$source getMTerm] getName] 4]
+                    set macro_time [late_arrival [get_pins "[$macro getName]/clk$port"]]
+                    set time [late_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+                    if {$macro_time eq "" || $time eq ""} {
+                        set room 0.0
+                    } else {
+                        set room [expr {min($room, (1 - $::capture_margin) * $macro_time - 0.02 - $time)}]
+                    }
+                }
+            }
+            set time [late_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            if {$time ne ""} { set late [expr {max($late, $time)}] }
+        }
+        if {[llength $gated_macros] || $late + $::clock_leaf_pad_delay >= $latest} continue
+
+        # Where a pad would take a read-data register past its memory's clock, move the leaf's early
+        # read-data registers onto the leaf of their memory's port gate, which clocks the memory after them
+        if {$room < $::clock_leaf_pad_delay} {
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set time [late_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+                set gate_leaf [read_gate_leaf $inst]
+                if {$time eq "" || $time >= $latest - $::clock_move_window || $gate_leaf eq ""} continue
+                lappend ::clock_touched_nets [$output getNet] $gate_leaf
+                $iterm disconnect
+                $iterm connect $gate_leaf
+                incr moved
+            }
+            continue
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} continue
+        lassign [$driver getLocation] x y
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pad_cell] clk_leaf_pad_$pads]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set padded [odb::dbNet_create $block clk_leaf_pad_${pads}_net]
+        $padded setSigType CLOCK
+        [$pad findITerm A] connect [$input getNet]
+        [$pad findITerm X] connect $padded
+        $input disconnect
+        $input connect $padded
+        incr pads
+    }
+    puts [format "clock: %d pads ahead of leaves and %d read-data registers moved to their memory's gate leaf, for registers before %.3f ns" \
+        $pads $moved $floor]
+    return [expr {$pads + $moved}]
+}
+
 # Repair on the sign-off's parasitics, then on the extraction of each round's result, which gives the
 # sign-off's values (tools/extraction.tcl), until a round finds nothing to repair. Each round
 # legalizes only new and changed cells and routes again only the nets whose pins changed or moved.
@@ -45,13 +191,29 @@ set markers 0
 for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     if {$round == 1} {
         read_signoff_parasitics $parasitics_dir
+        set before [note_cells]
+        if {[pad_early_leaves]} {
+            global_route -start_incremental
+            legalize_changes $before "clock pads"
+            unroute_changes $before "clock pads"
+            foreach net [lsort -unique $::clock_touched_nets] {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+            global_route -end_incremental
+            detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+                -output_drc [file join $layout_dir reports eco_drc.rpt]
+            extract_routed
+        }
     } else {
         extract_routed
     }
     report_scenes "eco round $round"
+    free_static_ports 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     set slews [sta::max_slew_violation_count]
     set loads [sta::max_capacitance_violation_count]
+    free_static_ports 0
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d slew and %d load misses" $round $setup $hold $slews $loads]

@@ -63,12 +63,13 @@ foreach port {scan_en test_mode} {
     }
     set level 0
     set count 0
-    while {[llength $items] > $max_fanout} {
+    set fanout $max_fanout
+    while {[llength $items] > $fanout} {
         incr level
         set next {}
         set items [lsort -integer -index 0 $items]
-        for {set first 0} {$first < [llength $items]} {incr first $max_fanout} {
-            set group [lrange $items $first [expr {$first + $max_fanout - 1}]]
+        for {set first 0} {$first < [llength $items]} {incr first $fanout} {
+            set group [lrange $items $first [expr {$first + $fanout - 1}]]
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / double([llength $group]))}]
             set cell [expr {$level == 1 ? $tree_leaf_buffer : $tree_buffer}]
@@ -87,6 +88,7 @@ foreach port {scan_en test_mode} {
             incr count
         }
         set items $next
+        set fanout $static_tree_upper_fanout
     }
     puts "$port: $count tree buffers in $level levels"
 }

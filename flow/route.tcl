@@ -69,8 +69,11 @@ foreach inst [static_tree_cells] { $inst setDoNotTouch 0 }
 for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
     extract_routed
     report_scenes "routed round $round"
+    # Count slew and load misses with scan_en and test_mode free, as the sign-off counts them
+    free_static_ports 1
     set slews [sta::max_slew_violation_count]
     set loads [sta::max_capacitance_violation_count]
+    free_static_ports 0
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts [format "routed round %d: setup %.3f ns, hold %.3f ns, %d slew and %d load misses" $round $setup $hold $slews $loads]
@@ -82,14 +85,14 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
     global_route -start_incremental
     if {$slews || $loads} {
         free_static_ports 1
-        repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+        repair_design -slew_margin $routed_slew_margin -cap_margin $design_cap_margin
         free_static_ports 0
     }
     if {$setup < $routed_setup_margin} {
         # Setup repair sizes no cell down: a cell sized down here broke the slew limit once routed
         repair_timing -setup -setup_margin $routed_setup_margin -skip_size_down
         free_static_ports 1
-        repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+        repair_design -slew_margin $routed_slew_margin -cap_margin $design_cap_margin
         free_static_ports 0
     }
     if {$hold < $routed_hold_margin} {

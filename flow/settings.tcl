@@ -95,6 +95,9 @@ set tap_distance 14
 set place_density 0.58
 set place_route_demand 0.85
 set max_fanout 20
+# Fanout of the scan_en and test_mode trees above their leaf buffers: at 20, eleven leaf buffers' inputs
+# came 0.547 ns slow once routed, against the 0.5 ns limit
+set static_tree_upper_fanout 12
 set port_buffer sky130_fd_sc_hd__buf_2
 set tree_leaf_buffer sky130_fd_sc_hd__buf_4
 set tree_buffer sky130_fd_sc_hd__buf_8
@@ -135,7 +138,8 @@ set clock_pad_cell sky130_fd_sc_hd__clkbuf_2
 set clock_balance_goal 0.40
 set clock_trunk_bias 0.13
 set clock_pad_delay 0.15
-set clock_pad_limit 120
+# The port gates' lag and the gated groups leave more branches to pad than in release 1.1.1, which used 54
+set clock_pad_limit 240
 set clock_tree_cells {sky130_fd_sc_hd__clkinv_8}
 set clock_cluster_size 40
 set clock_cluster_diameter 120
@@ -149,6 +153,12 @@ set macro_clock_weak_gate sky130_fd_sc_hd__sdlclkp_1
 set clock_macro_lag 0.08
 set clock_max_insertion 3.5
 set clock_max_skew 0.7
+# Clock ends of the routed layout (ECO stage): the skew, on the slow corner's late arrivals, down to which
+# early leaves are padded; a pad's delay there (0.27 ns measured, with margin); and how far before the
+# latest sink a read-data register that no pad fits is moved onto its memory's gate leaf
+set clock_skew_aim 0.62
+set clock_leaf_pad_delay 0.32
+set clock_move_window 0.71
 set capture_margin 0.05
 
 # Timing repair
@@ -162,6 +172,9 @@ set design_wire_length 1000
 set routed_setup_margin 0.1
 set routed_hold_margin 0.05
 set routed_repair_rounds 3
+# Slew margin of the routed rounds' repair: with the placement's 25% a round that found five pins over the
+# limit changed 375 cells, and routing them again drew 194 misses
+set routed_slew_margin 5
 # A round routes again only its changed nets: rounds that routed every net again drew new detours each
 # time on release 2.0 (runs/route-04.rst)
 set routed_repair_reroute_all 0
