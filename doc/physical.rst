@@ -218,7 +218,9 @@ pins' and the ports' wiring, so they are held lower. Note that the plan's unit e
 0.43 mm² of placed cells in the units assigned to the half-spines, against about 0.37 mm² of room
 at their ceiling, so the lanes must also fill the side channels and the FFT engine the centre
 channels. Soft placement blockages 30 µm deep cover both open ends of every channel, where its
-routes leave for the half-spines.
+routes leave for the half-spines. During global placement the side columns' channels are held to
+30%: unheld they took 37 to 44% of unit logic, and with the release 2.0 netlist their ends at the
+half-spines overflowed at global routing (runs/route-04.rst).
 
 Spare cells
 ~~~~~~~~~~~
@@ -390,19 +392,20 @@ registers, through one cell beside the pin. For a gated port that cell is the po
 the two FFT banks, which stays ungated, it is a clkbuf_2 (Telluride-MTSE specification, Port
 clocks). This meets the rule of the specification's SRAM read timing section by construction.
 
-The clkbuf_2 makes the macro's clock about 0.31, 0.17 and 0.11 ns later than its registers' at ss,
-tt and ff, about twice the margin that rule asks for. The port gate takes 0.08 to 0.11 ns longer
-than the clkbuf_2 at the slow corner, so a gated macro's clock lags its registers by about 0.41 ns
-there. These are plan estimates until the figures of the release 2.0 layout replace them. The
-larger lag gives the read timing rule more margin and takes about 0.1 ns more from the half-cycle
-read path.
+The clkbuf_2 made the macro's clock about 0.31, 0.17 and 0.11 ns later than its registers' at ss,
+tt and ff, about twice the margin that rule asks for. The port gate (sdlclkp_2) takes longer: on the
+release 2.0 layout a gated macro's clock lags its latest read-data register by 0.20 to 0.36 ns at
+the slow corner, estimates on the typical-only SRAM models. The least margin over the read timing
+rule is 0.041 ns, at u_eigen_ram2, whose early read-data registers the ECO stage moved onto its gate's
+leaf; the others keep 0.10 to 0.20 ns. The lag takes up to about 0.1 ns more from the half-cycle
+read path than the clkbuf_2 did.
 
-Skew is the binding clock margin in release 2.0, because the lag counts in it. On the release 1.1.1
-layout the latest sink at every corner was the clock pin of u_capture_ram1, which is gated in
-release 2.0, at 3.265 ns of insertion and 0.575 ns of skew at the slow corner. The gate's delay
-takes that skew toward 0.675 ns of the 0.7 ns limit unless the tree takes it out of the gated
-branches, while insertion delay keeps more than 0.1 ns. The registers' own spread must therefore
-stay within about 0.3 ns at the slow corner (plan estimate).
+Skew is the binding clock margin in release 2.0, because the lag counts in it and the memory clock
+pins are the latest sinks. The branch balancing therefore counts each memory clock pin behind its
+port gate as a sink of the gate's branch, pads the early branches against it with up to 240
+clkbuf_2 cells, and the ECO stage evens out the ends of the routed tree (Closure, step 4). Without
+the first, the routed skew was 0.827 ns at the slow corner; with it and without the ECO's ends,
+0.707 ns (runs/route-04.rst).
 
 Insertion delay is at most 3.5 ns and skew at most 0.7 ns at every corner, over every register and
 SRAM clock pin on clk. The sign-off command's figures leave the SRAM pins out, so the project's
@@ -432,6 +435,10 @@ read-data register's arrival against its macro's.
      - 3.265 / 0.578 ns
      - 1.820 / 0.335 ns
      - 1.207 / 0.222 ns
+   * - runs/release-2.0.rst (port gates, clock ends evened out in the ECO stage)
+     - 3.461 / 0.688 ns
+     - 1.903 / 0.374 ns
+     - 1.256 / 0.249 ns
 
 Every row comes from `make clock-final` on the layout that the run record names, and is an estimate,
 because the SRAM clock pins rest on typical-only models. On the later layouts the latest sink is the
@@ -444,8 +451,8 @@ which reads the trunk's wires 11% light against the sign-off (Routed extraction,
 extracted as the sign-off extracts it (runs/closure-02.rst). The last row is extracted that way.
 Single inverters are used along the trunk, because pairs lengthen it, and the leaves stay light
 enough for the sign-off command's 150 ps clock slew at the typical corner (113 ps on the layout of
-runs/signoff-07.rst). The rows are layouts of release 1.0, which release 1.1 kept, and have no port
-gates. The release 2.0 layout is measured the same way, at every corner.
+runs/signoff-07.rst). The rows but the last are layouts of release 1.0, which release 1.1 kept, and
+have no port gates; on the last the latest sink is u_capture_ram1's clock pin behind its gate.
 
 Below the pin, one clkinv_8 for each half of the die drives the head of its half-spine and a band
 driver. Each half-spine's trunk reaches four taps, every one four inverters from the pin, and the
@@ -830,24 +837,30 @@ Closure runs in four places, each on better wires than the one before:
    (runs/layout-place-03.rst).
 2. After the clock tree, repair of slew and load, setup at both corners, area recovery and hold
    repair with a 0.1 ns margin, on placement estimates with the wire values above.
-3. During routing, repair on the global routes with a 0.25 ns setup margin, and after detailed
-   routing up to two rounds on the extraction, with 0.1 ns for setup and 0.05 ns for hold. A round
-   repairs only what it found short: slew and load where a pin is over its limit (with the scan_en
-   and test_mode trees' case analysis lifted), setup without sizing any cell down, and hold. It
-   legalizes only new and resized cells. A round that repaired slew or load routes every signal
-   net again from new global routes, the clock nets keeping their wires; a round of setup or hold
-   repair alone routes only its changed nets again, since a whole new route draws new detours
-   (after 227 hold buffers on a route with no slew miss it left 34 misses). A third extraction
-   reports what is left.
-4. An ECO on the finished layout (flow/eco.tcl) with the same steps on the parasitics that a
-   sign-off run of the timing checks alone extracted from that layout, with a 10% slew margin,
-   routing only the changed nets again, and up to three more rounds on the flow's extraction.
+3. During routing, repair on the global routes with a 0.25 ns setup margin. After the first
+   detailed route, every net that went far round a crowded place (over twice its pins' span and
+   150 µm over it) is routed again, first and held to 1.3 times its span, by the router's own
+   length bound; the router's own repair of routed timing then repairs setup, slew and load on
+   wires extracted with the slow corner's rules, routes each of its rounds and takes back a round
+   that loses. Up to three plain rounds follow on the flow's extraction of each corner, with 0.1 ns
+   for setup and 0.05 ns for hold. A round counts slew and load misses with the scan_en and
+   test_mode trees' case analysis lifted, as the sign-off counts them, repairs only what it found
+   short (slew with a 5% margin, setup without sizing any cell down, and hold), legalizes only new
+   and resized cells and routes only its changed nets again, then routes the detours again.
+4. An ECO on the finished layout (flow/eco.tcl) on the parasitics that a sign-off run of the
+   timing checks alone extracted from that layout. It first evens out the clock's ends: a
+   clkbuf_2 goes ahead of each leaf whose registers come more than 0.62 ns before the latest
+   sink (on the slow corner's late arrivals), where that makes no sink the latest and keeps every
+   read-data register inside its memory's capture margin, and a read-data register that no pad
+   fits moves onto the leaf of its memory's port gate. Then it repairs as in step 3, with a 10%
+   slew margin, routing only the changed nets again, for up to three more rounds.
 
 On the release 1.0 layout (runs/signoff-07.rst) the first detailed route left no pin over the slew
 or load limit and setup and hold met, so no routed round repaired anything and the ECO found nothing
-to change. Before the crossing channel was widened, about 30 nets that cross the centre column were
-taken round it in every round, and ECO rounds that routed only their changes again took new
-repeaters round the crowded places too and broke setup (runs/closure-01.rst, runs/closure-02.rst).
+to change. The release 1.1.1 RTL with the port gates did not route that way: the side channels
+overflowed where they meet the half-spines, 22 to 75 pins came out over the slew limit on detoured
+nets, and plain rounds that routed their changes again drew new detours each time (runs/route-04.rst).
+The detour step, the router's repair and the side channels' ceiling in placement are the fix.
 
 Scan
 ----
