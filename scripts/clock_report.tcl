@@ -99,6 +99,12 @@ set faults {}
 if {$latest > $clock_max_insertion} { lappend faults "insertion delay [format %.3f $latest] ns is over $clock_max_insertion" }
 if {$skew > $clock_max_skew} { lappend faults "skew [format %.3f $skew] ns is over $clock_max_skew" }
 if {$late_captures} { lappend faults "$late_captures memory ports have capture registers clocked too late" }
+# A tree stage before routing is only reported: the ECO stage evens out the routed tree's ends, and the
+# limits are judged on the routed layout
+if {[llength $faults] && [setting_from_env CLOCK_JUDGE limits] eq "report"} {
+    puts "REPORT: [join $faults {; }], on estimates before routing; the routed layout is judged"
+    exit 0
+}
 if {[llength $faults]} {
     puts "FAIL: [join $faults {; }]"
     exit 1
