@@ -131,13 +131,15 @@ $(LAYOUT_DIR)/eco.v: $(call content,$(LAYOUT_DIR)/eco.odb flow/write_netlist.tcl
 		> $(LAYOUT_DIR)/logs/write_eco_netlist.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/write_eco_netlist.log; exit 1; }
 	@grep '^netlist:' $(LAYOUT_DIR)/logs/write_eco_netlist.log
 
-# Judge a stage's clock tree at every corner, each in a session of its own
+# Judge a stage's clock tree at every corner, each in a session of its own; CLOCK_JUDGE=report only
+# reports a tree stage before routing, whose ends the ECO stage evens out
+CLOCK_JUDGE ?= limits
 $(LAYOUT_DIR)/reports/clock_%.done: $(call content,scripts/clock_report.tcl $(LAYOUT_DIR)/%.odb)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 		echo "clock report of $*: $$corner"; \
-		$(LAYOUT_ENV) CLOCK_STAGE=$* CLOCK_CORNER=$$corner $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
-			scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_$*_$$corner.log 2>&1 || status=1; \
-		grep -E '^(insertion|skew|capture|PASS|FAIL|Error)' $(LAYOUT_DIR)/logs/clock_$*_$$corner.log; \
+		$(LAYOUT_ENV) CLOCK_STAGE=$* CLOCK_CORNER=$$corner CLOCK_JUDGE=$(CLOCK_JUDGE) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) \
+			-no_splash -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_$*_$$corner.log 2>&1 || status=1; \
+		grep -E '^(insertion|skew|capture|PASS|FAIL|REPORT|Error)' $(LAYOUT_DIR)/logs/clock_$*_$$corner.log; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "clock report of $*: failed"; exit 1; fi
 	@touch $@
