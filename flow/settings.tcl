@@ -158,7 +158,7 @@ set clock_max_skew 0.7
 # latest sink a read-data register that no pad fits is moved onto its memory's gate leaf
 set clock_skew_aim 0.62
 set clock_leaf_pad_delay 0.32
-set clock_move_window 0.71
+set clock_move_window 0.72
 set capture_margin 0.05
 
 # Timing repair
