@@ -62,8 +62,10 @@ set macro_channel_below {west 0 centre 1 east 0}
 # the banks keeps 51.00 um.
 set macro_lowered {u_fft_bank0 2}
 
-# Region density targets
-set region_density {band 0.45 spine 0.65 channel 0.51}
+# Region density targets. The half-spines take 0.72: with the side channels held to 30% in placement
+# they stood at 0.659 and 0.708 after placement, and that layout routed with no marker and passed the
+# sign-off (runs/route-04.rst)
+set region_density {band 0.45 spine 0.72 channel 0.51}
 # Density ceiling of the side columns' channels during global placement. Unheld they took 37 to 44% of
 # logic, and the first global route of release 2.0 overflowed at their spine ends (runs/route-04.rst).
 set side_channel_density 0.30
