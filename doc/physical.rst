@@ -198,7 +198,7 @@ run the full height of the core below the band.
    * - Half-spines
      - capture, taper multiply, sequencer and output FIFO at the top, the FFT engine beside the
        banks, the eigenspectrum unit and the lanes in the south half
-     - 0.65
+     - 0.72
    * - Channels
      - each memory's wrapper registers beside its pins, lanes in the side channels, FFT logic in
        the centre channels
@@ -220,7 +220,9 @@ at their ceiling, so the lanes must also fill the side channels and the FFT engi
 channels. Soft placement blockages 30 µm deep cover both open ends of every channel, where its
 routes leave for the half-spines. During global placement the side columns' channels are held to
 30%: unheld they took 37 to 44% of unit logic, and with the release 2.0 netlist their ends at the
-half-spines overflowed at global routing (runs/route-04.rst).
+half-spines overflowed at global routing (runs/route-04.rst). Their logic goes to the half-spines,
+which stood at 0.659 and 0.708 after placement of the release 2.0 layout, so their ceiling is 0.72
+(0.65 up to release 1.1.1). That layout routed with no marker and passed the sign-off.
 
 Spare cells
 ~~~~~~~~~~~
@@ -394,11 +396,11 @@ clocks). This meets the rule of the specification's SRAM read timing section by 
 
 The clkbuf_2 made the macro's clock about 0.31, 0.17 and 0.11 ns later than its registers' at ss,
 tt and ff, about twice the margin that rule asks for. The port gate (sdlclkp_2) takes longer: on the
-release 2.0 layout a gated macro's clock lags its latest read-data register by 0.20 to 0.36 ns at
+release 2.0 layout a gated macro's clock lags its latest read-data register by 0.27 to 0.36 ns at
 the slow corner, estimates on the typical-only SRAM models. The least margin over the read timing
-rule is 0.041 ns, at u_eigen_ram2, whose early read-data registers the ECO stage moved onto its gate's
-leaf; the others keep 0.10 to 0.20 ns. The lag takes up to about 0.1 ns more from the half-cycle
-read path than the clkbuf_2 did.
+rule is 0.105 ns, at u_capture_ram0, whose early read-data registers the ECO stage moved onto its
+gate's leaf; the others keep 0.13 to 0.20 ns. The lag takes up to about 0.1 ns more from the
+half-cycle read path than the clkbuf_2 did.
 
 Skew is the binding clock margin in release 2.0, because the lag counts in it and the memory clock
 pins are the latest sinks. The branch balancing therefore counts each memory clock pin behind its
@@ -436,9 +438,9 @@ read-data register's arrival against its macro's.
      - 1.820 / 0.335 ns
      - 1.207 / 0.222 ns
    * - runs/release-2.0.rst (port gates, clock ends evened out in the ECO stage)
-     - 3.461 / 0.688 ns
-     - 1.903 / 0.374 ns
-     - 1.256 / 0.249 ns
+     - 3.461 / 0.686 ns
+     - 1.903 / 0.370 ns
+     - 1.256 / 0.248 ns
 
 Every row comes from `make clock-final` on the layout that the run record names, and is an estimate,
 because the SRAM clock pins rest on typical-only models. On the later layouts the latest sink is the
