@@ -369,6 +369,38 @@ area without the tap cells.
      - 0
      - 0
      - 549,877
+   * - `power-01`_, power breakdown of release 1.1.1's sign-off run
+     - report of a sign-off run
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not a layout run
+   * - `route-04`_, release 2.0: port gates, register gates, release 1.1.1 flow
+     - first global route, overflow
+     - not reached
+     - not reached
+     - not reached
+     - 4,133 raw
+     - not run
+     - 529,415 after the tree
+   * - `route-04`_, side channels at 30%, roots only, detours bounded, router's repair, ECO ends
+     - ECO stage, finished
+     - +0.223 (flow)
+     - 0
+     - +0.053 (flow)
+     - 0
+     - 0 (router)
+     - 557,293
+   * - `route-04`_, whole sign-off of that layout with 19 read-data registers moved (--record)
+     - SIGNOFF FAIL: clock pin slew 189 ps at tt
+     - +0.225
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 557,293
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
@@ -400,3 +432,5 @@ area without the tap cells.
 .. _release-1.0: release-1.0.rst
 .. _release-1.1: release-1.1.rst
 .. _release-1.1.1: release-1.1.1.rst
+.. _power-01: power-01.rst
+.. _route-04: route-04.rst
