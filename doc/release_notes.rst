@@ -36,6 +36,35 @@ The power and the clock insertion delay and skew rest on the SRAMs' typical-only
 estimates, as in earlier releases. The design review's rows P1 to P4 name the test or run that
 covers each finding of the release 2.0 review (Telluride-MTSE design review, Release 2.0).
 
+Flow changes
+~~~~~~~~~~~~
+
+The release 1.1.1 flow did not route the release 2.0 netlist, nor the release 1.1.1 RTL itself,
+whose layout had been the release 1.0 placement changed in metal (runs/route-04.rst). The side
+columns' channels are held to 30% density during global placement, and the half-spines' target
+rises to 0.72. Only the roots below the clock branches carry the double-spacing rule. After the
+first detailed route, nets that went far round a crowded place are routed again within a length
+bound, and the router's own repair of routed timing runs before the plain repair rounds, which
+count slew and load misses as the sign-off does. The clock balancing counts each memory clock
+pin behind its port gate, and the ECO stage evens out the routed tree's ends. None of these
+changes the function, the outline, the pins or the grid.
+
+Not done
+~~~~~~~~
+
+- Idle loading of the wrappers' address, write-data and mask registers. Both forms tried were
+  left out: a clock gate of their own added a tree along every memory channel and the first
+  global route overflowed, and enables put a multiplexer before each register and buffered the
+  enable across the channel, with 194 pins over the slew limit after the first detailed route.
+  Those registers change their outputs in only 1 to 3% of their clocked edges (runs/power-01.rst),
+  so an enable saves nothing; a gate would have saved about 1.2 mW (estimate).
+- Enables on the datapath registers that idle in a phase. The power breakdown of release 1.1.1
+  shows u_power (2.2 mW) switching through every butterfly, and u_taper's and u_fft's registers
+  clocked outside their phases (0.4 and 1.7 mW of register power), but the gates alone reach the
+  goal, and a further RTL change would have needed a new routing closure of the channels.
+- The clock tree stage is reported in CI, not judged: on placement estimates its skew at the slow
+  corner reads 0.732 ns, which the ECO stage brings to 0.686 ns on the routed layout.
+
 Release 1.1.1
 -------------
 
