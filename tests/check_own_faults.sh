@@ -183,6 +183,20 @@ PY
   expect_failure_on scan_swapped 'chains trace to [0-9 ]+ flops, the stitch stage recorded' \
     make --no-print-directory scan-sim SCAN_NETLIST="$out/final/scan_swapped.v" CHECK_DIR="$out/final/checks"
 
+  # Give one SRAM port clock gate scan_en as its test enable, which closes it in capture cycles
+  python3 - "$netlist" "$out/final/port_gate_scan_en.v" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(sdlclkp_[0-9]+ \\u_capture_ram1\.g_port0_gate\.u_port0_gate\.u_gate\s*\([^;]*?\.SCE\()[^()]*(\))",
+                      r"\g<1>scan_en\2", text, count=1)
+if count != 1:
+    sys.exit("no SCE pin on u_capture_ram1's port clock gate")
+open(sys.argv[2], "w").write(text)
+PY
+  expect_failure_on port_gate_scan_en '1 of [0-9]+ SRAM port clock gates take SCE from elsewhere than test_mode' \
+    make --no-print-directory scan-sim SCAN_NETLIST="$out/final/port_gate_scan_en.v" CHECK_DIR="$out/final/checks"
+
   # Invert the scan input of chain 3, which only the shift simulation sees
   python3 - "$netlist" "$out/final/scan_inverted.v" <<'PY'
 import re
