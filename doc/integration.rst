@@ -93,14 +93,14 @@ Part of the drop on each rail             Share of 1.8 V               Drop
 The specification's limit                 3%                           54 mV
 The block's share                         1%                           18 mV
 Your share, up to the strap ends          2%                           36 mV
-Release 1.1.1's measured drop (estimate)  0.1875%                      3.4 mV
+Release 2.0's measured drop (estimate)    0.1871%                      3.4 mV
 ========================================  ===========================  ===========================
 
-The measured drop is release 1.1.1's, the static drop on the worse rail at tt_025C_1v80 in
-runs/signoff-08.rst, at the power of the testbench's workload run on the routed netlist. That power
-was 84.0 mW, 56.3 mW of it in the SRAMs, where the plan assumed 76 mW (each SRAM at the
-specification's 4 mW and 40 mW in the standard cells). Release 2.0 is held to at most 72 mW on the
-same workload, and its own drop comes from its sign-off run. The sign-off holds
+The measured drop is release 2.0's, the static drop on the worse rail at tt_025C_1v80 in
+runs/release-2.0.rst, at the power of the testbench's workload run on the routed netlist. That
+power was 69.7 mW, 41.3 mW of it in the SRAMs, where the plan assumed 76 mW (each SRAM at the
+specification's 4 mW and 40 mW in the standard cells). Release 1.1.1 drew 84.0 mW on the
+same workload and dropped 0.1875%. The sign-off holds
 each supply ideal over the whole of the block's met5 pins, which cover every strap from end to end,
 so the figure leaves out the drop along the straps from your feed at their ends. The plan puts that
 part at about 4.5 mV for a strap fed at both ends and about 16 mV for one fed at one end only
@@ -121,39 +121,40 @@ arrival of clk, because scan shift times both pins as one clock.
 .. list-table::
    :header-rows: 1
 
-   * - Release 1.1.1 figure (ns)
+   * - Release 2.0 figure (ns)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
      - Limit
    * - clk mean arrival
-     - 2.966
-     - 1.628
-     - 1.077
+     - 3.009
+     - 1.646
+     - 1.085
      -
    * - cfg_clk mean arrival
-     - 3.035
-     - 1.680
-     - 1.117
+     - 2.859
+     - 1.586
+     - 1.053
      -
    * - clk insertion delay
-     - 3.265
-     - 1.820
-     - 1.207
+     - 3.461
+     - 1.903
+     - 1.256
      - 3.5
    * - clk skew
-     - 0.575
-     - 0.334
-     - 0.221
+     - 0.686
+     - 0.370
+     - 0.248
      - 0.7
 
-These are release 1.1.1's figures. The mean arrivals are the sign-off's own figures in
-runs/signoff-08.rst. Insertion delay and skew come from `make clock-final` on the same layout and
+These are release 2.0's figures; release 1.1.1's mean arrivals were 2.966, 1.628 and 1.077 ns on
+clk and 3.035, 1.680 and 1.117 ns on cfg_clk, so balance your clocks to the new figures. The mean
+arrivals are the sign-off's own figures in runs/release-2.0.rst. Insertion delay and skew come
+from `make clock-final` on the same layout and
 count every register and SRAM clock pin on clk, the insertion delay being the latest arrival. They
 are estimates, because the SRAM clock pins rest on typical-only models. The Liberty models give the
 latency as the min_clock_tree_path and max_clock_tree_path arcs of clk and cfg_clk, tabulated
-against the slew at the pin. The mean that you balance to is not in the models. Release 2.0 is a new
-layout, so take the mean from its own sign-off run, which reports the same figures.
+against the slew at the pin. The mean that you balance to is not in the models.
 
 Resets and bring-up
 -------------------
