@@ -229,7 +229,7 @@ its findings.
        mode. The selects stay high there, so no macro reads or writes.
      - testbench run test_mode_deselect on the RTL and on the synthesized and final netlists, in
        the sign-off's bench and gatesim checks, and `make deselect-sim` on the routed netlist
-     - open
+     - closed
    * - P2
      - medium
      - With port 0 of an FFT bank gated, the testbench's butterfly monitor counts cycles in edges
@@ -242,7 +242,7 @@ its findings.
      - the sign-off goal bench_butterfly_latency_cycles (at most 10), and the project's gating
        simulation, which checks that the FFT banks' port-0 clock pins rise in every cycle:
        `make gating-sim` on the RTL and `make gating-sim-final` on the routed netlist
-     - open
+     - closed
    * - P3
      - low
      - The plan said that read data survive a gated edge because the macro changes dout only
@@ -252,7 +252,7 @@ its findings.
        reaches the macro after the read-data register has captured dout.
      - the testbench's workload and case runs on the routed netlist, with the macro models, in
        the sign-off's gatesim check
-     - open
+     - closed
    * - P4
      - low
      - The plan gave the SRAM clock power of release 1.1.1 as 19.6 mW, but eleven ports clocked
@@ -263,6 +263,9 @@ its findings.
        design, Clock tree).
      - the power breakdown of release 1.1.1 in runs/power-01.rst, and the clock script
        (`make clock-final`) at every corner on every release 2.0 layout
-     - open
+     - closed
 
-The rows stay open until their tests and runs pass on the release 2.0 design and layout.
+The rows were closed when their tests and runs passed on the release 2.0 design and layout
+(runs/release-2.0.rst): the sign-off's bench, gatesim and goals checks and the own checks
+deselect-sim, gating-sim-final and clock-final on the routed layout, and `make gating-sim` on the
+RTL in CI.

@@ -9,6 +9,15 @@ the whole flow, made from the release 1.1.1 RTL with the changes below, and not 
 The function, the clocks, the outline, the pins and their order, the macro placement and every
 target of release 1.1.1 stay as they were.
 
+Release 2.0 is commit 5a16072. `make signoff` in an unpacked source archive of commit 9eb1f54 gave
+SIGNOFF PASS with the release bars (30 checks), with power_mw 69.669, setup slack +0.225 ns and
+hold slack +0.053 ns. Three of its own checks failed at one rule of the scan trace, that every
+clock gate takes its scan enable from scan_en, which the SRAM port gates break by design. Commit
+5a16072 corrects that rule, adds a fault case for it and changes nothing else that the build or
+the sign-off reads; every own check passed when run again from an archive of it on the same
+layout, whose eco.def has sha256 dceff51e6612e216a2e4b093fb3c4c591c474115426087b05a1b2938974e1107
+(runs/release-2.0.rst).
+
 What changed
 ~~~~~~~~~~~~
 
@@ -64,6 +73,18 @@ Not done
   goal, and a further RTL change would have needed a new routing closure of the channels.
 - The clock tree stage is reported in CI, not judged: on placement estimates its skew at the slow
   corner reads 0.732 ns, which the ECO stage brings to 0.686 ns on the routed layout.
+
+Not signed off or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing stands open in signoff/pending. What the release 1.0 notes below say of the estimates and
+of what the sign-off did not check holds for release 2.0, with these changes: seven mutants
+survive the testbench, four proved equivalent, one argued by a written bound and two, which change
+only SRAM power, caught by the SRAM port clock watch (tests/mutants/README.rst); the placed worst
+slack before repair, −1.213 ns, misses the aim of −0.65 ns, as release 1.1.1's
+did, while the routed layout meets timing; and the clock skew at the slow corner, 0.686 ns of the
+0.7 ns limit, and the insertion delay, 3.461 of 3.5 ns, leave thin margins, both estimates on the
+SRAMs' typical-only views.
 
 Release 1.1.1
 -------------

@@ -401,6 +401,22 @@ area without the tap cells.
      - 0
      - 0
      - 557,293
+   * - `power-02`_, workload power of release 2.0 beside release 1.1.1
+     - report of a sign-off run
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not a layout run
+   * - `release-2.0`_, release 2.0: make signoff in an unpacked source archive
+     - SIGNOFF PASS; own checks passed on rerun after the scan trace's fix
+     - +0.225
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 557,290
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
@@ -434,3 +450,5 @@ area without the tap cells.
 .. _release-1.1.1: release-1.1.1.rst
 .. _power-01: power-01.rst
 .. _route-04: route-04.rst
+.. _power-02: power-02.rst
+.. _release-2.0: release-2.0.rst
