@@ -44,7 +44,8 @@ Every unit runs on `clk` except the cfg_clk half of the register port.
    * - Eigenspectrum
      - mtse_power
      - Forms I² + Q² per bin, applies the block exponent, converts to the 16-bit power format
-       and writes the eigenspectrum buffer being filled.
+       and writes the eigenspectrum buffer being filled. The squarers' inputs are held at zero
+       outside the unload, because the unload data are the butterfly operands.
    * - Weighting
      - mtse_weighting, mtse_lane
      - Reads the finished buffer, runs four adaptive iterations per bin in `LANES` lanes and

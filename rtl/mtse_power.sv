@@ -33,6 +33,8 @@ module mtse_power (
   logic [15:0] even_value;
   logic [15:0] odd_value;
   logic [3:0]  write_mask;
+  logic [31:0] even_data;
+  logic [31:0] odd_data;
 
   // Take the run's settings, with t = 2 e_b folded into the exponent offset of 16
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,16 +53,21 @@ module mtse_power (
     end
   end
 
+  // Zero the squarers' inputs outside the unload stream. The unload data are the butterfly operands,
+  // which change in every cycle of an FFT pass.
+  assign even_data = unload_valid ? unload_data0 : 32'd0;
+  assign odd_data  = unload_valid ? unload_data1 : 32'd0;
+
   mtse_power_bin u_even (
     .clk             (clk),
-    .data            (unload_data0),
+    .data            (even_data),
     .exponent_offset (exponent_offset),
     .value           (even_value)
   );
 
   mtse_power_bin u_odd (
     .clk             (clk),
-    .data            (unload_data1),
+    .data            (odd_data),
     .exponent_offset (exponent_offset),
     .value           (odd_value)
   );
