@@ -106,9 +106,9 @@ signoff-run:
 	signoff run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_JOBS)
 
 # The own checks of the signed-off layout and its hand-off views, after the whole sign-off run.
-# gating-sim-final and power-report come from their own make includes.
+# gating-sim-final, gate-use and power-report come from their own make includes.
 SIGNOFF_CHECKS := signoff-run area-report check-cells check-hold check-floorplan scan-sim deselect-sim xcheck clock-final \
-	pin-order check-abstract check-handoff-cells check-models check-abstract-1.1.1 gating-sim-final power-report power-faults own-faults
+	pin-order check-abstract check-handoff-cells check-models check-abstract-1.1.1 gating-sim-final gate-use power-report power-faults own-faults
 
 # Build the layout to GDS and the hand-off views from a clean checkout, then run the sign-off command and
 # every own check, and fail if any failed
