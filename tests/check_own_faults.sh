@@ -102,6 +102,13 @@ expect_failure_on gating_held_open 'memories checked from clk cycle [0-9]+, 1 fa
 expect_failure_on gating_fft_port0 'memories checked from clk cycle [0-9]+, 1 failed: u_fft_bank1 port 0$' \
   gating_fault gating_fft_port0 mtse.sv ".GATE_PORT0(1'b0)) u_fft_bank1" ".GATE_PORT0(1'b1)) u_fft_bank1"
 
+# Let the even squarer follow the butterfly operands outside the unload. The testbench passes it,
+# because only unload data are written.
+expect_failure_on isolation_removed \
+  'isolation: [1-9][0-9]* cycles with a nonzero squarer input outside the unload, 0 unload cycles with other data: FAIL$' \
+  gating_fault isolation_removed mtse_power.sv "assign even_data = unload_valid ? unload_data0 : 32'd0;" \
+  'assign even_data = unload_data0;'
+
 # Read port 1 of both FFT banks in every cycle from the first after reset. The testbench and the port
 # clocks pass it, because the gates open for every select, so only the read balance sees the reads.
 expect_failure_on gating_fft_reads \
@@ -238,6 +245,11 @@ PY
   expect_failure_on gating_netlist_held_open 'memories checked from clk cycle [0-9]+, 1 failed: u_taper_ram port 0$' \
     make --no-print-directory gating-sim-final GATING_NETLIST="$out/final/gate_held_open.v" \
     GATING_FINAL_DIR="$out/final/checks/gating"
+
+  # Rename one copy of the capture unit's clock gate, so that its registers' gate is no unit gate
+  sed '0,/\\u_capture_gate\.u_gate_west_0 /s//\\u_capture_latch.u_gate_west_0 /' "$netlist" > "$out/final/gate_renamed.v"
+  expect_failure_on gate_use_renamed 'is clocked by .?u_capture_latch\.u_gate_west_0, which is no unit gate' \
+    make --no-print-directory gate-use GATING_NETLIST="$out/final/gate_renamed.v" GATE_USE_DIR="$out/final/checks/gate-use"
 
   # Tie one SRAM select low, which test mode must hold high
   python3 - "$netlist" "$out/final/select_low.v" <<'PY'
