@@ -286,8 +286,9 @@ u_eigen_ram0 to u_eigen_ram3, and port 1 of the two FFT banks. The table holds w
    * - web0
      - Low only at an edge where csb0 is low and the port writes.
    * - addr0, addr1, din0, wmask0
-     - Follow the wrapper's registers, which load in every cycle. They are read only at an edge
-       where the port's csb is low.
+     - Follow the wrapper's registers. At a gated port 0 they load only at a request and the two
+       edges after it, at port 1 and at the FFT banks' port 0 in every cycle. They are read only
+       at an edge where the port's csb is low.
    * - dout0, dout1
      - X after every rising edge at the port's clock pin, the word read after the falling edge
        that follows a read, and unchanged while the clock pin stays low.

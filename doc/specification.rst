@@ -141,9 +141,14 @@ write-back latency in rising edges of that clock pin. Gated, the pin would rise 
 so the testbench would count port-0 accesses instead of cycles, and a late write-back could pass
 the 10-cycle limit.
 
-The address, write-data and mask registers load in every cycle, as in release 1.1.1. While csb is
-high the macro ignores them, and the port gate keeps its clock pin low, so they cost the macro
-nothing. The select and write-enable registers load in every cycle too.
+The wrapper's own registers of a gated port 0 (select, write enable, address, write data, mask
+and read data) are clocked through a second gate, the register gate, and the port gate takes its
+clock from the register gate's output. The register gate opens at three edges for each access:
+the request (p0_enable high), the access that follows, and the capture of the read data one edge
+later. It is open through test mode, as the port gate is. At any other edge none of those
+registers would change, because the select and write enable hold 1, the macro holds dout, and
+the address, data and mask are not used while csb is high. The registers of both FFT banks and of
+port 1 are clocked in every cycle.
 
 Read data survive a gated edge. The macro sets dout to X at every rising edge at its clock pin and
 drives the word read after the falling edge that follows. An edge that the gate holds back leaves
@@ -152,8 +157,9 @@ register has captured dout at the same edge of clk, because the macro's clock la
 clock (see SRAM read timing). A read's data are therefore captured in the cycle after the read,
 whether the next edge is passed or not.
 
-Release 2.0 introduced the port gates. The function at the block's ports is unchanged. Before
-release 2.0 every used port was clocked in every cycle.
+Release 2.0 introduced the port and register gates. The function at the block's ports is
+unchanged. Before release 2.0 every used port and every wrapper register was clocked in every
+cycle.
 
 Taper memory layout
 ~~~~~~~~~~~~~~~~~~~

@@ -28,30 +28,48 @@ module mtse_sram256 #(
   logic [31:0] p0_wdata_q;
   logic [31:0] p0_dout;
   logic        port0_clk;
+  logic        p0_follow_n;
+  logic        register_clk;
   logic        p1_select_n;
   logic [7:0]  p1_addr_q;
   logic [31:0] p1_dout;
   logic        port1_clk;
 
+  // Clock the port-0 registers for a request, the access after it and the capture of its read data.
+  // Between accesses none of them would change. The gate is open through test mode, as the port gate
+  // behind it is.
+  if (GATE_PORT0) begin : g_register_gate
+    mtse_clock_gate u_register_gate (
+      .clk         (clk),
+      .enable      (p0_enable | ~p0_select_n | ~p0_follow_n),
+      .test_enable (test_mode),
+      .gated_clk   (register_clk)
+    );
+  end else begin : g_register_free
+    assign register_clk = clk;
+  end
+
   // Register the port-0 controls beside the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       p0_select_n <= 1'b1;
       p0_write_n  <= 1'b1;
+      p0_follow_n <= 1'b1;
     end else begin
       p0_select_n <= ~p0_enable;
       p0_write_n  <= ~(p0_enable & p0_write);
+      p0_follow_n <= p0_select_n;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     p0_mask_q  <= p0_mask;
     p0_addr_q  <= p0_addr;
     p0_wdata_q <= p0_wdata;
   end
 
   // Register read data at the pin, because dout is lost after the next rising edge
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     p0_rdata <= p0_dout;
   end
 
@@ -59,7 +77,7 @@ module mtse_sram256 #(
   // the selects are held high, so the tester clock reaches every macro pin.
   if (GATE_PORT0) begin : g_port0_gate
     mtse_clock_gate u_port0_gate (
-      .clk         (clk),
+      .clk         (register_clk),
       .enable      (~p0_select_n),
       .test_enable (test_mode),
       .gated_clk   (port0_clk)
