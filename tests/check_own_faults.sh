@@ -102,6 +102,13 @@ expect_failure_on gating_held_open 'memories checked from clk cycle [0-9]+, 1 fa
 expect_failure_on gating_fft_port0 'memories checked from clk cycle [0-9]+, 1 failed: u_fft_bank1 port 0$' \
   gating_fault gating_fft_port0 mtse.sv ".GATE_PORT0(1'b0)) u_fft_bank1" ".GATE_PORT0(1'b1)) u_fft_bank1"
 
+# Hold the register gate of the 32x256 wrapper open, which clocks u_capture_ram1's port-0 registers in
+# every cycle. The testbench and the port clocks pass it.
+expect_failure_on register_gate_held_open \
+  'registers: .*u_capture_ram1\.u_register_clock_watch gated .*: FAIL$' \
+  gating_fault register_gate_held_open mtse_sram256.sv '.enable      (p0_enable | ~p0_select_n | ~p0_follow_n),' \
+  ".enable      (1'b1),"
+
 # Let the even squarer follow the butterfly operands outside the unload. The testbench passes it,
 # because only unload data are written.
 expect_failure_on isolation_removed \
@@ -203,6 +210,21 @@ open(sys.argv[2], "w").write(text)
 PY
   expect_failure_on port_gate_scan_en '1 of [0-9]+ SRAM port clock gates take SCE from elsewhere than test_mode' \
     make --no-print-directory scan-sim SCAN_NETLIST="$out/final/port_gate_scan_en.v" CHECK_DIR="$out/final/checks"
+
+  # Give one wrapper register clock gate scan_en as its test enable, which closes it and the port gate
+  # behind it in capture cycles
+  python3 - "$netlist" "$out/final/register_gate_scan_en.v" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(sdlclkp_[0-9]+ \\u_taper_ram\.g_register_gate\.u_register_gate\.u_gate\S*\s*\([^;]*?\.SCE\()[^()]*(\))",
+                      r"\g<1>scan_en\2", text, count=1)
+if count != 1:
+    sys.exit("no SCE pin on u_taper_ram's register clock gate")
+open(sys.argv[2], "w").write(text)
+PY
+  expect_failure_on register_gate_scan_en '1 of [0-9]+ wrapper register clock gates take SCE from elsewhere than test_mode' \
+    make --no-print-directory scan-sim SCAN_NETLIST="$out/final/register_gate_scan_en.v" CHECK_DIR="$out/final/checks"
 
   # Invert the scan input of chain 3, which only the shift simulation sees
   python3 - "$netlist" "$out/final/scan_inverted.v" <<'PY'

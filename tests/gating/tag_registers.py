@@ -8,7 +8,9 @@ import sys
 REGISTER = re.compile(r"sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+$")
 PASSING = re.compile(r"sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$")
 GATE = re.compile(r"sky130_fd_sc_hd__sdlclkp_[0-9]+$")
-UNITS = {"u_engine_gate": "engine", "u_weighting_gate": "weighting", "u_capture_gate": "capture"}
+UNITS = {"u_engine_gate": "engine", "u_weighting_gate": "weighting", "u_capture_gate": "capture",
+         "u_register_gate": "wrapper"}
+TAGS = ("engine", "weighting", "capture", "wrapper", "none")
 INSTANCE = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\((.*?)\)\s*(?:,|$)", re.S)
 
@@ -70,9 +72,9 @@ def main():
         last = end
     pieces.append(text[last:])
     open(args.out, "w").write("".join(pieces))
-    summary = ", ".join(f"{counts.get(tag, 0)} {tag}" for tag in ("engine", "weighting", "capture", "none"))
+    summary = ", ".join(f"{counts.get(tag, 0)} {tag}" for tag in TAGS)
     print(f"tag_registers: {sum(counts.values())} registers tagged ({summary}), written to {args.out}")
-    if not all(counts.get(tag, 0) for tag in ("engine", "weighting", "capture", "none")):
+    if not all(counts.get(tag, 0) for tag in TAGS):
         sys.exit("tag_registers: some gate feeds no register")
 
 

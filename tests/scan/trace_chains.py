@@ -21,6 +21,9 @@ CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__[s]?dlclkp_[0-9]+$")
 # The SRAM port clock gates, whose test enable is test_mode so that they stay open through the whole
 # of test mode, capture cycles included (Telluride-MTSE specification, Port clocks)
 PORT_GATE = re.compile(r"\.u_port[0-9]+_gate\.u_gate$")
+# The memory wrappers' register clock gates, which feed the port gates and stay open in test mode too.
+# The flow puts a copy at a clock tap and names it after the tap.
+REGISTER_GATE = re.compile(r"\.u_register_gate\.u_gate(_[a-z0-9_]+)?$")
 
 
 class Design:
@@ -160,8 +163,8 @@ def main():
         chains = trace(design, arguments.chains)
         faults = []
 
-        # Each chain flop and clock gate takes its scan enable from scan_en, but the SRAM port gates,
-        # which take it from test_mode
+        # Each chain flop and clock gate takes its scan enable from scan_en, but the SRAM port gates and
+        # the wrappers' register gates, which take it from test_mode
         enabled_elsewhere = []
         for elements in chains:
             for kind, item, _ in elements:
@@ -169,7 +172,9 @@ def main():
                     enabled_elsewhere.append(item)
         clock_gates = [instance for instance in design.module.instances if CLOCK_GATE.match(instance.cell)]
         port_gates = [instance for instance in clock_gates if PORT_GATE.search(instance.name)]
-        enabled_elsewhere += [instance for instance in clock_gates if not PORT_GATE.search(instance.name)]
+        register_gates = [instance for instance in clock_gates if REGISTER_GATE.search(instance.name)]
+        enabled_elsewhere += [instance for instance in clock_gates
+                              if not PORT_GATE.search(instance.name) and not REGISTER_GATE.search(instance.name)]
         enabled_elsewhere = [item for item in enabled_elsewhere if design.source_port(item, "SCE") != ("scan_en", 0)]
         if enabled_elsewhere:
             faults.append("%d chain flops and clock gates take SCE from elsewhere than scan_en, such as %s"
@@ -181,6 +186,14 @@ def main():
             faults.append("%d of %d SRAM port clock gates take SCE from elsewhere than test_mode, such as %s"
                           % (len(port_gates_elsewhere), len(port_gates),
                              ", ".join(item.name for item in port_gates_elsewhere[:3])))
+        if not register_gates:
+            faults.append("no wrapper register clock gate found, where the design has one in each gated wrapper")
+        register_gates_elsewhere = [item for item in register_gates
+                                    if design.source_port(item, "SCE") != ("test_mode", 0)]
+        if register_gates_elsewhere:
+            faults.append("%d of %d wrapper register clock gates take SCE from elsewhere than test_mode, such as %s"
+                          % (len(register_gates_elsewhere), len(register_gates),
+                             ", ".join(item.name for item in register_gates_elsewhere[:3])))
 
         # Every flop is a scan flop on a chain, but the spare flops, whose clock and inputs are tied off
         on_chains = {item.name for elements in chains for kind, item, _ in elements if kind == "flop"}
@@ -208,7 +221,8 @@ def main():
                   % (index, len(flops), len(latches), flops[0].name if flops else "-", flops[-1].name if flops else "-"))
             if not flops:
                 faults.append("chain %d holds no flop" % index)
-        print("trace_chains: %d SRAM port clock gates, their SCE checked against test_mode" % len(port_gates))
+        print("trace_chains: %d SRAM port clock gates and %d wrapper register clock gates, their SCE checked "
+              "against test_mode" % (len(port_gates), len(register_gates)))
         print("trace_chains: %d of %d scan flops on %d chains, %d spare flops left out"
               % (len(on_chains), len(scan_flops), len(chains), len(spare_flops)))
 
