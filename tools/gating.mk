@@ -12,8 +12,9 @@ GATING_TIMEOUT_S ?= 3600
 GATING_KIT ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 GATING_BENCH := tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	tb/mtse_tb.sv tests/gating/port_clock_watch.sv
-# The squarer input watch binds to a module of the RTL, which the flat netlist doesn't keep
-GATING_RTL_WATCHES := tests/gating/power_input_watch.sv
+# The squarer input and wrapper register clock watches bind to modules of the RTL, which the flat
+# netlist does not keep
+GATING_RTL_WATCHES := tests/gating/power_input_watch.sv tests/gating/register_clock_watch.sv
 GATING_SIM = timeout $(GATING_TIMEOUT_S) poppy sim --threads $(GATING_THREADS) --build-threads $(GATING_THREADS) \
 	--timescale 1ns/1ps --top mtse_tb
 
@@ -26,7 +27,7 @@ define gating_run
 	@start=$$(date +%s); \
 	$(GATING_SIM) $(2) $(GATING_BENCH) $(GATING_RUN) > $(1)/sim.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	grep -E '^(gating:|isolation:|BENCH|GATING|ISOLATION)' $(1)/sim.log; \
+	grep -E '^(gating:|isolation:|registers:|BENCH|GATING|ISOLATION|REGISTERS)' $(1)/sim.log; \
 	verdicts=ok; \
 	for verdict in $(3); do \
 		[ "$$(grep -E "^$$verdict " $(1)/sim.log)" = "$$verdict PASS" ] || verdicts=bad; \
@@ -45,7 +46,7 @@ gating-sim:
 	@python3 -c 'import json, os, sys; print("\n".join(os.path.join(sys.argv[1], name) for name in json.load(open("design.json"))["files"]))' \
 		$(GATING_SOURCE) > $(GATING_RTL_DIR)/rtl.f
 	@echo "gating: RTL from $(GATING_SOURCE)"
-	$(call gating_run,$(GATING_RTL_DIR),-f $(GATING_RTL_DIR)/rtl.f $(wildcard tests/bench/cells/*.sv) $(GATING_RTL_WATCHES),ISOLATION)
+	$(call gating_run,$(GATING_RTL_DIR),-f $(GATING_RTL_DIR)/rtl.f $(wildcard tests/bench/cells/*.sv) $(GATING_RTL_WATCHES),ISOLATION REGISTERS)
 
 # Flat netlist with the kit's cell models, from an unknown state
 gating-sim-final:
