@@ -180,6 +180,52 @@ proc pad_early_leaves {} {
     return [expr {$pads + $moved}]
 }
 
+# Load pins that a max slew report lists as violated
+proc slew_violators {report} {
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            if {$pin ni $pins} { lappend pins $pin }
+        }
+    }
+    return $pins
+}
+
+# Drive each listed load pin through a new buffer halfway between it and its net's driver, where the
+# two stand more than slew_mend_span um apart
+proc mend_slew_pins {pins label} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set mended 0
+    foreach name $pins {
+        set cut [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] dx dy
+        lassign [$inst getLocation] lx ly
+        set span [expr {double(abs($dx - $lx) + abs($dy - $ly)) / $dbu}]
+        if {$span <= $::slew_mend_span} {
+            puts [format "%s: %s stands %.0f um from its driver, left to repair" $label $name $span]
+            continue
+        }
+        set x [expr {($dx + $lx) / 2.0 / $dbu}]
+        set y [expr {($dy + $ly) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $::slew_mend_cell -load_pins [get_pins $name] -location [list $x $y] \
+            -buffer_name eco_slew_buf -net_name eco_slew_net
+        puts [format "%s: %s buffered at (%.0f, %.0f) um, %.0f um from its driver %s" $label $name $x $y $span [$driver getName]]
+        incr mended
+    }
+    return $mended
+}
+
 # Repair on the sign-off's parasitics, then on the extraction of each round's result, which gives the
 # sign-off's values (tools/extraction.tcl), until a round finds nothing to repair. Each round
 # legalizes only new and changed cells and routes again only the nets whose pins changed or moved.
@@ -210,7 +256,11 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     }
     report_scenes "eco round $round"
     free_static_ports 1
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slew_report [sta::redirect_string_end]
+    puts -nonewline $slew_report
+    report_check_types -max_capacitance -max_fanout -violators
     set slews [sta::max_slew_violation_count]
     set loads [sta::max_capacitance_violation_count]
     free_static_ports 0
@@ -236,6 +286,10 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     report_scenes "eco round $round, after the second repair of slew and load"
     repair_timing -hold -hold_margin $eco_hold_margin
     report_scenes "eco round $round, after hold repair"
+
+    # The repairs time a routed net on the global route's estimate, which put one 0.8 mm net of the
+    # butterfly under the limit that the extraction reads it over. Buffer each such pin halfway along.
+    mend_slew_pins [slew_violators $slew_report] "eco round $round"
 
     # Legalize only the new and resized cells, and route again every net whose pins changed or moved
     legalize_changes $before "eco round $round"

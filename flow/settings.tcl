@@ -213,3 +213,8 @@ set eco_slew_margin 10
 # Repair rounds of the ECO: the first on the sign-off's parasitics, the rest on the extraction of the
 # round before
 set eco_rounds 4
+
+# A load that the ECO's repairs leave over the slew limit gets a buffer halfway along its wire, where
+# it stands this far from its driver
+set slew_mend_span 100
+set slew_mend_cell sky130_fd_sc_hd__buf_4
