@@ -21,7 +21,7 @@ ci-layout:
 	@echo "ci: layout through placement"
 	$(MAKE) --no-print-directory cells views synth
 	$(MAKE) --no-print-directory place place-report
-	$(MAKE) --no-print-directory clock-cts CLOCK_JUDGE=report
+	$(MAKE) --no-print-directory clock-cts
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-faults
 	$(MAKE) --no-print-directory $(LAYOUT_DIR)/place.v
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(LAYOUT_DIR)/place.v
