@@ -109,6 +109,12 @@ expect_failure_on register_gate_held_open \
   gating_fault register_gate_held_open mtse_sram256.sv '.enable      (p0_enable | ~p0_select_n | ~p0_follow_n),' \
   ".enable      (1'b1),"
 
+# Hold the 32x256 wrapper's port-0 select low outside test mode, which clocks u_capture_ram1's macro
+# and registers in every cycle. The testbench, the port clocks and the register clock edges pass it.
+expect_failure_on select_held_low \
+  'registers: .*u_capture_ram1\.u_register_clock_watch gated .* [1-9][0-9]* not after a request: FAIL$' \
+  gating_fault select_held_low mtse_sram256.sv '      p0_select_n <= ~p0_enable;' "      p0_select_n <= 1'b0;"
+
 # Let the even squarer follow the butterfly operands outside the unload. The testbench passes it,
 # because only unload data are written.
 expect_failure_on isolation_removed \
