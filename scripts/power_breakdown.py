@@ -31,7 +31,7 @@ FLOW_CELLS = (
     ("antenna diodes", r"^ANTENNA_"),
     ("antenna repeaters", r"^ant(buf|load)\d+$"),
     ("hold buffers", r"^hold\d+$"),
-    ("repair buffers", r"^(load_slew|fanout|wire|rebuffer|split|max_cap|max_length)\d+$"),
+    ("repair buffers", r"^(load_slew|fanout|wire|rebuffer|split|max_cap|max_length|eco_slew_buf)\d+$"),
     ("restructured logic", r"^(remap|clone|gate_clone)\d+$"),
     ("port buffers", r"^(input|output)\d+$|^(scan_en|test_mode)_buffer\d*$|^scan_(in|out)_buffer_\d+$"),
     ("scan lock-up latches", r"^scan_lockup_\d+_\d+$"),
