@@ -417,6 +417,38 @@ area without the tap cells.
      - 0
      - 0
      - 557,290
+   * - `route-05`_, squarer inputs held at zero outside the unload
+     - ECO stage, finished; power check alone
+     - +0.127 (flow)
+     - 0
+     - +0.081 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - `route-05`_, and wrapper register gates, copies at the nearest tap
+     - ECO stage, finished, one pin over the slew limit; power check alone
+     - +0.791 (flow)
+     - 0
+     - +0.095 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - `route-05`_, register gates kept whole at each memory's tap
+     - ECO stage, stopped; one clock pin over the slew limit before it
+     - +0.117 (flow)
+     - 0
+     - +0.095 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - `route-05`_, nearest tap, ECO slew mend, whole sign-off (--record)
+     - SIGNOFF PASS (29 checks)
+     - +0.792
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 550,753
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
@@ -452,3 +484,4 @@ area without the tap cells.
 .. _route-04: route-04.rst
 .. _power-02: power-02.rst
 .. _release-2.0: release-2.0.rst
+.. _route-05: route-05.rst
