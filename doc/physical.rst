@@ -393,6 +393,13 @@ registers, through one cell beside the pin. For a gated port that cell is the po
 (sky130_fd_sc_hd__sdlclkp_4 behind `mtse_clock_gate`, test enable on test_mode), and for port 0 of
 the two FFT banks, which stays ungated, it is a clkbuf_2 (Telluride-MTSE specification, Port
 clocks). This meets the rule of the specification's SRAM read timing section by construction.
+The registers of a gated port 0, read-data registers included, sit behind the wrapper's register
+gate, which the script treats as it treats a unit gate: a copy stands at each tap that the
+wrapper's registers go to, and the port gate hangs on a leaf of that copy, so such a macro's clock
+passes two gates. u_taper_ram's and u_capture_ram0's registers split between two taps and have
+two copies each, the other five wrappers one. Kept whole at the memory's tap, the registers of
+u_eigen_ram3 came out with one clock pin over the 150 ps slew limit at the typical corner
+(runs/route-05.rst).
 
 The clkbuf_2 made the macro's clock about 0.31, 0.17 and 0.11 ns later than its registers' at ss,
 tt and ff, about twice the margin that rule asks for. The port gate (sdlclkp_2) takes longer: on the
@@ -458,8 +465,8 @@ have no port gates; on the last the latest sink is u_capture_ram1's clock pin be
 
 Below the pin, one clkinv_8 for each half of the die drives the head of its half-spine and a band
 driver. Each half-spine's trunk reaches four taps, every one four inverters from the pin, and the
-band has two more. At each tap stand a copy of each unit's clock gate for the unit's registers there
-and a clkbuf_8 for the ungated registers, 26 branches in all, and the tree builder works below each
+band has two more. At each tap stand a copy of each unit's and wrapper's clock gate for its
+registers there and a clkbuf_8 for the ungated registers, and the tree builder works below each
 branch alone. All read-data registers of a memory go to the tap nearest its clock pin, and each of
 the memory's clock pins hangs on the leaf of the nearest of them through its port gate or clkbuf_2,
 with one more buffer where the lag would fall under 8% of the arrival. Early branches are padded
@@ -855,7 +862,12 @@ Closure runs in four places, each on better wires than the one before:
    sink (on the slow corner's late arrivals), where that makes no sink the latest and keeps every
    read-data register inside its memory's capture margin, and a read-data register that no pad
    fits moves onto the leaf of its memory's port gate. Then it repairs as in step 3, with a 10%
-   slew margin, routing only the changed nets again, for up to three more rounds.
+   slew margin, routing only the changed nets again, for up to three more rounds. A load pin that
+   the round began over the slew limit and that stands more than 100 µm from its driver gets a
+   buf_4 halfway along the wire, because the repairs time a routed net on its global route's
+   estimate: on the first release 2.0 layout with register gates one 0.19 pF net of the
+   butterfly read 0.512 ns at the slow corner against the 0.5 ns limit through five rounds
+   (runs/route-05.rst).
 
 On the release 1.0 layout (runs/signoff-07.rst) the first detailed route left no pin over the slew
 or load limit and setup and hold met, so no routed round repaired anything and the ECO found nothing
