@@ -449,6 +449,14 @@ area without the tap cells.
      - 0
      - 0
      - 550,753
+   * - `power-03`_, unit gates against their work, and the idle switching that release 2.0 cut
+     - report of sign-off runs and of a workload simulation
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not a layout run
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
@@ -485,3 +493,4 @@ area without the tap cells.
 .. _power-02: power-02.rst
 .. _release-2.0: release-2.0.rst
 .. _route-05: route-05.rst
+.. _power-03: power-03.rst
