@@ -84,7 +84,11 @@ expect_failure_on unparsed_line 'instances.tsv, line 1000: cannot parse'
 # Give one repair buffer a name that no group takes, in the table and the netlist alike
 copy_run "$out/unknown_name" power/instances.tsv
 rm "$out/unknown_name/layout/final.v"
-buffer=$(awk -F'\t' '$1 ~ /^rebuffer[0-9]+$/ { print $1; exit }' "$run/power/instances.tsv")
+buffer=$(awk -F'\t' '$1 ~ /^(rebuffer|load_slew|split|wire|fanout)[0-9]+$/ { print $1; exit }' "$run/power/instances.tsv")
+if [ -z "$buffer" ]; then
+  echo "FAIL  unknown_name: the run has no repair buffer to rename"
+  failed=$((failed + 1))
+fi
 sed "s/^$buffer\t/stray_$buffer\t/" "$run/power/instances.tsv" > "$out/unknown_name/power/instances.tsv"
 sed "s/ $buffer (/ stray_$buffer (/" "$run/layout/final.v" > "$out/unknown_name/layout/final.v"
 expect_failure_on unknown_name "stray_$buffer .*no group for a top-level cell"
