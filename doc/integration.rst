@@ -93,12 +93,12 @@ Part of the drop on each rail             Share of 1.8 V               Drop
 The specification's limit                 3%                           54 mV
 The block's share                         1%                           18 mV
 Your share, up to the strap ends          2%                           36 mV
-Release 2.0's measured drop (estimate)    0.1871%                      3.4 mV
+Release 2.0's measured drop (estimate)    0.1625%                      2.9 mV
 ========================================  ===========================  ===========================
 
 The measured drop is release 2.0's, the static drop on the worse rail at tt_025C_1v80 in
 runs/release-2.0.rst, at the power of the testbench's workload run on the routed netlist. That
-power was 69.7 mW, 41.3 mW of it in the SRAMs, where the plan assumed 76 mW (each SRAM at the
+power was 64.1 mW, 41.3 mW of it in the SRAMs, where the plan assumed 76 mW (each SRAM at the
 specification's 4 mW and 40 mW in the standard cells). Release 1.1.1 drew 84.0 mW on the
 same workload and dropped 0.1875%. The sign-off holds
 each supply ideal over the whole of the block's met5 pins, which cover every strap from end to end,
@@ -127,24 +127,24 @@ arrival of clk, because scan shift times both pins as one clock.
      - ff_n40C_1v95
      - Limit
    * - clk mean arrival
-     - 3.009
-     - 1.646
-     - 1.085
+     - 3.060
+     - 1.673
+     - 1.101
      -
    * - cfg_clk mean arrival
-     - 2.859
-     - 1.586
-     - 1.053
+     - 2.998
+     - 1.670
+     - 1.110
      -
    * - clk insertion delay
-     - 3.461
-     - 1.903
-     - 1.256
+     - 3.470
+     - 1.890
+     - 1.246
      - 3.5
    * - clk skew
-     - 0.686
-     - 0.370
-     - 0.248
+     - 0.658
+     - 0.354
+     - 0.245
      - 0.7
 
 These are release 2.0's figures; release 1.1.1's mean arrivals were 2.966, 1.628 and 1.077 ns on
@@ -441,9 +441,11 @@ points are left out of the sign-off or only partly covered:
   no test patterns, so no fault coverage is known, and capture is timed only as far as the shift
   constraints reach (see Scan).
 - Clock slew. The 150 ps limit at the clock pins is judged at the typical corner only, and the slow
-  and fast corners are held to the 0.5 ns design limit.
+  and fast corners are held to the 0.5 ns design limit. In release 2.0 the worst clock pin reads
+  149.99 ps at the typical corner, at a read-data register of u_taper_ram.
 - Power. The activity comes from a simulation without cell delays, so glitch power is left out.
 - The SRAM macros. They are the kit's, and DRC and LVS take them as black boxes.
-- The testbench. Five mutants of the RTL survive it. Four are proved equivalent, and the fifth
-  rests on a written bound on a bin's power (Telluride-MTSE, Status).
+- The testbench. Seven mutants of the RTL survive it in release 2.0's draw. Four are proved
+  equivalent, one rests on a written bound on a bin's power, and two change only SRAM power and
+  are killed by the project's watches of the workload simulation (Telluride-MTSE, Status).
 - The hand-off views. They are held to the layout only by the checks of the views above.

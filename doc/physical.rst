@@ -403,14 +403,15 @@ u_eigen_ram3 came out with one clock pin over the 150 ps slew limit at the typic
 
 The clkbuf_2 made the macro's clock about 0.31, 0.17 and 0.11 ns later than its registers' at ss,
 tt and ff, about twice the margin that rule asks for. The port gate (sdlclkp_2) takes longer: on the
-release 2.0 layout a gated macro's clock lags its latest read-data register by 0.27 to 0.36 ns at
+release 2.0 layout a gated macro's clock lags its latest read-data register by 0.25 to 0.37 ns at
 the slow corner, estimates on the typical-only SRAM models. The least margin over the read timing
-rule is 0.105 ns, at u_capture_ram0, whose early read-data registers the ECO stage moved onto its
-gate's leaf; the others keep 0.13 to 0.20 ns. The lag takes up to about 0.1 ns more from the
-half-cycle read path than the clkbuf_2 did.
+rule is 0.083 ns, at u_capture_ram0; the others keep 0.11 to 0.20 ns (`make clock-final`). The lag takes up to about 0.1 ns more from the half-cycle read path than the
+clkbuf_2 did.
 
-Skew is the binding clock margin in release 2.0, because the lag counts in it and the memory clock
-pins are the latest sinks. The branch balancing therefore counts each memory clock pin behind its
+Skew and insertion delay are the binding clock margins in release 2.0, because the lag counts in
+both and the memory clock pins are the latest sinks. With the register gates the slow corner's
+insertion delay, 3.470 ns at u_capture_ram1's clock pin, lies 0.030 ns under its limit and the
+skew, 0.658 ns, 0.042 ns under its own. The branch balancing therefore counts each memory clock pin behind its
 port gate as a sink of the gate's branch, pads the early branches against it with up to 240
 clkbuf_2 cells, and the ECO stage evens out the ends of the routed tree (Closure, step 4). Without
 the first, the routed skew was 0.827 ns at the slow corner; with it and without the ECO's ends,
@@ -444,10 +445,15 @@ read-data register's arrival against its macro's.
      - 3.265 / 0.578 ns
      - 1.820 / 0.335 ns
      - 1.207 / 0.222 ns
-   * - runs/release-2.0.rst (port gates, clock ends evened out in the ECO stage)
+   * - release 2.0 as first declared, commit 5a16072 (port gates, clock ends evened out in the ECO
+       stage)
      - 3.461 / 0.686 ns
      - 1.903 / 0.370 ns
      - 1.256 / 0.248 ns
+   * - runs/release-2.0.rst (port and register gates)
+     - 3.470 / 0.658 ns
+     - 1.890 / 0.354 ns
+     - 1.246 / 0.245 ns
 
 Every row comes from `make clock-final` on the layout that the run record names, and is an estimate,
 because the SRAM clock pins rest on typical-only models. On the later layouts the latest sink is the
@@ -460,8 +466,9 @@ which reads the trunk's wires 11% light against the sign-off (Routed extraction,
 extracted as the sign-off extracts it (runs/closure-02.rst). The last row is extracted that way.
 Single inverters are used along the trunk, because pairs lengthen it, and the leaves stay light
 enough for the sign-off command's 150 ps clock slew at the typical corner (113 ps on the layout of
-runs/signoff-07.rst). The rows but the last are layouts of release 1.0, which release 1.1 kept, and
-have no port gates; on the last the latest sink is u_capture_ram1's clock pin behind its gate.
+runs/signoff-07.rst). The rows but the last two are layouts of release 1.0, which release 1.1 kept,
+and have no port gates; on the last two the latest sink is u_capture_ram1's clock pin behind its
+gate or gates.
 
 Below the pin, one clkinv_8 for each half of the die drives the head of its half-spine and a band
 driver. Each half-spine's trunk reaches four taps, every one four inverters from the pin, and the
