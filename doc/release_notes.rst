@@ -9,14 +9,17 @@ the whole flow, made from the release 1.1.1 RTL with the changes below, and not 
 The function, the clocks, the outline, the pins and their order, the macro placement and every
 target of release 1.1.1 stay as they were.
 
-Release 2.0 is commit 5a16072. `make signoff` in an unpacked source archive of commit 9eb1f54 gave
-SIGNOFF PASS with the release bars (30 checks), with power_mw 69.669, setup slack +0.225 ns and
-hold slack +0.053 ns. Three of its own checks failed at one rule of the scan trace, that every
-clock gate takes its scan enable from scan_en, which the SRAM port gates break by design. Commit
-5a16072 corrects that rule, adds a fault case for it and changes nothing else that the build or
-the sign-off reads; every own check passed when run again from an archive of it on the same
-layout, whose eco.def has sha256 dceff51e6612e216a2e4b093fb3c4c591c474115426087b05a1b2938974e1107
-(runs/release-2.0.rst).
+Release 2.0 is commit 7a72374. `make signoff` in an unpacked source archive of that commit gave
+SIGNOFF PASS with the release bars (30 checks), with power_mw 64.088, setup slack +0.792 ns and
+hold slack +0.093 ns, and every own check passed (runs/release-2.0.rst). Its eco.def has sha256
+d024bf945fd7155b9bf87dbbffb16cf054e5fea68e89e07b0aa735b375ea164c.
+
+Release 2.0 was first recorded at commit 5a16072, with the port gates alone (69.669 mW). The
+register gates and the squarer inputs came after it, from the release's idle-switching work. If
+you took commit 5a16072, take commit 7a72374 in its place: the abstract and the pin order are the
+same, and the timing models and the mean clock arrival change (Telluride-MTSE integration notes,
+Clocks). Commit 5a16072's own `make signoff` passes too, and it stays buildable from a source
+archive (runs/release-2.0.rst).
 
 What changed
 ~~~~~~~~~~~~
@@ -27,10 +30,20 @@ What changed
   through the whole of test mode, where the selects stay high, so a scan test still neither reads
   nor writes any memory (Telluride-MTSE specification, Port clocks; Telluride-MTSE interface,
   Memory pins).
+- Register gates. The registers of each gated port 0 in its wrapper (select, write enable, address,
+  write data, mask and read data) are clocked through a register gate that opens at a request, the
+  access after it and the read data's capture, and through the whole of test mode. The port gate
+  takes its clock from it. The address, write-data and mask registers therefore load at the request
+  and at the two edges after it, and the macro uses only what the request loaded. Those registers
+  were clocked in every cycle and changed their outputs at 1 to 3% of the edges
+  (runs/power-01.rst).
+- Squarer inputs. The eigenspectrum unit holds its squarers' inputs at zero outside the unload.
+  The unload data are the butterfly operands, so the squarers had followed every FFT pass.
 - Function. What is seen at the block's ports is unchanged, and the testbench is release 1.1.1's.
 - Power goal. The sign-off holds the power of the testbench's workload run on the routed netlist,
   at the typical corner and with the 4 mW allowance for each SRAM, to at most 72 mW (goal
-  power_mw). Release 1.1.1 drew 84.0 mW (estimate) on the same run.
+  power_mw). Release 2.0 draws 64.1 mW and release 1.1.1 drew 84.0 mW on the same run
+  (estimates, runs/power-03.rst).
 - Abstract and pin order. The outline, the pins, their order and the met5 straps are release
   1.1.1's, so the chip can take release 2.0 in place of release 1.1.1 without moving the block or
   changing the wires to it.
@@ -38,8 +51,10 @@ What changed
   from the new layout. The clock latency arcs and the mean clock arrival that the chip balances to
   change with the new tree (Telluride-MTSE integration notes, Clocks).
 - Clock tree. Each port gate stands where the clock buffer beside its macro clock pin stood, so the
-  gated macros' clocks lag their read-data registers more, and skew is the binding clock margin
-  (Telluride-MTSE physical design, Clock tree).
+  gated macros' clocks lag their read-data registers more. A copy of each register gate stands at
+  each clock tap that its wrapper's registers go to, so a gated macro's clock passes two gates,
+  and insertion delay at the slow corner is the binding clock margin (Telluride-MTSE physical
+  design, Clock tree).
 
 The power and the clock insertion delay and skew rest on the SRAMs' typical-only views and are
 estimates, as in earlier releases. The design review's rows P1 to P4 name the test or run that
@@ -55,24 +70,25 @@ rises to 0.72. Only the roots below the clock branches carry the double-spacing 
 first detailed route, nets that went far round a crowded place are routed again within a length
 bound, and the router's own repair of routed timing runs before the plain repair rounds, which
 count slew and load misses as the sign-off does. The clock balancing counts each memory clock
-pin behind its port gate, and the ECO stage evens out the routed tree's ends. None of these
-changes the function, the outline, the pins or the grid.
+pin behind its port gate, and the ECO stage evens out the routed tree's ends. The ECO stage also
+buffers halfway along each wire whose far load its repairs leave over the slew limit
+(runs/route-05.rst). None of these changes the function, the outline, the pins or the grid.
 
 Not done
 ~~~~~~~~
 
-- Idle loading of the wrappers' address, write-data and mask registers. Both forms tried were
-  left out: a clock gate of their own added a tree along every memory channel and the first
-  global route overflowed, and enables put a multiplexer before each register and buffered the
-  enable across the channel, with 194 pins over the slew limit after the first detailed route.
-  Those registers change their outputs in only 1 to 3% of their clocked edges (runs/power-01.rst),
-  so an enable saves nothing; a gate would have saved about 1.2 mW (estimate).
-- Enables on the datapath registers that idle in a phase. The power breakdown of release 1.1.1
-  shows u_power (2.2 mW) switching through every butterfly, and u_taper's and u_fft's registers
-  clocked outside their phases (0.4 and 1.7 mW of register power), but the gates alone reach the
-  goal, and a further RTL change would have needed a new routing closure of the channels.
-- The clock tree stage is reported in CI, not judged: on placement estimates its skew at the slow
-  corner reads 0.732 ns, which the ECO stage brings to 0.686 ns on the routed layout.
+- Finer gates inside the engine. The engine gate opens in 52.9% of the workload's cycles, and a
+  register behind it changes in all but 43 of those cycles, but only 21.3% of its clocked edges
+  change a register (`make gate-use`, runs/power-03.rst): the taper multiply's registers idle
+  through the FFT passes and the butterfly's through the load. Gates of their own would need new
+  branches of the clock tree, whose insertion delay at the slow corner is 0.030 ns under its
+  limit.
+- Gates for the FFT banks' registers. Each bank acts in 42.6% of the cycles on each port, so a
+  gate would save about half of the banks' 0.6 mW of register power (estimate), and none was
+  tried.
+- A gate for u_regs and u_output. Their registers change at under 1% of their edges and draw
+  2.1 mW with their logic (estimate), but they hold the register port's and the output's state on
+  the free clock, and a gate for them was not tried.
 
 Not signed off or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -80,11 +96,12 @@ Not signed off or not checked
 Nothing stands open in signoff/pending. What the release 1.0 notes below say of the estimates and
 of what the sign-off did not check holds for release 2.0, with these changes: seven mutants
 survive the testbench, four proved equivalent, one argued by a written bound and two, which change
-only SRAM power, caught by the SRAM port clock watch (tests/mutants/README.rst); the placed worst
-slack before repair, −1.213 ns, misses the aim of −0.65 ns, as release 1.1.1's
-did, while the routed layout meets timing; and the clock skew at the slow corner, 0.686 ns of the
-0.7 ns limit, and the insertion delay, 3.461 of 3.5 ns, leave thin margins, both estimates on the
-SRAMs' typical-only views.
+only SRAM power, killed by the watches of the workload simulation (tests/mutants/README.rst); the
+control-logic mutants are caught at 70%, exactly the bar; the insertion delay at the slow corner,
+3.470 of 3.5 ns, and the clock skew, 0.658 of 0.7 ns, leave thin margins, both estimates on the
+SRAMs' typical-only views; and the clock slew at the typical corner reads 149.99 ps against the
+150 ps limit. The placed worst slack before repair, −0.473 ns, now meets the aim of −0.65 ns, which
+release 1.1.1 and the first layout of release 2.0 missed.
 
 Release 1.1.1
 -------------

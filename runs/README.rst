@@ -409,8 +409,9 @@ area without the tap cells.
      - not run
      - not run
      - not a layout run
-   * - `release-2.0`_, release 2.0: make signoff in an unpacked source archive
-     - SIGNOFF PASS; own checks passed on rerun after the scan trace's fix
+   * - `release-2.0`_, release 2.0 as first recorded (commit 5a16072): make signoff in an unpacked
+       source archive
+     - SIGNOFF PASS and every own check
      - +0.225
      - 0
      - +0.053
@@ -457,6 +458,14 @@ area without the tap cells.
      - not run
      - not run
      - not a layout run
+   * - `release-2.0`_, release 2.0 (commit 7a72374): make signoff in an unpacked source archive
+     - SIGNOFF PASS and every own check
+     - +0.792
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 550,753
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
