@@ -4,9 +4,9 @@ release-2.0: make signoff in an unpacked source archive of commit 7a72374
 `git archive` of commit 7a72374 was unpacked into an empty folder with no .git, beside the
 project's shared folder as a checkout is, and its build/ was made a link to an empty folder under
 /var/cache. `make signoff` then ran with only PATH and PDK_ROOT set and an empty HOME, at the
-default 4 threads (8 for layout and for the sign-off's parallel checks), from 16:50 on
-26 December, and passed in 58.6 minutes (3,517 s). The sign-off passed with the release bars, and every own check
-passed. Release 2.0 is commit 7a72374.
+default 4 threads (8 for layout and for the sign-off's parallel checks), from 16:50 on 26 December,
+and passed in 58.6 minutes (3,517 s). The sign-off passed with the release bars, and every own
+check passed. Release 2.0 is commit 7a72374.
 
 The run before it, from an archive of commit 2f3ab4d in the same way, gave the same sign-off
 verdicts and figures and failed one own check, power-faults (7 of 8 cases). Its case for an
