@@ -14,7 +14,9 @@ unknown cell name renames the first rebuffer cell of the run, and this layout ha
 case renamed nothing and the breakdown failed on a spoiled netlist line instead of on the fault.
 Commit 7a72374 lets the case take the first repair buffer of any of the flow's repair names and
 fail plainly when there is none, and changes nothing else. CI (`bash .ci/run`) passed from a clean
-clone of commit 2f3ab4d in 18.6 minutes (1,115 s), while that run went on beside it.
+clone of commit 2f3ab4d in 18.6 minutes (1,115 s), while that run went on beside it, and from a
+clean clone of commit 80de199, which adds only documents to commit 7a72374, in 18.2 minutes
+(1,092 s).
 
 Both runs built the same layout, byte for byte the one that the `--record` run of
 runs/route-05.rst judged:
