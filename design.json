@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 13.02,
-      "target_ns": 13.02
+      "period_ns": 10.85,
+      "target_ns": 10.85
     },
     {
       "port": "cfg_clk",

@@ -1,7 +1,8 @@
 # Functional mode of mtse
 
 # Clocks
-create_clock -name clk -period 13.02 [get_ports clk]
+# 92.16 MHz, the release 3.0 speed grade (release 2.0 and earlier: 13.02 ns, 76.8 MHz)
+create_clock -name clk -period 10.85 [get_ports clk]
 set_clock_uncertainty -setup 0.4 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -81,14 +82,17 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Resets
 # rst_n and cfg_rst_n are asserted asynchronously and released through the reset synchronizers,
-# so their paths are bounded to one clk period rather than timed to either clock.
+# so their paths are bounded to 13 ns, the specification's bound on an asynchronous input, rather
+# than timed to either clock.
 set_max_delay 13.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The reset ports have no clock to hold against, and their release is resynchronized.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Crossings between clk and cfg_clk
 # clk and cfg_clk are asynchronous. Every path from clk to cfg_clk ends in a synchronizer or in
-# a held register loaded under a synchronized enable, so it is bounded to one clk period.
+# a held register loaded under a synchronized enable, whose data are taken at least two receiving
+# periods after the request (21.7 ns at clk, 40 ns at cfg_clk), so it is bounded to the
+# specification's 13 ns.
 set_max_delay 13.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Bound the paths from cfg_clk to clk the same way, for the same reason.
 set_max_delay 13.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -7,13 +7,13 @@ cells = 76000                      # a ceiling: twice the planned 38,000, since 
 ir_drop_pct = 3.0
 
 [timing]
-max_delay_ns = 13.0                # longest bound on a crossing or an asynchronous input: one clk period
+max_delay_ns = 13.0                # longest bound on a crossing or an asynchronous input; a crossing's data are taken two receiving periods (21.7 ns at clk) after its request
 
 # Clocks by mode
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 13.02                  # 76.8 MHz
+period_ns = 10.85                  # 92.16 MHz, the release 3.0 speed grade (release 2.0 and earlier: 13.02 ns, 76.8 MHz)
 uncertainty_ns = [0.05, 0.4]
 
 [[timing.clock]]
@@ -98,7 +98,8 @@ max = 30720
 figure = "die_area_um2"
 max = 3276836
 
-# Release 2.0: power of the sustained workload at the typical corner, the SRAM allowance above included
+# Power of the sustained workload at the typical corner and the signed-off period, the SRAM allowance above included.
+# Release 2.0: 72 mW at 76.8 MHz. Release 3.0: the same budget at 92.16 MHz, the 36 mW allowance held and the rest times 1.2
 [[goal]]
 figure = "power_mw"
-max = 72.0
+max = 79.0

@@ -29,7 +29,7 @@ case $mode in
       echo "butterfly_limit: no testbench at $binary (bash tests/bench/run.sh builds it)"
       exit 1
     fi
-    run=("$binary" "+verilator+seed+1" "+test=workload" "+seed=1" "+period_ns=13.02")
+    run=("$binary" "+verilator+seed+1" "+test=workload" "+seed=1" "+period_ns=10.85")
     echo "butterfly_limit: running the workload at the limit of 10"
     if ! timeout 600 "${run[@]}" > "$build/bench_limit10.log" 2>&1 || ! grep -q '^BENCH PASS' "$build/bench_limit10.log"; then
       echo "butterfly_limit: the workload fails at the limit of 10, see $build/bench_limit10.log"

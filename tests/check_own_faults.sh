@@ -50,7 +50,7 @@ if ! bash tests/bench/run.sh > "$out/bench_build.log" 2>&1; then
   failed=$((failed + 1))
 fi
 bench_case() {
-  build/bench/obj/bench +test=cases +cases=short +cases_dir="$out/cases" +seed=2 +period_ns=13.02 > "$out/bench_case.out" 2>&1
+  build/bench/obj/bench +test=cases +cases=short +cases_dir="$out/cases" +seed=2 +period_ns=10.85 > "$out/bench_case.out" 2>&1
   ! grep -q 'BENCH FAIL' "$out/bench_case.out" && [ "$(grep -v '^- ' "$out/bench_case.out" | tail -n 1)" = "BENCH PASS" ]
 }
 expect_failure bench_case bench_case

@@ -4,7 +4,7 @@
 
 module mtse_xcheck_tb;
 
-  localparam real CLK_PERIOD_NS = 13.02;
+  localparam real CLK_PERIOD_NS = 10.85;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real CFG_PHASE_NS = 3.3;
   localparam logic [31:0] IDENTITY = 32'h4D545345;
