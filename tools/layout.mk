@@ -74,6 +74,12 @@ $(LAYOUT_DIR)/place.odb: $(call content,flow/place.tcl $(LAYOUT_DIR)/scan_stitch
 $(LAYOUT_DIR)/reports/place_summary.txt: $(call content,flow/place_report.tcl flow/regions.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON))
 	$(call layout_stage,place_report,flow/place_report.tcl)
 
+# Setup paths of the placement before timing repair, grouped into classes (the speed grade's path list)
+$(LAYOUT_DIR)/reports/speed_classes.txt: $(call content,scripts/speed_paths.tcl scripts/speed_classes.py $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON))
+	$(call layout_stage,speed_paths,scripts/speed_paths.tcl)
+	python3 scripts/speed_classes.py $(LAYOUT_DIR)/reports/speed_paths.rpt > $@ || { rm -f $@; exit 1; }
+	@head -n 2 $@
+
 $(LAYOUT_DIR)/cts_trial.odb: $(call content,flow/cts_trial.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON))
 	$(call layout_stage,cts_trial,flow/cts_trial.tcl)
 
@@ -144,7 +150,7 @@ $(LAYOUT_DIR)/reports/clock_%.done: $(call content,scripts/clock_report.tcl $(LA
 	if [ $$status -ne 0 ]; then echo "clock report of $*: failed"; exit 1; fi
 	@touch $@
 
-.PHONY: floorplan spares global-place place place-report cts-trial check-floorplan check-floorplan-faults picture early \
+.PHONY: floorplan spares global-place place place-report speed-report cts-trial check-floorplan check-floorplan-faults picture early \
 	cts post-cts route final eco gds clock-cts clock-final
 cts: $(LAYOUT_DIR)/cts.odb
 post-cts: $(LAYOUT_DIR)/post_cts.odb
@@ -159,6 +165,7 @@ spares: $(LAYOUT_DIR)/spares.odb
 global-place: $(LAYOUT_DIR)/global_place.odb
 place: $(LAYOUT_DIR)/place.odb
 place-report: $(LAYOUT_DIR)/reports/place_summary.txt
+speed-report: $(LAYOUT_DIR)/reports/speed_classes.txt
 cts-trial: $(LAYOUT_DIR)/reports/clock_cts_trial.done
 
 check-floorplan: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.tcl
