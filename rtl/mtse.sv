@@ -544,7 +544,10 @@ module mtse #(
   );
 
   // Output FIFO and spectrum port
-  mtse_output u_output (
+  mtse_output #(
+    .POINTER_BITS (2),
+    .LATE_RESULTS (1)
+  ) u_output (
     .clk          (clk),
     .rst_n        (clk_rst_n),
     .result_valid (result_valid),

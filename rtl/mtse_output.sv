@@ -1,7 +1,8 @@
 // Spectrum output FIFO and port registers
 
 module mtse_output #(
-  parameter int POINTER_BITS = 2
+  parameter int POINTER_BITS = 2,
+  parameter int LATE_RESULTS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,8 +33,8 @@ module mtse_output #(
   assign take = ~spec_valid | spec_ready;
   assign pop  = take & (count != '0);
 
-  // Hold the weighting one entry before full, since the result of its last step can still arrive
-  assign hold  = (count >= (POINTER_BITS + 1)'(DEPTH - 1));
+  // Hold the weighting while the FIFO has room only for the results that still arrive after hold
+  assign hold  = (count >= (POINTER_BITS + 1)'(DEPTH - LATE_RESULTS));
   assign empty = (count == '0) & ~spec_valid;
 
   always_ff @(posedge clk) begin
@@ -62,14 +63,17 @@ module mtse_output #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spec_valid <= 1'b0;
-      spec_bin   <= 9'd0;
-      spec_value <= 32'd0;
     end else if (take) begin
       spec_valid <= (count != '0);
-      if (count != '0) begin
-        spec_bin   <= entry_bin[read_pointer];
-        spec_value <= entry_value[read_pointer];
-      end
+    end
+  end
+
+  // Load the port data without a reset, so that spec_ready, which arrives late in the cycle, only
+  // drives the registers' load enable. The data are defined whenever spec_valid is high.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      spec_bin   <= entry_bin[read_pointer];
+      spec_value <= entry_value[read_pointer];
     end
   end
 
