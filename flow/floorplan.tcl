@@ -106,8 +106,8 @@ if {[info exists frozen_core]} {
 }
 set utilization [expr {$scan_cell_area / ($core_width * $core_height - $macro_area)}]
 puts [format "core: %.2f x %.2f um, macros %.0f um2, utilization %.2f%%" $core_width $core_height $macro_area [expr {100 * $utilization}]]
-if {abs($utilization - $standard_cell_utilization) > $utilization_tolerance} {
-    error "utilization [format %.3f $utilization] misses $standard_cell_utilization"
+if {$utilization < $standard_cell_utilization - $utilization_tolerance || $utilization > $utilization_ceiling} {
+    error "utilization [format %.3f $utilization] lies outside [expr {$standard_cell_utilization - $utilization_tolerance}] to $utilization_ceiling"
 }
 
 # Make the die, rows and tracks

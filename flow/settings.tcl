@@ -34,6 +34,8 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 sky130_fd_sc_h
 # Floorplan
 set standard_cell_utilization 0.46
 set utilization_tolerance 0.01
+# The speed grade's pipeline registers may fill the frozen outline up to 48%
+set utilization_ceiling 0.48
 set aspect_ratio 1.6
 # Outline at RTL freeze (commit 6d53546): 411,543.5 um2 of cells with flops at scan area. The RTL
 # of commit 50e721d gives 413,128.7 um2, 46.12% of it.

@@ -59,9 +59,10 @@ set core [$floorplan getCoreArea]
 set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 if {$cell_area <= 0 || $free <= 0} { error "no cells or no free core area in $floorplan_def" }
 set utilization [expr {$cell_area / $free}]
-set text [format "utilization %.2f%% at the floorplan (%.0f um2 of cells over %.0f um2), target %.0f%%" \
-    [expr {100 * $utilization}] $cell_area $free [expr {100 * $standard_cell_utilization}]]
-if {abs($utilization - $standard_cell_utilization) > $utilization_tolerance} { fault $text } else { pass $text }
+set floor [expr {$standard_cell_utilization - $utilization_tolerance}]
+set text [format "utilization %.2f%% at the floorplan (%.0f um2 of cells over %.0f um2), band %.0f%% to %.0f%%" \
+    [expr {100 * $utilization}] $cell_area $free [expr {100 * $floor}] [expr {100 * $utilization_ceiling}]]
+if {$utilization < $floor || $utilization > $utilization_ceiling} { fault $text } else { pass $text }
 
 # Macros: column, flush edges, order, orientation and grid
 set core [$block getCoreArea]

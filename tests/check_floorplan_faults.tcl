@@ -95,6 +95,18 @@ if {![regsub {(\n\s*)clk rst_n(\s*\n)} $settings {\1rst_n clk\2} settings]} {
 }
 write_file $work/tree/flow/settings.tcl $settings
 
+# Lower the utilization ceiling below the layout's, in a second copy
+file delete -force $work/ceiling
+file mkdir $work/ceiling/scripts
+file copy flow $work/ceiling/flow
+file copy scripts/check_floorplan.tcl $work/ceiling/scripts/
+set settings [read_file $work/ceiling/flow/settings.tcl]
+if {![regsub {(\n)set utilization_ceiling [0-9.]+} $settings {\1set utilization_ceiling 0.40} settings]} {
+    puts "FAIL: no utilization_ceiling in the flow's settings"
+    exit 1
+}
+write_file $work/ceiling/flow/settings.tcl $settings
+
 # Turn an eigenspectrum memory's data pins away from its channel
 if {![regexp {(\n\s*- u_eigen_ram0[./]u_macro sky130_sram_\S+ \+ FIXED \( -?\d+ -?\d+ \) )(\w+)( ;)} $text whole head orient tail]} {
     puts "FAIL: no u_eigen_ram0 macro in $placed_def"
@@ -111,6 +123,9 @@ expect "register port and scan swapped at their border" $work/groups_swapped.def
     {FAIL: port test_mode stands west of cfg_ack, so scan does not follow register port}
 expect "flow's pin order unlike the specification's" $placed_def 1 \
     {FAIL: the flow's pin order differs from the specification's at position 34: rst_n, not clk} $work/tree/scripts/check_floorplan.tcl
+
+expect "utilization over the ceiling" $placed_def 1 {FAIL: utilization [0-9.]+% at the floorplan} \
+    $work/ceiling/scripts/check_floorplan.tcl
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
