@@ -466,6 +466,14 @@ area without the tap cells.
      - 0
      - 0
      - 550,753
+   * - `speed-01`_, release 2.0's RTL at 10.85 ns, before repair
+     - detailed placement
+     - −1.856
+     - −108.479
+     - not run
+     - not run
+     - not run
+     - 420,393 synthesized at scan area
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
@@ -503,3 +511,4 @@ area without the tap cells.
 .. _release-2.0: release-2.0.rst
 .. _route-05: route-05.rst
 .. _power-03: power-03.rst
+.. _speed-01: speed-01.rst
