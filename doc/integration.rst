@@ -110,7 +110,7 @@ which its 1% share must cover.
 Clocks
 ------
 
-clk runs at 76.8 MHz and cfg_clk at 50 MHz, asynchronous to each other, and in scan shift both
+clk runs at 92.16 MHz and cfg_clk at 50 MHz, asynchronous to each other, and in scan shift both
 pins carry one tester clock (see Scan). Balance your clk and cfg_clk to the block's mean clock
 arrival at its registers, at each corner. The port budgets count from that arrival, and the
 sign-off holds every port register of the block within 500 ps of it on clk and 600 ps on cfg_clk.
@@ -387,14 +387,15 @@ and cfg_clk pins carry your clocks clk and cfg_clk, so change the names to yours
     set_case_analysis 0 [get_pins u_mtse/scan_en]
 
     # Block scan outputs
-    # scan_out carries no data in functional operation, so it is bounded to one clk period
-    # and has no hold requirement.
+    # scan_out carries no data in functional operation, so it takes the block's 13 ns bound
+    # on static ports and has no hold requirement.
     set_max_delay 13.0 -ignore_clock_latency -through [get_pins {u_mtse/scan_out[*]}]
     set_false_path -hold -through [get_pins {u_mtse/scan_out[*]}]
 
     # Crossings between clk and cfg_clk
     # The clocks are asynchronous and the block's crossings end in synchronizers or held registers,
-    # so paths between them are bounded to one clk period with no hold check.
+    # taken at least two receiving periods after their requests, so paths between them are
+    # bounded to 13 ns with no hold check.
     set_max_delay 13.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
     set_max_delay 13.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

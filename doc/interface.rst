@@ -28,7 +28,7 @@ Every pin is on the north edge, in the order of this table from west to east.
    * - clk
      - in
      -
-     - main clock, 76.8 MHz
+     - main clock, 92.16 MHz (76.8 MHz up to release 2.0)
    * - rst_n
      - in
      - async

@@ -2,10 +2,11 @@ Telluride-MTSE specification
 ============================
 
 Telluride-MTSE is a gap-free multitaper spectrum estimator. It takes complex baseband samples at
-1.28 MS/s, cuts them into 512-sample frames that overlap by half, multiplies each frame by four
+1.536 MS/s, cuts them into 512-sample frames that overlap by half, multiplies each frame by four
 Slepian tapers, transforms each product with one in-place radix-2 FFT engine, and combines the
 four eigenspectra of every bin with adaptive weights. You get one 512-bin spectrum for every 256
-input samples, that is every 15,360 cycles of the 76.8 MHz clock.
+input samples, that is every 15,360 cycles of the 92.16 MHz clock. Releases 2.0 and earlier run at 76.8 MHz
+(1.28 MS/s) with the same cycle counts.
 
 The block is one flat level, `mtse`, built in sky130_fd_sc_hd with nine SRAM macros. What is seen
 at its ports and registers is specified in the interface description (Telluride-MTSE interface).
@@ -407,7 +408,7 @@ Clocks, resets and modes
    * - clk
      - clk
      - func
-     - 13.02 ns (76.8 MHz)
+     - 10.85 ns (92.16 MHz)
      - 0.4 ns
      - 0.05 ns
    * - cfg_clk
