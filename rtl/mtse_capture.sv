@@ -46,31 +46,48 @@ module mtse_capture (
   logic [9:0]  write_index;
   logic        write_last;
 
-  logic [15:0] magnitude_i;
-  logic [15:0] magnitude_q;
+  logic signed [7:0]  i_high;
+  logic [7:0]         i_low;
+  logic signed [7:0]  q_high;
+  logic [7:0]         q_low;
 
-  logic        square_valid;
-  logic        square_first;
-  logic        square_last;
-  logic [1:0]  square_half;
-  logic [15:0] i_high_high;
-  logic [15:0] i_high_low;
-  logic [15:0] i_low_low;
-  logic [15:0] q_high_high;
-  logic [15:0] q_high_low;
-  logic [15:0] q_low_low;
+  logic               square_valid;
+  logic               square_first;
+  logic               square_last;
+  logic [1:0]         square_half;
+  logic [14:0]        i_high_square;
+  logic [15:0]        i_low_square;
+  logic signed [15:0] i_cross;
+  logic [14:0]        q_high_square;
+  logic [15:0]        q_low_square;
+  logic signed [15:0] q_cross;
 
-  logic        power_valid;
-  logic        power_first;
-  logic        power_last;
-  logic [1:0]  power_half;
-  logic [31:0] power;
+  logic               power_valid;
+  logic               power_first;
+  logic               power_last;
+  logic [1:0]         power_half;
+  logic [17:0]        low_part [4];
+  logic [17:0]        high_part [4];
+  logic [17:0]        low_first_sum;
+  logic [17:0]        low_first_carry;
+  logic [17:0]        low_row_sum;
+  logic [17:0]        low_row_carry;
+  logic [17:0]        low_total;
+  logic [17:0]        high_first_sum;
+  logic [17:0]        high_first_carry;
+  logic [17:0]        high_row_sum;
+  logic [17:0]        high_row_carry;
+  logic [16:0]        high_total;
+  logic [17:0]        power_low;
+  logic signed [16:0] power_high;
 
   logic [39:0] accumulator;
-  logic [39:0] previous_sum;
+  logic [40:0] frame_accumulator;
   logic        have_previous;
   logic [39:0] half_sum;
   logic [39:0] accumulator_base;
+  logic [40:0] frame_sum;
+  logic [40:0] frame_base_sum;
 
   logic        total_valid;
   logic [40:0] total;
@@ -80,6 +97,33 @@ module mtse_capture (
   logic [15:0] sigma_next;
 
   logic [2:0]  read_select;
+
+  // Sum and carry rows of three words
+  function automatic logic [17:0] row_sum(input logic [17:0] first, input logic [17:0] second,
+                                          input logic [17:0] third);
+    row_sum = first ^ second ^ third;
+  endfunction
+
+  function automatic logic [17:0] row_carry(input logic [17:0] first, input logic [17:0] second,
+                                            input logic [17:0] third);
+    row_carry = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  // Sum of two words through a Kogge-Stone carry network
+  function automatic logic [17:0] prefix_sum(input logic [17:0] left, input logic [17:0] right);
+    logic [17:0] group_generate;
+    logic [17:0] group_propagate;
+    group_generate  = left & right;
+    group_propagate = left ^ right;
+    for (int distance = 1; distance < 18; distance = 2 * distance) begin
+      for (int position = 17; position >= distance; position--) begin
+        group_generate[position]  = group_generate[position]
+                                  | (group_propagate[position] & group_generate[position - distance]);
+        group_propagate[position] = group_propagate[position] & group_propagate[position - distance];
+      end
+    end
+    prefix_sum = left ^ right ^ {group_generate[16:0], 1'b0};
+  endfunction
 
   // Register the sample port, from the cycle of run_start on. The unit clock runs during reset,
   // so that the gated registers also see clock edges there.
@@ -161,9 +205,12 @@ module mtse_capture (
 
   assign rd_data = read_select[2] ? ram1_p0_rdata : ram0_p0_rdata;
 
-  // Square I and Q as three 8-bit products of the magnitude each
-  assign magnitude_i = port_sample[15] ? (16'd0 - port_sample[15:0]) : port_sample[15:0];
-  assign magnitude_q = port_sample[31] ? (16'd0 - port_sample[31:16]) : port_sample[31:16];
+  // Square I and Q from their bytes. A part x = 256 h + l, with h signed and l unsigned, has
+  // x^2 = 2^16 h^2 + l^2 + 2^9 h l, so no magnitude is needed.
+  assign i_high = port_sample[15:8];
+  assign i_low  = port_sample[7:0];
+  assign q_high = port_sample[31:24];
+  assign q_low  = port_sample[23:16];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,18 +226,41 @@ module mtse_capture (
     end
   end
 
+  // The stage registers have no enable: the unit clock opens only around a sample, and an enable
+  // flop's setup would cost the power sum 0.4 ns.
   always_ff @(posedge gated_clk) begin
-    if (port_valid) begin
-      i_high_high <= magnitude_i[15:8] * magnitude_i[15:8];
-      i_high_low  <= magnitude_i[15:8] * magnitude_i[7:0];
-      i_low_low   <= magnitude_i[7:0] * magnitude_i[7:0];
-      q_high_high <= magnitude_q[15:8] * magnitude_q[15:8];
-      q_high_low  <= magnitude_q[15:8] * magnitude_q[7:0];
-      q_low_low   <= magnitude_q[7:0] * magnitude_q[7:0];
-    end
+    i_high_square <= i_high * i_high;
+    i_low_square  <= i_low * i_low;
+    i_cross       <= i_high * $signed({1'b0, i_low});
+    q_high_square <= q_high * q_high;
+    q_low_square  <= q_low * q_low;
+    q_cross       <= q_high * $signed({1'b0, q_low});
   end
 
-  // Add the partial products into I^2 + Q^2
+  // Sum the low and high 16 bits of the parts of I^2 + Q^2 apart. The low half's carry (0 to 3) and
+  // the high half, which can be as low as -3, meet again in the accumulator.
+  assign low_part[0]  = {2'd0, i_low_square};
+  assign low_part[1]  = {2'd0, q_low_square};
+  assign low_part[2]  = {2'd0, i_cross[6:0], 9'd0};
+  assign low_part[3]  = {2'd0, q_cross[6:0], 9'd0};
+  assign high_part[0] = {3'd0, i_high_square};
+  assign high_part[1] = {3'd0, q_high_square};
+  assign high_part[2] = {{9{i_cross[15]}}, i_cross[15:7]};
+  assign high_part[3] = {{9{q_cross[15]}}, q_cross[15:7]};
+
+  // Add the parts as rows and a carry network of their own. Synthesis builds the plain sums as
+  // ripple adders, which its estimate takes as fast enough and placement finds 3.8 ns short.
+  assign low_first_sum    = row_sum(low_part[0], low_part[1], low_part[2]);
+  assign low_first_carry  = row_carry(low_part[0], low_part[1], low_part[2]);
+  assign low_row_sum      = row_sum(low_first_sum, low_first_carry, low_part[3]);
+  assign low_row_carry    = row_carry(low_first_sum, low_first_carry, low_part[3]);
+  assign low_total        = prefix_sum(low_row_sum, low_row_carry);
+  assign high_first_sum   = row_sum(high_part[0], high_part[1], high_part[2]);
+  assign high_first_carry = row_carry(high_part[0], high_part[1], high_part[2]);
+  assign high_row_sum     = row_sum(high_first_sum, high_first_carry, high_part[3]);
+  assign high_row_carry   = row_carry(high_first_sum, high_first_carry, high_part[3]);
+  assign high_total       = 17'(prefix_sum(high_row_sum, high_row_carry));
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       power_valid <= 1'b0;
@@ -206,15 +276,15 @@ module mtse_capture (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (square_valid) begin
-      power <= {i_high_high, 16'd0} + {7'd0, i_high_low, 9'd0} + {16'd0, i_low_low}
-             + {q_high_high, 16'd0} + {7'd0, q_high_low, 9'd0} + {16'd0, q_low_low};
-    end
+    power_low  <= low_total;
+    power_high <= high_total;
   end
 
-  // Accumulate each 256-sample half and clear the sums at a run start
+  // Accumulate each 256-sample half, and the frame so far, and clear the sums at a run start
   assign accumulator_base = power_first ? 40'd0 : accumulator;
-  assign half_sum         = accumulator_base + {8'd0, power};
+  assign half_sum         = accumulator_base + {{7{power_high[16]}}, power_high, 16'd0} + {22'd0, power_low};
+  assign frame_base_sum   = power_first ? 41'd0 : frame_accumulator;
+  assign frame_sum        = frame_base_sum + {{8{power_high[16]}}, power_high, 16'd0} + {23'd0, power_low};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,12 +308,17 @@ module mtse_capture (
     end
   end
 
-  // Keep the finished half and the frame total without reset
+  // Keep the frame sum and the frame total without reset. At the end of a half the frame sum
+  // restarts from that half, so that it holds the previous half and the current one.
   always_ff @(posedge gated_clk) begin
     if (power_valid & power_last) begin
-      previous_sum <= half_sum;
-      total        <= {1'b0, previous_sum} + {1'b0, half_sum};
-      total_base   <= (power_half == 2'd0) ? 2'd2 : (power_half - 2'd1);
+      frame_accumulator <= {1'b0, half_sum};
+      total             <= frame_sum;
+      total_base        <= (power_half == 2'd0) ? 2'd2 : (power_half - 2'd1);
+    end else if (power_valid) begin
+      frame_accumulator <= frame_sum;
+    end else if (power_first) begin
+      frame_accumulator <= 41'd0;
     end
   end
 
