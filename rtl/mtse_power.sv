@@ -26,10 +26,9 @@ module mtse_power (
   logic [1:0]  taper_select;
   logic        buffer_select;
   logic [7:0]  exponent_offset;
-  logic [2:0]  valid_delay;
+  logic [3:0]  valid_delay;
   logic [7:0]  write_count;
-  logic [7:0]  even_word [3];
-  logic [7:0]  odd_word [3];
+  logic [7:0]  pair_word [4];
   logic [15:0] even_value;
   logic [15:0] odd_value;
   logic [3:0]  write_mask;
@@ -72,26 +71,24 @@ module mtse_power (
     .value           (odd_value)
   );
 
-  // Carry the word addresses beside the three conversion stages
+  // Carry the pair's word address beside the four conversion stages
   always_ff @(posedge clk) begin
-    even_word[0] <= unload_bin0[8:1];
-    odd_word[0]  <= unload_bin1[8:1];
-    for (int stage = 1; stage < 3; stage++) begin
-      even_word[stage] <= even_word[stage - 1];
-      odd_word[stage]  <= odd_word[stage - 1];
+    pair_word[0] <= unload_bin0[8:1];
+    for (int stage = 1; stage < 4; stage++) begin
+      pair_word[stage] <= pair_word[stage - 1];
     end
   end
 
   // Count the writes and signal the last one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_delay <= 3'd0;
+      valid_delay <= 4'd0;
       write_count <= 8'd0;
       done        <= 1'b0;
     end else begin
-      valid_delay <= {valid_delay[1:0], unload_valid};
-      done        <= valid_delay[2] && (write_count == 8'd255);
-      if (valid_delay[2]) begin
+      valid_delay <= {valid_delay[2:0], unload_valid};
+      done        <= valid_delay[3] && (write_count == 8'd255);
+      if (valid_delay[3]) begin
         write_count <= write_count + 8'd1;
       end
     end
@@ -102,14 +99,14 @@ module mtse_power (
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      if (valid_delay[2] && pair == int'(buffer_select)) begin
+      if (valid_delay[3] && pair == int'(buffer_select)) begin
         eigen_enable[2 * pair]     = 1'b1;
         eigen_mask[2 * pair]       = write_mask;
-        eigen_addr[2 * pair]       = {even_word[2], taper_select[1]};
+        eigen_addr[2 * pair]       = {pair_word[3], taper_select[1]};
         eigen_wdata[2 * pair]      = {even_value, even_value};
         eigen_enable[2 * pair + 1] = 1'b1;
         eigen_mask[2 * pair + 1]   = write_mask;
-        eigen_addr[2 * pair + 1]   = {odd_word[2], taper_select[1]};
+        eigen_addr[2 * pair + 1]   = {pair_word[3], taper_select[1]};
         eigen_wdata[2 * pair + 1]  = {odd_value, odd_value};
       end else begin
         eigen_enable[2 * pair]     = 1'b0;
