@@ -125,6 +125,12 @@ module mtse_capture (
     prefix_sum = left ^ right ^ {group_generate[16:0], 1'b0};
   endfunction
 
+  // I^2 + Q^2 of a port word, for the checks below
+  function automatic logic [31:0] sample_power(input logic [31:0] sample);
+    sample_power = 32'($signed(sample[15:0]) * $signed(sample[15:0]))
+                 + 32'($signed(sample[31:16]) * $signed(sample[31:16]));
+  endfunction
+
   // Register the sample port, from the cycle of run_start on. The unit clock runs during reset,
   // so that the gated registers also see clock edges there.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -353,5 +359,21 @@ module mtse_capture (
       end
     end
   end
+
+  // Each stage holds what the stage before it held one cycle earlier, so the unit clock must open
+  // for every stage that has work
+  capture_stages_in_step: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    {square_valid, square_first, square_last, square_half, power_valid, power_first, power_last, power_half}
+      == $past({port_valid, port_first, write_last, write_index[9:8],
+                square_valid, square_first, square_last, square_half})
+  );
+
+  // The two halves of a valid power stage add up to I^2 + Q^2 of the sample that entered with it
+  capture_power_in_step: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    power_valid |-> ({{7{power_high[16]}}, power_high, 16'd0} + {22'd0, power_low})
+                    == {8'd0, sample_power($past(port_sample, 2))}
+  );
 
 endmodule

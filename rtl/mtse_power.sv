@@ -121,4 +121,15 @@ module mtse_power (
     end
   end
 
+  // Each write follows its bin pair by four cycles, at that pair's word, once four cycles have
+  // passed since reset
+  power_writes_in_step: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ($past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4))
+      |-> ((|eigen_enable) == $past(unload_valid, 4))
+          && (!(|eigen_enable)
+              || ((eigen_addr[0] | eigen_addr[2]) == {$past(unload_bin0[8:1], 4), taper_select[1]}
+                  && (eigen_addr[1] | eigen_addr[3]) == {$past(unload_bin1[8:1], 4), taper_select[1]}))
+  );
+
 endmodule

@@ -17,10 +17,15 @@ fail() {
   failed=$((failed + 1))
 }
 
-# Lint the units with every warning on
+# Lint the units with every warning on. The capture's assertions sample its asynchronous reset at
+# the clock, which the linter reports as a reset used both ways.
 for unit in mtse_capture mtse_sequencer mtse_regs; do
   echo "lint $unit"
-  if verilator --lint-only -Wall --top-module "$unit" "rtl/$unit.sv" rtl/mtse_sync.sv \
+  waivers=()
+  if [ "$unit" = mtse_capture ]; then
+    waivers=(-Wno-SYNCASYNCNET)
+  fi
+  if verilator --lint-only -Wall "${waivers[@]}" --top-module "$unit" "rtl/$unit.sv" rtl/mtse_sync.sv \
        tests/unit/cells/*.v > "$build/$unit.lint.log" 2>&1; then
     passed=$((passed + 1))
   else
