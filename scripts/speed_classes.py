@@ -92,7 +92,8 @@ def main():
         if not paths[name]:
             sys.exit(f"speed_classes: section {name} holds no path")
     failing = paths["failing"]
-    if any(p["slack"] >= 0 for p in failing):
+    # A path that misses by less than the printed digits shows as 0.000 (VIOLATED)
+    if any(p["slack"] > 0 for p in failing):
         sys.exit("speed_classes: a path of the failing section does not fail")
     print(header)
     print(f"failing endpoints: {len(failing)}")
