@@ -5,12 +5,10 @@ module mtse_lane (
   input  logic [4:0]  slot,
   input  logic [4:0]  slot_next,
   input  logic        new_bin,
-  input  logic [15:0] lambda_scale_mantissa,
-  input  logic [9:0]  lambda_scale_exponent,
+  input  logic [15:0] lambda_mantissa,
+  input  logic [9:0]  lambda_exponent,
   input  logic [15:0] noise_mantissa,
   input  logic [9:0]  noise_exponent,
-  input  logic [15:0] lambda_weight_mantissa,
-  input  logic [9:0]  lambda_weight_exponent,
   input  logic [31:0] eigen_data,
   input  logic        load_lower,
   input  logic        load_upper,
@@ -20,30 +18,28 @@ module mtse_lane (
 );
 
   logic        issue_first_q;
-  logic        issue_new_q;
+  logic [1:0]  issue_estimate_q;
   logic        history_shift_q;
   logic        start_sum_q;
   logic        start_halve_q;
   logic        start_keep_q;
   logic [2:0]  divide_weights_q;
-  logic        ratio_sum_q;
-  logic        ratio_delayed_q;
-  logic [3:1]  eigen_slot_q;
+  logic [1:0]  ratio_sum_q;
+  logic [2:0]  eigen_slot_q;
   logic [15:0] eigen_operand_mantissa;
   logic [9:0]  eigen_operand_exponent;
   logic        weight_first_a_q;
-  logic        weight_first_b_q;
-  logic        weight_last_b_q;
+  logic        weight_late_b_q;
+  logic        weight_keep_q;
   logic        term_first_a_q;
-  logic        term_first_b_q;
-  logic        term_last_b_q;
+  logic        term_late_b_q;
   logic        term_keep_q;
   logic [15:0] lambda_scale_mantissa_q;
   logic [9:0]  lambda_scale_exponent_q;
-  logic [15:0] noise_mantissa_q;
-  logic [9:0]  noise_exponent_q;
   logic [15:0] lambda_weight_mantissa_q;
   logic [9:0]  lambda_weight_exponent_q;
+  logic [15:0] noise_mantissa_q;
+  logic [9:0]  noise_exponent_q;
 
   logic [31:0] lower_word;
   logic [31:0] upper_word;
@@ -86,8 +82,6 @@ module mtse_lane (
   logic [9:0]  weight_exponent;
   logic [15:0] weight_delayed_mantissa;
   logic [9:0]  weight_delayed_exponent;
-  logic [15:0] weight_twice_delayed_mantissa;
-  logic [9:0]  weight_twice_delayed_exponent;
 
   logic [15:0] eigen_power;
   logic [15:0] eigen_mantissa;
@@ -120,31 +114,30 @@ module mtse_lane (
   // Copy the shared slot and constants into the lane, so the lane runs one cycle behind the
   // shared logic and no path leaves the shared registers for the arithmetic. The slot is copied
   // once for each group of multiplexers, so that no copy drives more than about 30 loads, and
-  // slot_next gives the lane's slot one cycle ahead.
+  // slot_next gives the lane's slot one cycle ahead. The scaling and the weight take lambda of
+  // the same taper in each slot, from copies of their own.
   always_ff @(posedge clk) begin
-    issue_first_q            <= slot[0];
-    issue_new_q              <= new_bin;
-    history_shift_q          <= slot[0];
-    start_sum_q              <= slot[1];
-    start_halve_q            <= slot[1];
-    start_keep_q             <= slot[3];
-    divide_weights_q         <= {3{slot[3]}};
-    ratio_sum_q              <= slot[3];
-    ratio_delayed_q          <= slot[4] | slot[0];
-    eigen_slot_q             <= slot_next[3:1];
-    weight_first_a_q         <= slot[1];
-    weight_first_b_q         <= slot[1];
-    weight_last_b_q          <= slot[0];
-    term_first_a_q           <= slot[3];
-    term_first_b_q           <= slot[3];
-    term_last_b_q            <= slot[2];
-    term_keep_q              <= slot[4];
-    lambda_scale_mantissa_q  <= lambda_scale_mantissa;
-    lambda_scale_exponent_q  <= lambda_scale_exponent;
-    noise_mantissa_q         <= noise_mantissa;
-    noise_exponent_q         <= noise_exponent;
-    lambda_weight_mantissa_q <= lambda_weight_mantissa;
-    lambda_weight_exponent_q <= lambda_weight_exponent;
+    issue_first_q     <= slot[0];
+    issue_estimate_q  <= {2{slot[0] & ~new_bin}};
+    history_shift_q   <= slot[0];
+    start_sum_q       <= slot[4];
+    start_halve_q     <= slot[4];
+    start_keep_q      <= slot[1];
+    divide_weights_q  <= {3{slot[1]}};
+    ratio_sum_q       <= {2{slot[3]}};
+    eigen_slot_q      <= {slot_next[4], slot_next[2:1]};
+    weight_first_a_q  <= slot[3];
+    weight_late_b_q   <= slot[2];
+    weight_keep_q     <= slot[4];
+    term_first_a_q    <= slot[2];
+    term_late_b_q     <= slot[1];
+    term_keep_q       <= slot[3];
+    lambda_scale_mantissa_q  <= lambda_mantissa;
+    lambda_scale_exponent_q  <= lambda_exponent;
+    lambda_weight_mantissa_q <= lambda_mantissa;
+    lambda_weight_exponent_q <= lambda_exponent;
+    noise_mantissa_q  <= noise_mantissa;
+    noise_exponent_q  <= noise_exponent;
   end
 
   // Land the eigenspectrum words straight from the shared read register, one cycle earlier than
@@ -162,21 +155,23 @@ module mtse_lane (
     end
   end
 
-  // Issue the weights of tapers 0 to 3 of one bin in slots 0 to 3 of a frame. The reciprocal
-  // takes the weight sum of the bin issued four frames earlier in the free slot, so the new
-  // estimate of a bin arrives in the very cycle in which the bin is issued again, six frames on.
-  // A new bin starts from half the sum of its first two eigenspectra.
+  // Issue the weights of tapers 0 to 3 of one bin in slots 0, 1, 3 and 4 of a frame. The
+  // reciprocal takes the weight sum of the bin issued five frames earlier in the free slot 1, so
+  // the new estimate of a bin arrives in the very cycle in which the bin is issued again, seven
+  // frames on. A new bin starts from half the sum of its first two eigenspectra.
   always_comb begin
-    if (issue_first_q) begin
-      if (issue_new_q) begin
-        issue_mantissa = start_estimate_mantissa;
-        issue_exponent = start_estimate_exponent;
-      end else begin
-        issue_mantissa = estimate_mantissa;
-        issue_exponent = estimate_exponent;
-      end
+    if (issue_estimate_q[0]) begin
+      issue_mantissa = estimate_mantissa;
+    end else if (issue_first_q) begin
+      issue_mantissa = start_estimate_mantissa;
     end else begin
       issue_mantissa = frame_estimate_mantissa;
+    end
+    if (issue_estimate_q[1]) begin
+      issue_exponent = estimate_exponent;
+    end else if (issue_first_q) begin
+      issue_exponent = start_estimate_exponent;
+    end else begin
       issue_exponent = frame_estimate_exponent;
     end
   end
@@ -193,18 +188,19 @@ module mtse_lane (
     end
   end
 
-  // Scale the estimate by lambda
+  // Scale the estimate by lambda. The estimate is the multiplicand, because it arrives late from
+  // the ratio and the multiplier operand is recoded before its rows are formed.
   mtse_wf_mul u_scale (
     .clk              (clk),
-    .a_mantissa       (lambda_scale_mantissa_q),
-    .a_exponent       (lambda_scale_exponent_q),
-    .b_mantissa       (issue_mantissa),
-    .b_exponent       (issue_exponent),
+    .a_mantissa       (issue_mantissa),
+    .a_exponent       (issue_exponent),
+    .b_mantissa       (lambda_scale_mantissa_q),
+    .b_exponent       (lambda_scale_exponent_q),
     .product_mantissa (scaled_mantissa),
     .product_exponent (scaled_exponent)
   );
 
-  // Add the noise term, or in slot 1 the first two eigenspectra of the next bin
+  // Add the noise term, or in slot 4 the first two eigenspectra of a bin two frames ahead
   mtse_wf_from_power u_start_low (
     .power    (start_word[15:0]),
     .mantissa (start_low_mantissa),
@@ -231,7 +227,7 @@ module mtse_lane (
     end
   end
 
-  // Halve the slot 1 sum inside the adder
+  // Halve the slot 4 sum inside the adder
   mtse_wf_add u_denominator (
     .clk          (clk),
     .a_mantissa   (addend_a_mantissa),
@@ -251,7 +247,7 @@ module mtse_lane (
     end
   end
 
-  // Invert the denominator, or in slot 3 the weight sum. Each mantissa byte and the exponent have
+  // Invert the denominator, or in slot 1 the weight sum. Each mantissa byte and the exponent have
   // a select of their own, because the first division steps follow in the same cycle.
   always_comb begin
     if (divide_weights_q[0]) begin
@@ -279,16 +275,16 @@ module mtse_lane (
     .reciprocal_exponent (reciprocal_exponent)
   );
 
-  // Multiply by the estimate, or in slot 3 by the weighted sum
+  // Multiply by the estimate of two frames back, or in slot 3 by the weighted sum
   always_comb begin
-    if (ratio_sum_q) begin
+    if (ratio_sum_q[0]) begin
       numerator_mantissa = term_sum_hold_mantissa;
-      numerator_exponent = term_sum_hold_exponent;
-    end else if (ratio_delayed_q) begin
-      numerator_mantissa = delayed_estimate_mantissa;
-      numerator_exponent = delayed_estimate_exponent;
     end else begin
       numerator_mantissa = twice_delayed_estimate_mantissa;
+    end
+    if (ratio_sum_q[1]) begin
+      numerator_exponent = term_sum_hold_exponent;
+    end else begin
       numerator_exponent = twice_delayed_estimate_exponent;
     end
   end
@@ -316,23 +312,25 @@ module mtse_lane (
     .product_exponent (square_exponent)
   );
 
+  // The square is the multiplicand, so that lambda alone is recoded
   mtse_wf_mul u_weight (
     .clk              (clk),
-    .a_mantissa       (lambda_weight_mantissa_q),
-    .a_exponent       (lambda_weight_exponent_q),
-    .b_mantissa       (square_mantissa),
-    .b_exponent       (square_exponent),
+    .a_mantissa       (square_mantissa),
+    .a_exponent       (square_exponent),
+    .b_mantissa       (lambda_weight_mantissa_q),
+    .b_exponent       (lambda_weight_exponent_q),
     .product_mantissa (weight_mantissa),
     .product_exponent (weight_exponent)
   );
 
-  // Weight the eigenspectrum value of taper k in slot k, chosen and converted in the slot before
+  // Weight the eigenspectrum value of taper k one cycle after its weight, chosen and converted in
+  // the cycle before: taper 0 in slot 3, taper 1 in slot 4, taper 2 in slot 1 and taper 3 in slot 2
   always_comb begin
-    if (eigen_slot_q[1]) begin
+    if (eigen_slot_q[2]) begin
       eigen_power = lower_word[31:16];
-    end else if (eigen_slot_q[2]) begin
+    end else if (eigen_slot_q[0]) begin
       eigen_power = upper_word[15:0];
-    end else if (eigen_slot_q[3]) begin
+    end else if (eigen_slot_q[1]) begin
       eigen_power = upper_word[31:16];
     end else begin
       eigen_power = lower_word[15:0];
@@ -352,8 +350,8 @@ module mtse_lane (
 
   mtse_wf_mul u_term (
     .clk              (clk),
-    .a_mantissa       (weight_mantissa),
-    .a_exponent       (weight_exponent),
+    .a_mantissa       (weight_delayed_mantissa),
+    .a_exponent       (weight_delayed_exponent),
     .b_mantissa       (eigen_operand_mantissa),
     .b_exponent       (eigen_operand_exponent),
     .product_mantissa (term_mantissa),
@@ -362,17 +360,15 @@ module mtse_lane (
 
   // Delay the weights and terms for the sums
   always_ff @(posedge clk) begin
-    weight_delayed_mantissa       <= weight_mantissa;
-    weight_delayed_exponent       <= weight_exponent;
-    weight_twice_delayed_mantissa <= weight_delayed_mantissa;
-    weight_twice_delayed_exponent <= weight_delayed_exponent;
-    term_delayed_mantissa         <= term_mantissa;
-    term_delayed_exponent         <= term_exponent;
-    term_twice_delayed_mantissa   <= term_delayed_mantissa;
-    term_twice_delayed_exponent   <= term_delayed_exponent;
+    weight_delayed_mantissa     <= weight_mantissa;
+    weight_delayed_exponent     <= weight_exponent;
+    term_delayed_mantissa       <= term_mantissa;
+    term_delayed_exponent       <= term_exponent;
+    term_twice_delayed_mantissa <= term_delayed_mantissa;
+    term_twice_delayed_exponent <= term_delayed_exponent;
   end
 
-  // Sum the four weights in taper order: w0 + w1 in slot 1, then w2 in slot 3, then w3 in slot 0
+  // Sum the four weights in taper order: w0 + w1 in slot 3, then w2 in slot 0, then w3 in slot 2
   always_comb begin
     if (weight_first_a_q) begin
       weight_addend_a_mantissa = weight_delayed_mantissa;
@@ -381,15 +377,12 @@ module mtse_lane (
       weight_addend_a_mantissa = weight_sum_mantissa;
       weight_addend_a_exponent = weight_sum_exponent;
     end
-    if (weight_first_b_q) begin
-      weight_addend_b_mantissa = weight_mantissa;
-      weight_addend_b_exponent = weight_exponent;
-    end else if (weight_last_b_q) begin
-      weight_addend_b_mantissa = weight_twice_delayed_mantissa;
-      weight_addend_b_exponent = weight_twice_delayed_exponent;
-    end else begin
+    if (weight_late_b_q) begin
       weight_addend_b_mantissa = weight_delayed_mantissa;
       weight_addend_b_exponent = weight_delayed_exponent;
+    end else begin
+      weight_addend_b_mantissa = weight_mantissa;
+      weight_addend_b_exponent = weight_exponent;
     end
   end
 
@@ -404,24 +397,26 @@ module mtse_lane (
     .sum_exponent (weight_sum_exponent)
   );
 
+  // Keep the weight sum from slot 4 until the reciprocal takes it in slot 1
   always_ff @(posedge clk) begin
-    weight_sum_hold_mantissa <= weight_sum_mantissa;
-    weight_sum_hold_exponent <= weight_sum_exponent;
+    if (weight_keep_q) begin
+      weight_sum_hold_mantissa <= weight_sum_mantissa;
+      weight_sum_hold_exponent <= weight_sum_exponent;
+    end
   end
 
-  // Sum the four weighted terms: t0 + t1 in slot 3, then t2 in slot 0, then t3 in slot 2
+  // Sum the four weighted terms: t0 + t1 in slot 2, then t2 in slot 4, then t3 in slot 1. The
+  // terms are formed from the delayed weights and summed late, so that the sum is kept in slot 3
+  // and still held five cycles on, when the reciprocal of the weight sum arrives.
   always_comb begin
     if (term_first_a_q) begin
-      term_addend_a_mantissa = term_delayed_mantissa;
-      term_addend_a_exponent = term_delayed_exponent;
+      term_addend_a_mantissa = term_twice_delayed_mantissa;
+      term_addend_a_exponent = term_twice_delayed_exponent;
     end else begin
       term_addend_a_mantissa = term_sum_mantissa;
       term_addend_a_exponent = term_sum_exponent;
     end
-    if (term_first_b_q) begin
-      term_addend_b_mantissa = term_mantissa;
-      term_addend_b_exponent = term_exponent;
-    end else if (term_last_b_q) begin
+    if (term_late_b_q) begin
       term_addend_b_mantissa = term_twice_delayed_mantissa;
       term_addend_b_exponent = term_twice_delayed_exponent;
     end else begin

@@ -9,9 +9,11 @@ module mtse_leak_decode (
   output logic [9:0]  mu_exponent
 );
 
-  logic [7:0]  biased;
+  logic [7:0]  biased_q;
+  logic [14:0] fraction_q;
+
   logic [15:0] mantissa;
-  logic [7:0]  shift;
+  logic [6:0]  shift;
   logic [32:0] scaled;
   logic        leak_zero;
   logic        leak_one;
@@ -25,18 +27,24 @@ module mtse_leak_decode (
   logic [5:0]  leading_zeros;
   logic [32:0] normalized;
 
-  // Scale mu to 32 fraction bits and subtract it from one
-  assign biased    = leak[30:23];
-  assign mantissa  = {1'b1, leak[22:8]};
-  assign shift     = 8'd127 - biased;
+  // Register the selected word first, because its select fans out over the whole shift
+  always_ff @(posedge clk) begin
+    biased_q   <= leak[30:23];
+    fraction_q <= leak[22:8];
+  end
+
+  // Scale mu to 32 fraction bits and subtract it from one. The shift 127 - X is taken as the
+  // complement of X[6:0], which is exact for 0 < X < 127, the only values that use it.
+  assign mantissa  = {1'b1, fraction_q};
+  assign shift     = ~biased_q[6:0];
   assign scaled    = {mantissa, 17'd0} >> shift;
-  assign leak_zero = (biased == 8'd0);
-  assign leak_one  = (biased >= 8'd127);
+  assign leak_zero = (biased_q == 8'd0);
+  assign leak_one  = (biased_q >= 8'd127);
 
   always_ff @(posedge clk) begin
     complement_q <= 33'h1_0000_0000 - scaled;
     mantissa_q   <= mantissa;
-    exponent_q   <= {2'b00, biased} - 10'd127;
+    exponent_q   <= {2'b00, biased_q} - 10'd127;
     zero_q       <= leak_zero;
     one_q        <= leak_one;
   end

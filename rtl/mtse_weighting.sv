@@ -29,11 +29,11 @@ module mtse_weighting #(
 );
 
   localparam int BINS        = 512;
-  localparam int POSITIONS   = 6;
+  localparam int POSITIONS   = 7;
   localparam int ITERATIONS  = 4;
   localparam int GROUP_BINS  = POSITIONS * LANES;
   localparam int GROUPS      = (BINS + GROUP_BINS - 1) / GROUP_BINS;
-  localparam int SETUP_LAST  = 8;
+  localparam int SETUP_LAST  = 9;
   localparam int DESCRIPTORS = 6;
 
   localparam logic [1:0] LOAD_NONE  = 2'd0;
@@ -42,32 +42,33 @@ module mtse_weighting #(
   localparam logic [1:0] LOAD_START = 2'd3;
 
   // Plan the reads of each lane by frame slot. A lane reads the lower and upper words of the bin
-  // whose weights land four frames later, and the lower word of the next frame's new bin. The
-  // slots keep any two reads of one cycle on different rams, also for three lanes.
+  // issued two frames earlier and the lower word of the bin issued three frames later, whose start
+  // estimate is formed in between. The two descriptors lie five frames apart, so with three lanes
+  // their bins differ in parity and the slots keep any two reads of one cycle on different rams.
   function automatic logic [1:0] plan_type(input int lane, input int slot_index);
     plan_type = LOAD_NONE;
     case (lane)
       0: begin
         case (slot_index)
-          0:       plan_type = LOAD_UPPER;
-          1:       plan_type = LOAD_LOWER;
-          3:       plan_type = LOAD_START;
+          0:       plan_type = LOAD_LOWER;
+          1:       plan_type = LOAD_START;
+          3:       plan_type = LOAD_UPPER;
           default: plan_type = LOAD_NONE;
         endcase
       end
       1: begin
         case (slot_index)
-          2:       plan_type = LOAD_LOWER;
+          0:       plan_type = LOAD_LOWER;
+          2:       plan_type = LOAD_START;
           3:       plan_type = LOAD_UPPER;
-          4:       plan_type = LOAD_START;
           default: plan_type = LOAD_NONE;
         endcase
       end
       default: begin
         case (slot_index)
-          1:       plan_type = LOAD_UPPER;
-          2:       plan_type = LOAD_LOWER;
-          4:       plan_type = LOAD_START;
+          1:       plan_type = LOAD_LOWER;
+          2:       plan_type = LOAD_START;
+          4:       plan_type = LOAD_UPPER;
           default: plan_type = LOAD_NONE;
         endcase
       end
@@ -78,11 +79,29 @@ module mtse_weighting #(
   function automatic int plan_descriptor(input int lane, input int slot_index);
     if (plan_type(lane, slot_index) == LOAD_START) begin
       plan_descriptor = 0;
-    end else if ((lane == 0 && slot_index == 0) || (lane == 2 && slot_index == 1)) begin
-      plan_descriptor = 5;
     end else begin
-      plan_descriptor = 4;
+      plan_descriptor = 5;
     end
+  endfunction
+
+  // Name the taper whose constants a lane slot takes: lambda for the scaling and the weight, and
+  // the noise term two slots after the scaling
+  function automatic int lambda_taper(input int slot_index);
+    case (slot_index)
+      0:       lambda_taper = 0;
+      3:       lambda_taper = 2;
+      4:       lambda_taper = 3;
+      default: lambda_taper = 1;
+    endcase
+  endfunction
+
+  function automatic int noise_taper(input int slot_index);
+    case (slot_index)
+      0:       noise_taper = 2;
+      1:       noise_taper = 3;
+      3:       noise_taper = 1;
+      default: noise_taper = 0;
+    endcase
   endfunction
 
   // Working float to IEEE single
@@ -133,12 +152,10 @@ module mtse_weighting #(
 
   logic [4:0]  slot;
   logic [4:0]  slot_next;
-  logic [15:0] lambda_scale_mantissa;
-  logic [9:0]  lambda_scale_exponent;
+  logic [15:0] lambda_slot_mantissa;
+  logic [9:0]  lambda_slot_exponent;
   logic [15:0] noise_slot_mantissa;
   logic [9:0]  noise_slot_exponent;
-  logic [15:0] lambda_weight_mantissa;
-  logic [9:0]  lambda_weight_exponent;
 
   logic [2:0]  lead_position;
   logic [1:0]  lead_iteration;
@@ -267,12 +284,13 @@ module mtse_weighting #(
     .exponent (sigma_exponent)
   );
 
+  // Take sigma as the multiplicand, so that its conversion runs beside the recoding of mu
   mtse_wf_mul u_noise (
     .clk              (pipeline_clk),
-    .a_mantissa       (decoded_mu_mantissa),
-    .a_exponent       (decoded_mu_exponent),
-    .b_mantissa       (sigma_mantissa),
-    .b_exponent       (sigma_exponent),
+    .a_mantissa       (sigma_mantissa),
+    .a_exponent       (sigma_exponent),
+    .b_mantissa       (decoded_mu_mantissa),
+    .b_exponent       (decoded_mu_exponent),
     .product_mantissa (noise_product_mantissa),
     .product_exponent (noise_product_exponent)
   );
@@ -280,11 +298,11 @@ module mtse_weighting #(
   always_ff @(posedge pipeline_clk) begin
     if (setup_active) begin
       for (int k = 0; k < 4; k++) begin
-        if (setup_count == 4'(k + 2)) begin
+        if (setup_count == 4'(k + 3)) begin
           lambda_mantissa[k] <= decoded_lambda_mantissa;
           lambda_exponent[k] <= decoded_lambda_exponent;
         end
-        if (setup_count == 4'(k + 4)) begin
+        if (setup_count == 4'(k + 5)) begin
           noise_mantissa[k] <= noise_product_mantissa;
           noise_exponent[k] <= noise_product_exponent;
         end
@@ -303,23 +321,20 @@ module mtse_weighting #(
     end
   end
 
-  // Present the constants of taper k to the lanes for the next slot: lambda_k for the scaling in
-  // slot k, the noise term in slot k + 2 and lambda_k for the weight in slot k + 3 (mod 5)
+  // Present the constants to the lanes for the next slot
   always_ff @(posedge pipeline_clk) begin
     for (int index = 0; index < 5; index++) begin
       if (slot_next[index]) begin
-        lambda_scale_mantissa  <= lambda_mantissa[index % 4];
-        lambda_scale_exponent  <= lambda_exponent[index % 4];
-        noise_slot_mantissa    <= noise_mantissa[(index + 3) % 5 % 4];
-        noise_slot_exponent    <= noise_exponent[(index + 3) % 5 % 4];
-        lambda_weight_mantissa <= lambda_mantissa[(index + 2) % 5 % 4];
-        lambda_weight_exponent <= lambda_exponent[(index + 2) % 5 % 4];
+        lambda_slot_mantissa <= lambda_mantissa[lambda_taper(index)];
+        lambda_slot_exponent <= lambda_exponent[lambda_taper(index)];
+        noise_slot_mantissa  <= noise_mantissa[noise_taper(index)];
+        noise_slot_exponent  <= noise_exponent[noise_taper(index)];
       end
     end
   end
 
   // Describe the frames from three ahead of the issuing frame (descriptor 0) to two behind it
-  // (descriptor 5). Frame f works on position f mod 6 of the group; a group runs its six
+  // (descriptor 5). Frame f works on position f mod 7 of the group; a group runs its seven
   // positions four times, once per iteration, and a bin leaves when its position is next issued.
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -501,12 +516,10 @@ module mtse_weighting #(
       .slot                   (slot),
       .slot_next              (slot_next),
       .new_bin                (descriptor_new[3]),
-      .lambda_scale_mantissa  (lambda_scale_mantissa),
-      .lambda_scale_exponent  (lambda_scale_exponent),
+      .lambda_mantissa        (lambda_slot_mantissa),
+      .lambda_exponent        (lambda_slot_exponent),
       .noise_mantissa         (noise_slot_mantissa),
       .noise_exponent         (noise_slot_exponent),
-      .lambda_weight_mantissa (lambda_weight_mantissa),
-      .lambda_weight_exponent (lambda_weight_exponent),
       .eigen_data             (lane_data),
       .load_lower             (tag_load[4][lane] == LOAD_LOWER),
       .load_upper             (tag_load[4][lane] == LOAD_UPPER),

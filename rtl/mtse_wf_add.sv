@@ -16,6 +16,8 @@ module mtse_wf_add (
 
   logic               a_zero;
   logic               b_zero;
+  logic        [10:0] a_wide;
+  logic        [10:0] b_wide;
   logic        [10:0] a_over_b;
   logic        [10:0] b_over_a;
   logic               a_larger;
@@ -32,11 +34,91 @@ module mtse_wf_add (
   logic               up_over;
   logic               down_under;
 
+  logic        [10:0] ab_generate_0;
+  logic        [10:0] ab_propagate_0;
+  (* keep *)
+  logic        [10:0] ab_generate_1;
+  (* keep *)
+  logic        [10:0] ab_propagate_1;
+  (* keep *)
+  logic        [10:0] ab_generate_2;
+  (* keep *)
+  logic        [10:0] ab_propagate_2;
+  (* keep *)
+  logic        [10:0] ab_generate_3;
+  (* keep *)
+  logic        [10:0] ab_propagate_3;
+  (* keep *)
+  logic        [10:0] ab_generate_4;
+  logic        [10:0] ba_generate_0;
+  logic        [10:0] ba_propagate_0;
+  (* keep *)
+  logic        [10:0] ba_generate_1;
+  (* keep *)
+  logic        [10:0] ba_propagate_1;
+  (* keep *)
+  logic        [10:0] ba_generate_2;
+  (* keep *)
+  logic        [10:0] ba_propagate_2;
+  (* keep *)
+  logic        [10:0] ba_generate_3;
+  (* keep *)
+  logic        [10:0] ba_propagate_3;
+  (* keep *)
+  logic        [10:0] ba_generate_4;
+
+  // Combine each group of a Sklansky prefix level with the group below it
+  function automatic logic [10:0] prefix_generate(input int level, input logic [10:0] propagate,
+                                                  input logic [10:0] generate_in);
+    prefix_generate = generate_in;
+    for (int position = 0; position < 11; position++) begin
+      if (position[level]) begin
+        prefix_generate[position] = generate_in[position] |
+            (propagate[position] & generate_in[((position >> level) << level) - 1]);
+      end
+    end
+  endfunction
+
+  function automatic logic [10:0] prefix_propagate(input int level, input logic [10:0] propagate);
+    prefix_propagate = propagate;
+    for (int position = 0; position < 11; position++) begin
+      if (position[level]) begin
+        prefix_propagate[position] = propagate[position] & propagate[((position >> level) << level) - 1];
+      end
+    end
+  endfunction
+
+  // Subtract the exponents both ways by parallel prefix, keeping every level. As plain
+  // differences they were built as slow chains, and the choice of the larger operand, the
+  // alignment shift and the select in front missed the clock by 1.9 ns after placement.
+  assign a_wide = {a_exponent[9], a_exponent};
+  assign b_wide = {b_exponent[9], b_exponent};
+
+  assign ab_generate_0  = {a_wide[10:1] & ~b_wide[10:1], a_wide[0] | ~b_wide[0]};
+  assign ab_propagate_0 = a_wide ^ ~b_wide;
+  assign ab_generate_1  = prefix_generate(0, ab_propagate_0, ab_generate_0);
+  assign ab_propagate_1 = prefix_propagate(0, ab_propagate_0);
+  assign ab_generate_2  = prefix_generate(1, ab_propagate_1, ab_generate_1);
+  assign ab_propagate_2 = prefix_propagate(1, ab_propagate_1);
+  assign ab_generate_3  = prefix_generate(2, ab_propagate_2, ab_generate_2);
+  assign ab_propagate_3 = prefix_propagate(2, ab_propagate_2);
+  assign ab_generate_4  = prefix_generate(3, ab_propagate_3, ab_generate_3);
+  assign a_over_b       = ab_propagate_0 ^ {ab_generate_4[9:0], 1'b1};
+
+  assign ba_generate_0  = {b_wide[10:1] & ~a_wide[10:1], b_wide[0] | ~a_wide[0]};
+  assign ba_propagate_0 = b_wide ^ ~a_wide;
+  assign ba_generate_1  = prefix_generate(0, ba_propagate_0, ba_generate_0);
+  assign ba_propagate_1 = prefix_propagate(0, ba_propagate_0);
+  assign ba_generate_2  = prefix_generate(1, ba_propagate_1, ba_generate_1);
+  assign ba_propagate_2 = prefix_propagate(1, ba_propagate_1);
+  assign ba_generate_3  = prefix_generate(2, ba_propagate_2, ba_generate_2);
+  assign ba_propagate_3 = prefix_propagate(2, ba_propagate_2);
+  assign ba_generate_4  = prefix_generate(3, ba_propagate_3, ba_generate_3);
+  assign b_over_a       = ba_propagate_0 ^ {ba_generate_4[9:0], 1'b1};
+
   // Pick the operand with the larger exponent, a zero operand never
   assign a_zero   = (a_mantissa == 16'd0);
   assign b_zero   = (b_mantissa == 16'd0);
-  assign a_over_b = {a_exponent[9], a_exponent} - {b_exponent[9], b_exponent};
-  assign b_over_a = {b_exponent[9], b_exponent} - {a_exponent[9], a_exponent};
   assign a_larger = b_zero | (~a_zero & ~a_over_b[10]);
 
   assign smaller_mantissa = a_larger ? b_mantissa : a_mantissa;

@@ -8,23 +8,34 @@ module mtse_wf_recip (
   output logic [9:0]  reciprocal_exponent
 );
 
-  // Double the remainder and subtract the divisor where it fits; bit 16 is the quotient bit
-  function automatic logic [16:0] divide_step(input logic [15:0] remainder, input logic [15:0] divisor);
-    logic [17:0] difference;
-    difference = {1'b0, remainder, 1'b0} - {2'b00, divisor};
-    if (difference[17]) begin
-      divide_step = {1'b0, remainder[14:0], 1'b0};
-    end else begin
-      divide_step = {1'b1, difference[15:0]};
+  localparam int STAGES = 6;
+
+  // Combine each group of a Sklansky prefix level with the group below it
+  function automatic logic [16:0] prefix_generate(input int level, input logic [16:0] propagate,
+                                                  input logic [16:0] generate_in);
+    prefix_generate = generate_in;
+    for (int position = 0; position < 17; position++) begin
+      if (position[level]) begin
+        prefix_generate[position] = generate_in[position] |
+            (propagate[position] & generate_in[((position >> level) << level) - 1]);
+      end
     end
   endfunction
 
-  logic [15:0] divisor_q   [1:4];
-  logic [15:0] remainder_q [1:4];
-  logic [14:0] quotient_q  [1:4];
-  logic [9:0]  exponent_q  [1:4];
-  logic        saturate_q  [1:4];
-  logic        power_q     [1:4];
+  function automatic logic [16:0] prefix_propagate(input int level, input logic [16:0] propagate);
+    prefix_propagate = propagate;
+    for (int position = 0; position < 17; position++) begin
+      if (position[level]) begin
+        prefix_propagate[position] = propagate[position] & propagate[((position >> level) << level) - 1];
+      end
+    end
+  endfunction
+
+  logic [15:0] divisor_q   [1:STAGES];
+  logic [15:0] remainder_q [1:STAGES];
+  logic [12:0] quotient_q  [1:STAGES];
+  logic [9:0]  exponent_q  [1:STAGES];
+  logic        power_q     [1:STAGES];
 
   logic               operand_zero;
   logic               operand_power;
@@ -40,9 +51,7 @@ module mtse_wf_recip (
   // m <= floor(2^19 / k). The remainder 2^19 - Q·m is below 2^16, so it equals the low 16 bits of
   // -Q·m. Both are what the three restoring steps from the remainder 2^16 - m give, but the eight
   // candidate remainders are formed side by side with the comparisons instead of one after
-  // another. For m = 2^15 (Q = 16) and m = 0 every comparison holds, and Q = 15 with the
-  // remainder m leaves the registers as the restoring steps would; the output is saturated or
-  // set to a power of two in both cases.
+  // another.
   assign operand_zero  = (operand_mantissa == 16'd0);
   assign operand_power = (operand_mantissa == 16'h8000);
 
@@ -68,13 +77,15 @@ module mtse_wf_recip (
   assign exponent_negated = -$signed({operand_exponent[9], operand_exponent});
   assign power_over       = operand_power & (exponent_negated > 11'sd511);
 
-  // Saturate a zero operand to e = 255 and an overflow to e = 511
+  // Set the exponent of a zero operand to 255 and of an overflow to 511. Both need no mantissa
+  // flag: every comparison holds for m = 0 and m = 2^15, and with Q = 15 and the remainder 0 or m
+  // each later step takes a one, so the quotient saturates to 65535 by itself. Only a power of
+  // two in range is set to 2^15 at the end.
   always_ff @(posedge clk) begin
-    divisor_q[1]   <= operand_mantissa;
-    remainder_q[1] <= first_remainder;
+    divisor_q[1]       <= operand_mantissa;
+    remainder_q[1]     <= first_remainder;
     quotient_q[1][2:0] <= first_bits;
-    saturate_q[1]  <= operand_zero | power_over;
-    power_q[1]     <= operand_power;
+    power_q[1]         <= operand_power & ~power_over;
     if (operand_zero) begin
       exponent_q[1] <= 10'd255;
     end else if (power_over) begin
@@ -86,33 +97,76 @@ module mtse_wf_recip (
     end
   end
 
-  // Take three quotient bits per stage
-  for (genvar stage = 1; stage <= 4; stage++) begin : g_stage
-    logic [16:0] step_first;
-    logic [16:0] step_second;
-    logic [16:0] step_third;
-    logic [3 * stage + 2:0] quotient_next;
+  // Take two quotient bits per stage, because three steps in series miss the clock. Each step
+  // doubles the remainder and subtracts the divisor where it fits. The difference is formed by
+  // parallel prefix with every level kept: as plain differences the two steps of a stage were
+  // built as chains of about 5 ns each and missed the clock by 1 ns after placement.
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
+    logic [15:0] step_remainder [3];
+    logic [1:0]  step_bit;
+    logic [2 * stage + 2:0] quotient_next;
 
-    assign step_first    = divide_step(remainder_q[stage], divisor_q[stage]);
-    assign step_second   = divide_step(step_first[15:0], divisor_q[stage]);
-    assign step_third    = divide_step(step_second[15:0], divisor_q[stage]);
-    assign quotient_next = {quotient_q[stage][3 * stage - 1:0], step_first[16], step_second[16], step_third[16]};
+    assign step_remainder[0] = remainder_q[stage];
 
-    if (stage < 4) begin : g_middle
+    for (genvar step = 0; step < 2; step++) begin : g_step
+      logic [16:0] doubled;
+      logic [16:0] subtrahend;
+      logic [16:0] generate_0;
+      logic [16:0] propagate_0;
+      (* keep *)
+      logic [16:0] generate_1;
+      (* keep *)
+      logic [16:0] propagate_1;
+      (* keep *)
+      logic [16:0] generate_2;
+      (* keep *)
+      logic [16:0] propagate_2;
+      (* keep *)
+      logic [16:0] generate_3;
+      (* keep *)
+      logic [16:0] propagate_3;
+      (* keep *)
+      logic [16:0] generate_4;
+      (* keep *)
+      logic [16:0] propagate_4;
+      (* keep *)
+      logic [16:0] generate_5;
+      logic [16:0] difference;
+
+      assign doubled     = {step_remainder[step], 1'b0};
+      assign subtrahend  = {1'b0, divisor_q[stage]};
+      assign generate_0  = {doubled[16:1] & ~subtrahend[16:1], doubled[0] | ~subtrahend[0]};
+      assign propagate_0 = doubled ^ ~subtrahend;
+      assign generate_1  = prefix_generate(0, propagate_0, generate_0);
+      assign propagate_1 = prefix_propagate(0, propagate_0);
+      assign generate_2  = prefix_generate(1, propagate_1, generate_1);
+      assign propagate_2 = prefix_propagate(1, propagate_1);
+      assign generate_3  = prefix_generate(2, propagate_2, generate_2);
+      assign propagate_3 = prefix_propagate(2, propagate_2);
+      assign generate_4  = prefix_generate(3, propagate_3, generate_3);
+      assign propagate_4 = prefix_propagate(3, propagate_3);
+      assign generate_5  = prefix_generate(4, propagate_4, generate_4);
+      assign difference  = propagate_0 ^ {generate_5[15:0], 1'b1};
+
+      // The carry out of bit 16 is set exactly where the divisor fits
+      assign step_bit[1 - step]     = generate_5[16];
+      assign step_remainder[step + 1] = generate_5[16] ? difference[15:0] : doubled[15:0];
+    end
+
+    assign quotient_next = {quotient_q[stage][2 * stage:0], step_bit};
+
+    if (stage < STAGES) begin : g_middle
       always_ff @(posedge clk) begin
         divisor_q[stage + 1]   <= divisor_q[stage];
-        remainder_q[stage + 1] <= step_third[15:0];
-        quotient_q[stage + 1][3 * stage + 2:0] <= quotient_next;
+        remainder_q[stage + 1] <= step_remainder[2];
+        quotient_q[stage + 1][2 * stage + 2:0] <= quotient_next;
         exponent_q[stage + 1]  <= exponent_q[stage];
-        saturate_q[stage + 1]  <= saturate_q[stage];
         power_q[stage + 1]     <= power_q[stage];
       end
     end else begin : g_last
       always_ff @(posedge clk) begin
         reciprocal_exponent <= exponent_q[stage];
-        if (saturate_q[stage]) begin
-          reciprocal_mantissa <= 16'hFFFF;
-        end else if (power_q[stage]) begin
+        if (power_q[stage]) begin
           reciprocal_mantissa <= 16'h8000;
         end else begin
           reciprocal_mantissa <= {1'b1, quotient_next};

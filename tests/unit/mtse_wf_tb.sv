@@ -135,7 +135,7 @@ module mtse_wf_tb;
     end
     $display("operator bench: %0d vectors per operator from %s", vector_count, vector_dir);
 
-    for (int index = 0; index < vector_count + 6; index++) begin
+    for (int index = 0; index < vector_count + 8; index++) begin
       // Present vector index
       if (index < vector_count) begin
         {multiply_a_mantissa, multiply_a_exponent, multiply_b_mantissa, multiply_b_exponent} = multiply_vectors[index][77:26];
@@ -152,11 +152,13 @@ module mtse_wf_tb;
         check("square", index - 1, {square_mantissa, square_exponent}, square_vectors[index - 1][25:0]);
         check(add_vectors[index - 1][78] ? "half" : "add", index - 1, {sum_mantissa, sum_exponent},
               add_vectors[index - 1][25:0]);
-        check("lambda", index - 1, {lambda_mantissa, lambda_exponent}, leak_vectors[index - 1][51:26]);
-        check("mu", index - 1, {mu_mantissa, mu_exponent}, leak_vectors[index - 1][25:0]);
       end
-      if (index >= 4 && index - 4 < vector_count) begin
-        check("recip", index - 4, {reciprocal_mantissa, reciprocal_exponent}, recip_vectors[index - 4][25:0]);
+      if (index >= 2 && index - 2 < vector_count) begin
+        check("lambda", index - 2, {lambda_mantissa, lambda_exponent}, leak_vectors[index - 2][51:26]);
+        check("mu", index - 2, {mu_mantissa, mu_exponent}, leak_vectors[index - 2][25:0]);
+      end
+      if (index >= 6 && index - 6 < vector_count) begin
+        check("recip", index - 6, {reciprocal_mantissa, reciprocal_exponent}, recip_vectors[index - 6][25:0]);
       end
       if (index % 16384 == 0) begin
         $display("operator bench: %0d vectors checked, %0d errors", index, errors);
