@@ -20,7 +20,7 @@ module mtse_lane (
   logic        issue_first_q;
   logic [1:0]  issue_estimate_q;
   logic        history_shift_q;
-  logic        start_sum_q;
+  logic [3:0]  start_sum_q;
   logic        start_halve_q;
   logic        start_keep_q;
   logic [2:0]  divide_weights_q;
@@ -28,7 +28,7 @@ module mtse_lane (
   logic [2:0]  eigen_slot_q;
   logic [15:0] eigen_operand_mantissa;
   logic [9:0]  eigen_operand_exponent;
-  logic        weight_first_a_q;
+  logic [1:0]  weight_first_a_q;
   logic        weight_late_b_q;
   logic        weight_keep_q;
   logic        term_first_a_q;
@@ -120,13 +120,13 @@ module mtse_lane (
     issue_first_q     <= slot[0];
     issue_estimate_q  <= {2{slot[0] & ~new_bin}};
     history_shift_q   <= slot[0];
-    start_sum_q       <= slot[4];
+    start_sum_q       <= {4{slot[4]}};
     start_halve_q     <= slot[4];
     start_keep_q      <= slot[1];
     divide_weights_q  <= {3{slot[1]}};
     ratio_sum_q       <= {2{slot[3]}};
     eigen_slot_q      <= {slot_next[4], slot_next[2:1]};
-    weight_first_a_q  <= slot[3];
+    weight_first_a_q  <= {2{slot[3]}};
     weight_late_b_q   <= slot[2];
     weight_keep_q     <= slot[4];
     term_first_a_q    <= slot[2];
@@ -188,14 +188,13 @@ module mtse_lane (
     end
   end
 
-  // Scale the estimate by lambda. The estimate is the multiplicand, because it arrives late from
-  // the ratio and the multiplier operand is recoded before its rows are formed.
+  // Scale the estimate by lambda
   mtse_wf_mul u_scale (
     .clk              (clk),
-    .a_mantissa       (issue_mantissa),
-    .a_exponent       (issue_exponent),
-    .b_mantissa       (lambda_scale_mantissa_q),
-    .b_exponent       (lambda_scale_exponent_q),
+    .a_mantissa       (lambda_scale_mantissa_q),
+    .a_exponent       (lambda_scale_exponent_q),
+    .b_mantissa       (issue_mantissa),
+    .b_exponent       (issue_exponent),
     .product_mantissa (scaled_mantissa),
     .product_exponent (scaled_exponent)
   );
@@ -214,17 +213,10 @@ module mtse_lane (
   );
 
   always_comb begin
-    if (start_sum_q) begin
-      addend_a_mantissa = start_low_mantissa;
-      addend_a_exponent = start_low_exponent;
-      addend_b_mantissa = start_high_mantissa;
-      addend_b_exponent = start_high_exponent;
-    end else begin
-      addend_a_mantissa = scaled_mantissa;
-      addend_a_exponent = scaled_exponent;
-      addend_b_mantissa = noise_mantissa_q;
-      addend_b_exponent = noise_exponent_q;
-    end
+    addend_a_mantissa = start_sum_q[0] ? start_low_mantissa : scaled_mantissa;
+    addend_a_exponent = start_sum_q[1] ? start_low_exponent : scaled_exponent;
+    addend_b_mantissa = start_sum_q[2] ? start_high_mantissa : noise_mantissa_q;
+    addend_b_exponent = start_sum_q[3] ? start_high_exponent : noise_exponent_q;
   end
 
   // Halve the slot 4 sum inside the adder
@@ -370,13 +362,8 @@ module mtse_lane (
 
   // Sum the four weights in taper order: w0 + w1 in slot 3, then w2 in slot 0, then w3 in slot 2
   always_comb begin
-    if (weight_first_a_q) begin
-      weight_addend_a_mantissa = weight_delayed_mantissa;
-      weight_addend_a_exponent = weight_delayed_exponent;
-    end else begin
-      weight_addend_a_mantissa = weight_sum_mantissa;
-      weight_addend_a_exponent = weight_sum_exponent;
-    end
+    weight_addend_a_mantissa = weight_first_a_q[0] ? weight_delayed_mantissa : weight_sum_mantissa;
+    weight_addend_a_exponent = weight_first_a_q[1] ? weight_delayed_exponent : weight_sum_exponent;
     if (weight_late_b_q) begin
       weight_addend_b_mantissa = weight_delayed_mantissa;
       weight_addend_b_exponent = weight_delayed_exponent;

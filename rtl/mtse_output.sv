@@ -37,6 +37,13 @@ module mtse_output #(
   assign hold  = (count >= (POINTER_BITS + 1)'(DEPTH - LATE_RESULTS));
   assign empty = (count == '0) & ~spec_valid;
 
+  // Check that the hold level leaves room for every late result
+  always_ff @(posedge clk) begin
+    if (rst_n & result_valid) begin
+      never_written_full: assert (count != (POINTER_BITS + 1)'(DEPTH));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (result_valid) begin
       entry_bin[write_pointer]   <= result_bin;

@@ -179,6 +179,9 @@ module mtse_weighting #(
   logic [1:0]  present_read;
   logic [8:0]  present_address [2];
 
+  logic [9:0]  issued_bin    [POSITIONS];
+  logic        issued_exists [POSITIONS];
+
   logic [1:0]  tag_load  [5][LANES];
   logic        tag_ram   [5][LANES];
   logic        tag_valid [5][LANES];
@@ -577,6 +580,36 @@ module mtse_weighting #(
     if (serial_count != 2'd0) begin
       result_bin   <= output_count[8:0];
       result_value <= to_ieee(serial_mantissa[0], serial_exponent[0]);
+    end
+  end
+
+  // Check that a bin in a later iteration was issued exactly seven frames before, because the
+  // lane returns its estimate 35 cycles after the issue
+  always_ff @(posedge pipeline_clk) begin
+    if (running & slot[4]) begin
+      issued_bin[0]    <= descriptor_bin[3];
+      issued_exists[0] <= descriptor_exists[3];
+      for (int frame = 1; frame < POSITIONS; frame++) begin
+        issued_bin[frame]    <= issued_bin[frame - 1];
+        issued_exists[frame] <= issued_exists[frame - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    if (rst_n & running & slot[0] & descriptor_exists[3] & ~descriptor_new[3]) begin
+      estimate_before_issue: assert (issued_exists[POSITIONS - 1] & (issued_bin[POSITIONS - 1] == descriptor_bin[3]));
+    end
+  end
+
+  // Check that every load reaching a lane follows a read of its ram four steps before
+  always_ff @(posedge pipeline_clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (tag_valid[3][lane]) begin
+          assert (history_read[2][tag_ram[3][lane]]);
+        end
+      end
     end
   end
 

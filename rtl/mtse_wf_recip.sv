@@ -10,23 +10,23 @@ module mtse_wf_recip (
 
   localparam int STAGES = 6;
 
-  // Combine each group of a Sklansky prefix level with the group below it
-  function automatic logic [16:0] prefix_generate(input int level, input logic [16:0] propagate,
-                                                  input logic [16:0] generate_in);
-    prefix_generate = generate_in;
-    for (int position = 0; position < 17; position++) begin
-      if (position[level]) begin
-        prefix_generate[position] = generate_in[position] |
-            (propagate[position] & generate_in[((position >> level) << level) - 1]);
+  // Combine neighbouring groups in pairs, an odd group at the top passing on alone
+  function automatic logic [8:0] pair_generate_17(input logic [16:0] propagate, input logic [16:0] generate_in);
+    for (int group = 0; group < 9; group++) begin
+      if (group < 8) begin
+        pair_generate_17[group] = generate_in[2 * group + 1] | (propagate[2 * group + 1] & generate_in[2 * group]);
+      end else begin
+        pair_generate_17[group] = generate_in[2 * group];
       end
     end
   endfunction
 
-  function automatic logic [16:0] prefix_propagate(input int level, input logic [16:0] propagate);
-    prefix_propagate = propagate;
-    for (int position = 0; position < 17; position++) begin
-      if (position[level]) begin
-        prefix_propagate[position] = propagate[position] & propagate[((position >> level) << level) - 1];
+  function automatic logic [8:0] pair_propagate_17(input logic [16:0] propagate);
+    for (int group = 0; group < 9; group++) begin
+      if (group < 8) begin
+        pair_propagate_17[group] = propagate[2 * group + 1] & propagate[2 * group];
+      end else begin
+        pair_propagate_17[group] = propagate[2 * group];
       end
     end
   endfunction
@@ -98,9 +98,10 @@ module mtse_wf_recip (
   end
 
   // Take two quotient bits per stage, because three steps in series miss the clock. Each step
-  // doubles the remainder and subtracts the divisor where it fits. The difference is formed by
-  // parallel prefix with every level kept: as plain differences the two steps of a stage were
-  // built as chains of about 5 ns each and missed the clock by 1 ns after placement.
+  // doubles the remainder and subtracts the divisor where it fits. Whether it fits is the carry
+  // out of the difference, taken by a tree of kept levels: as part of a plain difference it was
+  // built as a chain of about 5 ns, and the two steps of a stage missed the clock by 1 ns after
+  // placement.
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
     logic [15:0] step_remainder [3];
     logic [1:0]  step_bit;
@@ -111,46 +112,48 @@ module mtse_wf_recip (
     for (genvar step = 0; step < 2; step++) begin : g_step
       logic [16:0] doubled;
       logic [16:0] subtrahend;
-      logic [16:0] generate_0;
-      logic [16:0] propagate_0;
-      (* keep *)
-      logic [16:0] generate_1;
-      (* keep *)
-      logic [16:0] propagate_1;
-      (* keep *)
-      logic [16:0] generate_2;
-      (* keep *)
-      logic [16:0] propagate_2;
-      (* keep *)
-      logic [16:0] generate_3;
-      (* keep *)
-      logic [16:0] propagate_3;
-      (* keep *)
-      logic [16:0] generate_4;
-      (* keep *)
-      logic [16:0] propagate_4;
-      (* keep *)
-      logic [16:0] generate_5;
       logic [16:0] difference;
+      logic [16:0] fit_generate_0;
+      logic [16:0] fit_propagate_0;
+      (* keep *)
+      logic [8:0]  fit_generate_1;
+      (* keep *)
+      logic [8:0]  fit_propagate_1;
+      (* keep *)
+      logic [4:0]  fit_generate_2;
+      (* keep *)
+      logic [4:0]  fit_propagate_2;
+      (* keep *)
+      logic [2:0]  fit_generate_3;
+      (* keep *)
+      logic [2:0]  fit_propagate_3;
+      (* keep *)
+      logic [1:0]  fit_generate_4;
+      (* keep *)
+      logic [1:0]  fit_propagate_4;
+      (* keep *)
+      logic        fits;
 
-      assign doubled     = {step_remainder[step], 1'b0};
-      assign subtrahend  = {1'b0, divisor_q[stage]};
-      assign generate_0  = {doubled[16:1] & ~subtrahend[16:1], doubled[0] | ~subtrahend[0]};
-      assign propagate_0 = doubled ^ ~subtrahend;
-      assign generate_1  = prefix_generate(0, propagate_0, generate_0);
-      assign propagate_1 = prefix_propagate(0, propagate_0);
-      assign generate_2  = prefix_generate(1, propagate_1, generate_1);
-      assign propagate_2 = prefix_propagate(1, propagate_1);
-      assign generate_3  = prefix_generate(2, propagate_2, generate_2);
-      assign propagate_3 = prefix_propagate(2, propagate_2);
-      assign generate_4  = prefix_generate(3, propagate_3, generate_3);
-      assign propagate_4 = prefix_propagate(3, propagate_3);
-      assign generate_5  = prefix_generate(4, propagate_4, generate_4);
-      assign difference  = propagate_0 ^ {generate_5[15:0], 1'b1};
+      assign doubled    = {step_remainder[step], 1'b0};
+      assign subtrahend = {1'b0, divisor_q[stage]};
+      assign difference = doubled - subtrahend;
 
-      // The carry out of bit 16 is set exactly where the divisor fits
-      assign step_bit[1 - step]     = generate_5[16];
-      assign step_remainder[step + 1] = generate_5[16] ? difference[15:0] : doubled[15:0];
+      // Reduce the carry of doubled + ~subtrahend + 1 over pairs of groups. A group without a
+      // partner passes on alone, so the padding propagates and generates nothing.
+      assign fit_generate_0  = {doubled[16:1] & ~subtrahend[16:1], doubled[0] | ~subtrahend[0]};
+      assign fit_propagate_0 = doubled | ~subtrahend;
+      assign fit_generate_1  = pair_generate_17(fit_propagate_0, fit_generate_0);
+      assign fit_propagate_1 = pair_propagate_17(fit_propagate_0);
+      assign fit_generate_2  = 5'(pair_generate_17({8'hFF, fit_propagate_1}, {8'd0, fit_generate_1}));
+      assign fit_propagate_2 = 5'(pair_propagate_17({8'hFF, fit_propagate_1}));
+      assign fit_generate_3  = 3'(pair_generate_17({12'hFFF, fit_propagate_2}, {12'd0, fit_generate_2}));
+      assign fit_propagate_3 = 3'(pair_propagate_17({12'hFFF, fit_propagate_2}));
+      assign fit_generate_4  = 2'(pair_generate_17({14'h3FFF, fit_propagate_3}, {14'd0, fit_generate_3}));
+      assign fit_propagate_4 = 2'(pair_propagate_17({14'h3FFF, fit_propagate_3}));
+      assign fits            = fit_generate_4[1] | (fit_propagate_4[1] & fit_generate_4[0]);
+
+      assign step_bit[1 - step]       = fits;
+      assign step_remainder[step + 1] = fits ? difference[15:0] : doubled[15:0];
     end
 
     assign quotient_next = {quotient_q[stage][2 * stage:0], step_bit};
