@@ -382,16 +382,62 @@ X = e + 127 and the fraction is m[14:0] followed by eight zeros. X ≤ 0 gives +
 Weighting lanes
 ---------------
 
-Each lane has one reciprocal unit and issues five reciprocals per bin and iteration: four for the
-weights and one for the normalization. The recursion of a bin feeds on itself, so every lane
-interleaves a group of bins, and bins are spread over the lanes. A bin therefore takes 20 issue
-slots, and a frame takes about 512 · 20 / LANES cycles plus the pipeline depth, which is 10,240
-cycles for one lane, 5,120 for two and 3,414 for three, all below the 15,360-cycle frame period.
-The results leave in bin order.
+Each lane has one reciprocal unit and issues five operations on it per bin and iteration: four
+for the weights and one for the normalization. A lane works in frames of five cycles and gives
+each frame to one bin. The recursion of a bin feeds on itself, so every lane interleaves seven
+bin positions, and bins are spread over the lanes: lane j of group g takes the bins
+7·LANES·g + LANES·p + j for positions p = 0 to 6. A group runs its seven positions four times,
+once per iteration, in 140 cycles, so a bin takes 20 issue slots.
 
-With spec_ready high, the last value of a spectrum leaves about 12,760 + 5,120 + 100 cycles after
-the frame's last sample at two lanes, within the 30,720-cycle limit. When spec_ready is low the
-output FIFO fills and the whole weighting pipeline holds until there is room again.
+The estimate of a bin returns exactly 35 cycles (seven frames) after its issue, in the cycle in
+which its position is issued again. The operators take the cycles below, and the weight and term
+sums wait in hold registers for the reciprocal's free slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operator
+     - Cycles
+   * - Multiplication, square
+     - 2
+   * - Addition
+     - 2
+   * - Reciprocal
+     - 7
+   * - LEAK decode
+     - 3
+
+In each frame a lane issues the weights of tapers 0 and 1 in its first two cycles and those of
+tapers 2 and 3 in the last two. The free third cycle leaves a slot in the adder for the start
+estimate of a new bin and one in the reciprocal for a weight sum. A lane reads three
+words per frame: the lower and upper words of the bin it issued two frames before and the lower
+word of the bin it issues three frames later. The two bins lie five frames apart, so with three
+lanes no two reads of one cycle meet on one memory.
+
+A buffer takes ⌈512 / (7·LANES)⌉ groups plus the pipeline depth. The results leave in bin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Groups
+     - Cycles per buffer
+   * - 1
+     - 74
+     - 10,393
+   * - 2
+     - 37
+     - 5,229
+   * - 3
+     - 25
+     - 3,544
+
+With spec_ready high, the last value of a spectrum leaves 17,934 cycles after the frame's last
+sample at two lanes (23,098 at one lane and 16,249 at three), within the 30,720-cycle limit.
+
+When spec_ready is low the output FIFO fills and the whole weighting pipeline holds until there
+is room again. The FIFO has four entries and raises hold at three, because the result register
+of the weighting can still deliver one result in the cycle in which hold rises.
 
 Clocks, resets and modes
 ------------------------
