@@ -37,6 +37,8 @@ ci-own:
 	bash tests/unit/run_weighting.sh
 	$(MAKE) --no-print-directory gating-sim
 	bash tests/check_own_faults.sh
+	bash tests/capture_assertions.sh
+	bash tests/weighting_assertions.sh
 	bash tests/mutants/run.sh
 
 # Stop at once if a tool of the flow is missing
