@@ -26,11 +26,13 @@ module mtse_power (
   logic [1:0]  taper_select;
   logic        buffer_select;
   logic [7:0]  exponent_offset;
-  logic [3:0]  valid_delay;
+  logic [4:0]  valid_delay;
   logic [7:0]  write_count;
-  logic [7:0]  pair_word [4];
+  logic [7:0]  pair_word [5];
   logic [15:0] even_value;
   logic [15:0] odd_value;
+  logic [15:0] even_value_q;
+  logic [15:0] odd_value_q;
   logic [3:0]  write_mask;
   logic [31:0] even_data;
   logic [31:0] odd_data;
@@ -71,10 +73,18 @@ module mtse_power (
     .value           (odd_value)
   );
 
-  // Carry the pair's word address beside the four conversion stages
+  // Register the values once more before they fan out to both buffers' memories. The memories
+  // stand in both side columns, and without this stage placement drew the conversion's last stage
+  // towards them and missed the 10.85 ns clock on the wire.
+  always_ff @(posedge clk) begin
+    even_value_q <= even_value;
+    odd_value_q  <= odd_value;
+  end
+
+  // Carry the pair's word address beside the conversion and transport stages
   always_ff @(posedge clk) begin
     pair_word[0] <= unload_bin0[8:1];
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 5; stage++) begin
       pair_word[stage] <= pair_word[stage - 1];
     end
   end
@@ -82,13 +92,13 @@ module mtse_power (
   // Count the writes and signal the last one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_delay <= 4'd0;
+      valid_delay <= 5'd0;
       write_count <= 8'd0;
       done        <= 1'b0;
     end else begin
-      valid_delay <= {valid_delay[2:0], unload_valid};
-      done        <= valid_delay[3] && (write_count == 8'd255);
-      if (valid_delay[3]) begin
+      valid_delay <= {valid_delay[3:0], unload_valid};
+      done        <= valid_delay[4] && (write_count == 8'd255);
+      if (valid_delay[4]) begin
         write_count <= write_count + 8'd1;
       end
     end
@@ -99,15 +109,15 @@ module mtse_power (
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      if (valid_delay[3] && pair == int'(buffer_select)) begin
+      if (valid_delay[4] && pair == int'(buffer_select)) begin
         eigen_enable[2 * pair]     = 1'b1;
         eigen_mask[2 * pair]       = write_mask;
-        eigen_addr[2 * pair]       = {pair_word[3], taper_select[1]};
-        eigen_wdata[2 * pair]      = {even_value, even_value};
+        eigen_addr[2 * pair]       = {pair_word[4], taper_select[1]};
+        eigen_wdata[2 * pair]      = {even_value_q, even_value_q};
         eigen_enable[2 * pair + 1] = 1'b1;
         eigen_mask[2 * pair + 1]   = write_mask;
-        eigen_addr[2 * pair + 1]   = {pair_word[3], taper_select[1]};
-        eigen_wdata[2 * pair + 1]  = {odd_value, odd_value};
+        eigen_addr[2 * pair + 1]   = {pair_word[4], taper_select[1]};
+        eigen_wdata[2 * pair + 1]  = {odd_value_q, odd_value_q};
       end else begin
         eigen_enable[2 * pair]     = 1'b0;
         eigen_mask[2 * pair]       = 4'b0000;
@@ -121,15 +131,15 @@ module mtse_power (
     end
   end
 
-  // Each write follows its bin pair by four cycles, at that pair's word, once four cycles have
+  // Each write follows its bin pair by five cycles, at that pair's word, once five cycles have
   // passed since reset
   power_writes_in_step: assert property (
     @(posedge clk) disable iff (!rst_n)
-    ($past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4))
-      |-> ((|eigen_enable) == $past(unload_valid, 4))
+    ($past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5))
+      |-> ((|eigen_enable) == $past(unload_valid, 5))
           && (!(|eigen_enable)
-              || ((eigen_addr[0] | eigen_addr[2]) == {$past(unload_bin0[8:1], 4), taper_select[1]}
-                  && (eigen_addr[1] | eigen_addr[3]) == {$past(unload_bin1[8:1], 4), taper_select[1]}))
+              || ((eigen_addr[0] | eigen_addr[2]) == {$past(unload_bin0[8:1], 5), taper_select[1]}
+                  && (eigen_addr[1] | eigen_addr[3]) == {$past(unload_bin1[8:1], 5), taper_select[1]}))
   );
 
 endmodule

@@ -127,7 +127,7 @@ check_fires capture_cross_sign capture capture_power_in_step mtse_capture.sv \
 
 # Write the eigenspectrum one stage early
 check_fires power_early_write power power_writes_in_step mtse_power.sv \
-  'if (valid_delay\[3\] \&\& pair' 'if (valid_delay[2] \&\& pair'
+  'if (valid_delay\[4\] \&\& pair' 'if (valid_delay[3] \&\& pair'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -eq 5 ]
