@@ -50,6 +50,8 @@ module mtse_taper (
   logic signed [23:0] imag_high;
 
   logic               valid_stage3;
+  logic               valid_stage4;
+  logic [31:0]        saturated;
   logic signed [31:0] product_real;
   logic signed [31:0] product_imag;
   logic [16:0]        rounded_real;
@@ -148,12 +150,14 @@ module mtse_taper (
     rounded_imag <= product_imag[31:15];
   end
 
-  // Stage 4: saturate and hand to the FFT
+  // Stage 4: saturate. Stage 5 carries the products to the FFT banks in the centre column, a long
+  // way from the capture and taper memories, so that the wire has a cycle of its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage1 <= 1'b0;
       valid_stage2 <= 1'b0;
       valid_stage3 <= 1'b0;
+      valid_stage4 <= 1'b0;
       load_valid   <= 1'b0;
       load_index   <= 9'd0;
       done         <= 1'b0;
@@ -161,7 +165,8 @@ module mtse_taper (
       valid_stage1 <= grant_delay[2];
       valid_stage2 <= valid_stage1;
       valid_stage3 <= valid_stage2;
-      load_valid   <= valid_stage3;
+      valid_stage4 <= valid_stage3;
+      load_valid   <= valid_stage4;
       done         <= load_valid && (load_index == 9'd511);
       if (load_valid) begin
         load_index <= load_index + 9'd1;
@@ -170,7 +175,8 @@ module mtse_taper (
   end
 
   always_ff @(posedge clk) begin
-    load_data <= {saturate(rounded_imag), saturate(rounded_real)};
+    saturated <= {saturate(rounded_imag), saturate(rounded_real)};
+    load_data <= saturated;
   end
 
 endmodule

@@ -74,7 +74,8 @@ module engine_harness (
   logic        previous_idle;
 
   assign taper_flight = 10'($countones(u_taper.grant_delay)) + 10'(u_taper.valid_stage1) + 10'(u_taper.valid_stage2)
-                      + 10'(u_taper.valid_stage3) + 10'(load_valid) + 10'(load_index);
+                      + 10'(u_taper.valid_stage3) + 10'(u_taper.valid_stage4) + 10'(load_valid)
+                      + 10'(load_index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,7 +106,7 @@ module engine_harness (
     if (rst_n && previous_idle && section == 2'd0) begin
       assert (!taper_start && !load_start && !fft_start && !unload_start);
       assert (!u_taper.active && u_taper.grant_delay == 3'd0 && !u_taper.valid_stage1 && !u_taper.valid_stage2
-              && !u_taper.valid_stage3 && !load_valid && !taper_done);
+              && !u_taper.valid_stage3 && !u_taper.valid_stage4 && !load_valid && !taper_done);
       assert (u_fft.state == 2'd0 && u_fft.count == 8'd0 && !fft_done && !u_fft.read_enable
               && !u_fft.butterfly_issued && !u_fft.unload_issued && !u_fft.read_swap && u_fft.butterfly_pipe == 7'd0
               && u_fft.unload_pipe == 3'd0 && u_fft.swap_delay == 3'd0 && !u_fft.write_enable0

@@ -36,6 +36,17 @@ prove() {
   fi
 }
 
+# The proofs' reader takes no concurrent assertion, so the engine proof reads a copy of the power
+# unit without its write assertion, which the simulations check
+mkdir -p "$out/plain"
+sed '/^  power_writes_in_step: assert property ($/,/^  );$/d' rtl/mtse_power.sv > "$out/plain/mtse_power.sv"
+if cmp -s rtl/mtse_power.sv "$out/plain/mtse_power.sv" || grep -q "assert property" "$out/plain/mtse_power.sv"; then
+  echo "run.sh: the write assertion of rtl/mtse_power.sv was not found whole"
+  exit 1
+fi
+sed "s|^rtl/mtse_power.sv\$|mtse_power.sv $(realpath "$out/plain/mtse_power.sv")|" tests/mutants/engine.sby > "$out/plain/engine.sby"
+cp tests/mutants/weighting.sby "$out/plain/weighting.sby"
+
 # Write a copy of a proof in which one source file is edited
 break_proof() {
   local proof=$1
@@ -48,13 +59,13 @@ break_proof() {
     echo "run.sh: the edit for $name changed nothing in $source" >&2
     return 1
   fi
-  sed "s|^$source\$|$(basename "$source") $(realpath "$out/broken/$name.sv")|" "tests/mutants/$proof.sby" > "$out/broken/$name.sby"
+  sed "s|^$source\$|$(basename "$source") $(realpath "$out/broken/$name.sv")|" "$out/plain/$proof.sby" > "$out/broken/$name.sby"
   echo "$out/broken/$name.sby"
 }
 
 # Prove the design as it stands
 for proof in weighting engine; do
-  prove "$proof" "tests/mutants/$proof.sby" "returned pass for basecase" "returned pass for induction" "DONE (PASS, rc=0)"
+  prove "$proof" "$out/plain/$proof.sby" "returned pass for basecase" "returned pass for induction" "DONE (PASS, rc=0)"
 done
 
 # Give the checker's slot copy a wrong reset value
