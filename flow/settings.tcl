@@ -70,7 +70,10 @@ set macro_lowered {u_fft_bank0 2}
 set region_density {band 0.45 spine 0.72 channel 0.51}
 # Density ceiling of the side columns' channels during global placement. Unheld they took 37 to 44% of
 # logic, and the first global route of release 2.0 overflowed at their spine ends (runs/route-04.rst).
-set side_channel_density 0.30
+# At 10.85 ns the 30% of release 2.0 left datapath stages stranded in channels 430 um apart, up to
+# 5 ns short on the wire, and global routing overflowed; at 5% the west half-spine rose over its
+# 0.72 target (runs/speed-02.rst)
+set side_channel_density 0.15
 
 # Pins from west to east, all on the north edge
 set pin_layer met2
