@@ -474,6 +474,38 @@ area without the tap cells.
      - not run
      - not run
      - 420,393 synthesized at scan area
+   * - `lanes-02`_, pipelined weighting at one, two and three lanes on RTL
+     - testbench workload
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - `speed-02`_, side channels at 30%, weighting, capture and squarers pipelined
+     - global route
+     - −4.772
+     - −64.305
+     - not run
+     - overflow
+     - not run
+     - not recorded
+   * - `speed-02`_, side channels at 15%, the same RTL
+     - detailed route
+     - −1.483
+     - −24.677
+     - +0.090
+     - 0
+     - 0
+     - not recorded
+   * - `speed-02`_, RTL freeze with both transport stages, side channels at 15%
+     - detailed placement
+     - −0.346
+     - −0.511
+     - not run
+     - not run
+     - not run
+     - 419,865 synthesized at scan area, by unit in `area-04`_
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
@@ -512,3 +544,6 @@ area without the tap cells.
 .. _route-05: route-05.rst
 .. _power-03: power-03.rst
 .. _speed-01: speed-01.rst
+.. _lanes-02: lanes-02.rst
+.. _speed-02: speed-02.rst
+.. _area-04: area-04.rst
