@@ -432,8 +432,8 @@ A buffer takes ⌈512 / (7·LANES)⌉ groups plus the pipeline depth. The result
      - 25
      - 3,544
 
-With spec_ready high, the last value of a spectrum leaves 17,934 cycles after the frame's last
-sample at two lanes (23,098 at one lane and 16,249 at three), within the 30,720-cycle limit.
+With spec_ready high, the last value of a spectrum leaves 17,945 cycles after the frame's last
+sample at two lanes (23,109 at one lane and 16,260 at three), within the 30,720-cycle limit.
 
 When spec_ready is low the output FIFO fills and the whole weighting pipeline holds until there
 is room again. The FIFO has four entries and raises hold at three, because the result register

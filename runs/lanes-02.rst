@@ -8,11 +8,12 @@ that the estimate of a bin still returns in the cycle in which its position is i
 35 cycles after its issue. A bin keeps 20 issue slots. The LEAK decode takes one more cycle in
 the setup, and the adder forms its exponent differences by parallel prefix.
 
-The testbench's workload run (``+test=workload +seed=1 +period_ns=10.85``) was built once for
-each lane count with Verilator from a scratch copy of rtl/mtse.sv under build/lanes-N/, in which
-only the default of ``LANES`` was changed, because the testbench may not override parameters.
-The LANES = 2 column is the sign-off's bench check on the RTL as committed
-(``signoff run signoff/mtse.toml --only bench,coverage,mutants``).
+The testbench's workload run (``+test=workload +seed=1 +period_ns=10.85``) is built once for
+each lane count by ``bash tests/lanes_workload.sh``, from a copy of rtl/mtse.sv under
+build/lanes/ in which only the default of ``LANES`` is changed, because the testbench may not
+override parameters. The table gives its figures on the grade's RTL freeze (commit 079d786),
+which adds the transport stages of the eigenspectrum values and the taper products to the
+weighting's change; those add 11 cycles to the latency at every lane count.
 
 .. list-table:: Workload at 10.85 ns
    :header-rows: 1
@@ -34,9 +35,9 @@ The LANES = 2 column is the sign-off's bench check on the RTL as committed
      - 15,351
    * - Spectrum latency after a frame's last sample (cycles)
      - at most 30,720
-     - 23,098
-     - 17,934 (17,913 before the change)
-     - 16,249
+     - 23,109
+     - 17,945 (17,913 in release 2.0)
+     - 16,260
    * - Butterfly read to write-back (cycles)
      - at most 10
      - 8
@@ -58,10 +59,11 @@ passes the intact RTL and sees each of the three new assertions stop a broken co
 Placement timing
 ----------------
 
-``make synth place speed-report`` at 10.85 ns, func, ss_100C_1v60, before timing repair. The
-flow's floorplan holds utilization to 46% within 1%, which the design misses above about
-421,000 µm², so the placements of the pipelined RTL were taken with the tolerance widened to 2%
-in a working copy of flow/settings.tcl that was not committed. The placements scatter by up to
+``make synth place speed-report`` at 10.85 ns, func, ss_100C_1v60, before timing repair, on the
+weighting's own branch before the other units' changes. The floorplan then held utilization to
+46% within 1%, which the design missed above about 421,000 µm², so these placements were taken
+with the tolerance widened to 2% in a working copy of flow/settings.tcl; the flow now holds it
+between 45% and 48%. runs/speed-02.rst follows the placement of the whole grade. The placements scatter by up to
 2 ns from one netlist to the next in units that the change does not touch (u_power, u_taper),
 so the table gives the last two placements.
 
@@ -142,5 +144,5 @@ placement, and full prefix differences grew by 10,086 µm².
 What was not checked
 --------------------
 
-The routed layout, hold and the ECO stage were not run. The gate-level runs, the equivalence
-check and the power of the workload were not taken on the pipelined netlist.
+This record ran no routed layout, hold check, ECO, gate-level run, equivalence check or power
+figure; runs/speed-02.rst and the release record of the grade take those on the whole design.
