@@ -147,7 +147,8 @@ arrival of clk, because scan shift times both pins as one clock.
      - 0.245
      - 0.7
 
-These are release 2.0's figures; release 1.1.1's mean arrivals were 2.966, 1.628 and 1.077 ns on
+Release 3.0 has no signed-off layout yet, so its figures are not given here. These are release
+2.0's figures; release 1.1.1's mean arrivals were 2.966, 1.628 and 1.077 ns on
 clk and 3.035, 1.680 and 1.117 ns on cfg_clk, so balance your clocks to the new figures. The mean
 arrivals are the sign-off's own figures in runs/release-2.0.rst. Insertion delay and skew come
 from `make clock-final` on the same layout and
@@ -162,9 +163,9 @@ Resets and bring-up
 rst_n resets the clk domain and cfg_rst_n the cfg_clk domain. Both are active low, take effect at
 once and are released through a two-stage synchronizer, so each reset ends at the second rising
 edge of its own clock after the pin rises. Keep both clocks running while a reset is low. Hold
-rst_n low for at least two rising edges of clk (longer than 26.04 ns) and cfg_rst_n for at least
-two rising edges of cfg_clk (longer than 40 ns). What each reset clears is listed in the interface
-description (Telluride-MTSE interface, Resets).
+rst_n low for at least two rising edges of clk (longer than 21.7 ns at 92.16 MHz) and cfg_rst_n
+for at least two rising edges of cfg_clk (longer than 40 ns). What each reset clears is listed in
+the interface description (Telluride-MTSE interface, Resets).
 
 You may assert and release the two resets in any order, together or apart. At power-up, assert
 both while both clocks run, then release them. Counting the first rising edge after a reset pin

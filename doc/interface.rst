@@ -252,7 +252,7 @@ accepted is edge 3.
    * - rst_n
      - capture, engine, weighting, output FIFO, drop counter, the clk half of every crossing
      - memories, cfg_clk registers
-     - 2 rising edges of clk while low (longer than 26.04 ns)
+     - 2 rising edges of clk while low (longer than 21.7 ns at 92.16 MHz)
    * - cfg_rst_n
      - CTRL, STATUS flags, LEAK registers, the cfg_clk half of every crossing
      - memories, clk-domain state (a run ends normally)
