@@ -269,3 +269,79 @@ The rows were closed when their tests and runs passed on the release 2.0 design 
 (runs/release-2.0.rst): the sign-off's bench, gatesim and goals checks and the own checks
 deselect-sim, gating-sim-final and clock-final on the routed layout, and `make gating-sim` on the
 RTL in CI.
+
+Release 3.0
+-----------
+
+Release 3.0 runs the block at 92.16 MHz, a 10.85 ns period at ss_100C_1v60, with every count in
+cycles kept. Its plan was reviewed once, by one reviewer who had only the requirements, the plan,
+the locked limits and the released project, and ran no flow or simulation. The review found the
+FFT schedule with a 10-cycle drain, the half-cycle SRAM read path, the port arithmetic and the
+power estimate sound. Its rows are numbered S1 to S5 within this section, apart from the rows S1
+to S4 of the second reading above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 18 5
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - high
+     - The flow held the floorplan's utilization to 46% within one point in a frozen outline, with
+       about 7,500 µm² left below 47%, while the new pipeline stages need several hundred flops,
+       and the half-spines already stood at 0.66 and 0.71 of their 0.72 target.
+     - Area is the grade's budget, at most 48% at the floorplan. Each changed unit's growth is
+       taken from a synthesis at 10.85 ns, stage boundaries move before registers are added, and a
+       placement and global route trial backs the figure before the RTL freeze. The placement
+       plan changes, never the outline.
+     - runs/area-04.rst (419,865 µm², 46.87%, at the freeze), runs/speed-02.rst (half-spines
+       0.702 and 0.710 after placement; the layout from that placement routed with no overflow and
+       no router violation), and the floorplan check at 45% to 48% in CI
+     - closed
+   * - S2
+     - high
+     - Stages cut to about seven adder delays leave 0.1 ns for wire where the stage account needs
+       about 1.3 ns, and the butterfly has no cycle beyond its tenth.
+     - Stages are cut against six adder delays. The butterfly kept its 8 cycles, because no
+       butterfly path failed at 10.85 ns.
+     - runs/speed-01.rst and runs/speed-02.rst (placed worst slack −0.346 ns before repair at the
+       freeze, within 5% of the period), and the goal bench_butterfly_latency_cycles (8, at most
+       10)
+     - closed
+   * - S3
+     - high
+     - A stage registered into the hold loop lets more results reach the four-entry output FIFO
+       after hold, and one is written into the full FIFO.
+     - Each cycle added to the loop lowers the hold level by the results it can deliver, and the
+       FIFO is deepened where needed. The grade added no stage to the loop, so the FIFO keeps four
+       entries with room for one late result (`LATE_RESULTS`).
+     - the testbench's runs with spec_ready held low and pulled at random on the RTL and, in the
+       sign-off's gatesim check, on the synthesized and routed netlists of the RTL freeze
+       (runs/closure-03.rst), and the RTL assertion that the FIFO is never written when full,
+       which fires on a broken copy (tests/weighting_assertions.sh)
+     - closed
+   * - S4
+     - medium
+     - Release 2.0 caught 14 of 20 control-logic mutants, exactly the bar, the grade rewrites
+       control logic, and a new survivor cannot be answered with a new bench run.
+     - The new control logic carries RTL assertions on its invariants, and the mutant check runs on
+       every landing. The sign-off draws its mutants from the RTL without its assertions, so an
+       assertion kills no mutant; the score holds at 14 of 20 because the survivors are release
+       2.0's seven (tests/mutants/README.rst).
+     - the sign-off's mutant check in CI on every landing, with its survivors listed, and
+       tests/capture_assertions.sh and tests/weighting_assertions.sh, which see each assertion fire
+       on a broken copy
+     - closed
+   * - S5
+     - medium
+     - The plan let a bin's issue slots double and checked only two lanes; one lane would then miss
+       the frame and the latency.
+     - A bin keeps 20 issue slots, with a seventh bin position per lane. LANES stays 1 to 3.
+     - tests/lanes_workload.sh: interval 15,351 cycles at every lane count, latency 23,109, 17,945
+       and 16,260 cycles at one, two and three lanes (runs/lanes-02.rst)
+     - closed

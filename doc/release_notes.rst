@@ -1,6 +1,62 @@
 Telluride-MTSE release notes
 ============================
 
+Release 3.0 (in progress)
+-------------------------
+
+Release 3.0 runs the block at 92.16 MHz, a 10.85 ns clock at ss_100C_1v60, for a receiver whose
+down-converter delivers 1.536 MS/s. It is not signed off yet, and no commit is declared as the
+release. The RTL of the grade was frozen at commit 079d786: its placement misses by 0.346 ns at
+the slow corner before repair, within 5% of the period (runs/speed-02.rst). What stays open stands
+in signoff/pending: the routed layout misses setup by 1.345 ns after the ECO, the clock insertion
+delay reads 3.518 ns against 3.5 ns, and runs/signoff.csv still holds release 2.0's figures
+(runs/closure-03.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- Clock. clk takes 10.85 ns in the constraints and the limits, and the power goal is at most
+  79 mW at that clock. Every count in cycles, cfg_clk, the scan clocks, the uncertainties and the
+  port budgets in ns stay. The bounds on the crossings keep 13 ns, since a crossing's data are
+  taken at least two receiving periods after its request.
+- Weighting lanes. The reciprocal takes two division steps a stage and 7 cycles, each lane
+  interleaves seven bin positions instead of six, the LEAK decode has an input register, and the
+  adder forms its exponent differences by parallel prefix. A bin keeps 20 issue slots.
+- Capture and squarers. The capture squares its samples from their bytes and adds the power in two
+  halves, and the squarers use byte products, a prefix-network sum and a stage for the exponent.
+  Both units shrank.
+- Spectrum port. spec_ready drives only the load enable of the port registers, whose data have no
+  reset any more; spec_bin and spec_value are defined whenever spec_valid is high.
+- Transport stages. The eigenspectrum values are registered once more before they reach the four
+  memories of both side columns, and the taper products take a fifth stage to the FFT banks.
+- Latencies in cycles. A taper load takes one cycle more and an unload two more. The spectrum
+  latency is 17,945 cycles at two lanes (17,913 in release 2.0), 23,109 at one lane and 16,260 at
+  three, and the interval stays 15,351 cycles. The butterfly keeps 8 cycles from read to
+  write-back.
+- Area. The synthesized cells at scan-flop area are 419,865 µm², 46.87% of the core, against
+  413,490 µm² in release 2.0 and the grade's ceiling of 48% (runs/area-04.rst).
+- Flow. The side columns' channels are held to 15% in global placement, and the floorplan check
+  takes utilization between 45% and 48%.
+- Assertions. The RTL checks that the capture's and squarers' stages keep step with their data,
+  that a bin's estimate returns in the cycle its position is issued again, that every load of a
+  lane follows its read, and that the output FIFO is never written when full. The sign-off's
+  mutants are drawn from the RTL without these assertions, so they kill no mutant.
+
+The abstract, the pins and their order, the macro placement, the power grid and the clock trunk
+are release 2.0's, so a chip built for the 76.8 MHz block can take release 3.0 in its place once
+it is signed off. The chip then runs clk at 92.16 MHz and balances its clocks to the new mean
+arrival.
+
+Not signed off or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout of the freeze misses setup at ss_100C_1v60 by 1.345 ns in the taper multiply and
+lane 0's weight product. A synthesis derate of 1.15 met setup in the sign-off, but the east
+half-spine rose over its 0.72 target and the routed clock tree missed its insertion, skew and
+read-capture limits, so the derate stayed at 1.10. Power (70.4 mW), IR drop, clock skew and the
+insertion delay are estimates on the SRAMs' typical-only views. No hand-off views of the grade
+are released.
+
 Release 2.0
 -----------
 

@@ -506,6 +506,30 @@ area without the tap cells.
      - not run
      - not run
      - 419,865 synthesized at scan area, by unit in `area-04`_
+   * - `closure-03`_, RTL freeze through the ECO, synthesis derate 1.10
+     - ECO, whole sign-off
+     - −1.345
+     - −8.644
+     - +0.091
+     - 0
+     - 0
+     - 563,343
+   * - `closure-03`_, synthesis derate 1.15
+     - ECO, whole sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - not recorded
+   * - `power-04`_, workload power at 92.16 MHz beside release 2.0
+     - sign-off power check
+     - −1.345
+     - −8.644
+     - +0.091
+     - 0
+     - 0
+     - 563,343
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
@@ -547,3 +571,5 @@ area without the tap cells.
 .. _lanes-02: lanes-02.rst
 .. _speed-02: speed-02.rst
 .. _area-04: area-04.rst
+.. _closure-03: closure-03.rst
+.. _power-04: power-04.rst

@@ -1,0 +1,103 @@
+Closure at 10.85 ns
+===================
+
+The RTL freeze of the grade (commit 079d786, runs/speed-02.rst) was taken through the whole flow
+at 10.85 ns: clock tree, repair, routing, the finished layout and the ECO on the sign-off's
+parasitics (`make signoff`, with signoff/pending empty). Three attempts followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Placed WNS before repair (ns)
+     - After the route stage (ns)
+     - After the ECO, sign-off's slack (ns)
+     - Cells at scan area (µm²)
+   * - 1. RTL freeze, synthesis derate 1.10
+     - −0.346
+     - −0.657, 4 slew misses
+     - −1.345, 12 endpoints
+     - 419,865
+   * - 2. taper multiply cut into nibble products, a stage more
+     - −5.086
+     - not run
+     - not run
+     - 426,559
+   * - 3. RTL freeze, synthesis derate 1.15
+     - −0.263
+     - +0.110, 2 slew misses
+     - see below
+     - 422,403
+
+Attempt 1
+---------
+
+.. image:: closure-03-layout.png
+   :width: 480
+   :alt: The ECO layout of attempt 1, with the logic in the two half-spines and the channels
+
+The picture (`make picture PICTURE_DEF=build/layout/eco.def PICTURE_WIDTH=800`) shows the ECO
+layout of attempt 1.
+
+
+The route stage's repair rounds ended at −0.325 ns and then −0.657 ns, and the ECO's rounds moved
+the worst slack to −1.393 ns in its second round and −1.346 ns at its end. The sign-off's slack
+check on the ECO's layout::
+
+    fail setup/func/ss_100C_1v60: -1.3446 ns (at least 0), u_taper.coefficient[2]$_DFF_P_/Q to
+    u_taper.real_low[23]$_DFF_P_/D; 12 of 15435 endpoints miss, by 8.644 ns in all
+
+Two classes remained: the taper multiply (coefficient to real_low) and lane 0's weight product
+(lambda to the first carry-save row). Both are multiplier first stages that synthesis built from
+fa_1 ripple segments, about 1.1 ns each, to its own estimate, with 0.03 to 0.16 ns to spare. On
+the taper path one net between two of those adders took seven slew buffers (4 ns) round a
+crowded place, and lane 0's weight product sat beside the east column's lower channel, where
+global routing asked for 166% of the tracks. Every other check of the sign-off passed on that
+layout: bench, gatesim, equivalence, rtl, DRC, LVS, IR drop, clocks, electrical, the goals
+(power_mw 70.37) and the mutants. The record check failed, because runs/signoff.csv still held
+release 2.0's figures. The project's clock script on the same layout (`make clock-final` at
+ss_100C_1v60) read an insertion delay of 3.518 ns at u_capture_ram1's macro clock, 18 ps over the
+limit, with skew 0.620 ns and no late read-capture register; on the clock tree before routing it
+had read 3.478 ns.
+
+Attempt 2
+---------
+
+The taper multiply was cut into products of the sample with each coefficient nibble, summed in a
+stage of their own. Placement put the taper's stages further apart than before, and the class
+missed by 5.086 ns at placement with 27 of 52 cells buffers, the cells grew by 6,694 µm² and the
+east half-spine rose to 0.734. The change was dropped before routing.
+
+Attempt 3
+---------
+
+Synthesis keeps room for what layout loses by a late derate on top of the constraints' own. At
+1.10 it built the multipliers' first stages just to the clock; at 1.15 it built them faster for
+2,537 µm² more (47.16% of the core). The same RTL then placed at −0.263 ns before repair, with the
+half-spines at 0.687 and 0.734, routed with +0.110 ns after the route stage, and the ECO ended
+at +0.101 ns with no slew or load miss on the flow's extraction. A derate of 1.20 met every class
+at placement but cost 11,125 µm², close to the 48% ceiling (runs/speed-02.rst).
+
+The sign-off's checks on this layout passed slack, electrical, clocks, DRC and LVS, but the
+project's own checks failed two:
+
+.. code-block:: text
+
+    FAIL: east_spine density 0.734, target 0.72
+    FAIL: insertion delay 3.784 ns is over 3.5; skew 0.858 ns is over 0.7; 4 memory ports have
+          capture registers clocked too late
+
+The east half-spine's 0.734 after placement is over its 0.72 target, which the trial of the
+freeze met at 0.710 with the lower derate, and the floorplan check in CI fails on it. The routed
+clock tree lost 0.27 ns of insertion delay and 0.24 ns of skew against attempt 1, and the read
+capture rule failed at four memory ports at ss_100C_1v60, four at tt_025C_1v80 and six at
+ff_n40C_1v95. With the channels at 20% the east half-spine still stood at 0.724. The derate went
+back to 1.10, and the setup miss of attempt 1 stays open in signoff/pending.
+
+What is left
+------------
+
+Both classes that miss after the ECO are multiplier first stages. The next attempts are to give
+them margin in the RTL (a registered Booth recoding of lambda in the lanes' weight product, and a
+copy of the taper coefficient for each part so that each multiplier's operand stands beside it),
+and to find what lengthened the clock tree of attempt 3 before taking a higher derate again.
