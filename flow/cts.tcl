@@ -424,8 +424,8 @@ foreach entry $macro_buffers {
 puts "memory clocks: $lag_pads more buffers for their lag"
 
 # Even out the branches: put one more buffer ahead of the head of the branch whose earliest sink is
-# furthest ahead, as long as its latest sink stays behind the latest of all, until every branch starts
-# within the balance goal of that latest sink. Each branch is timed with a bias for the length of its
+# furthest ahead, as long as its latest sink stays behind the latest of all and under the pad ceiling,
+# until every branch starts within the balance goal of that latest sink. Each branch is timed with a bias for the length of its
 # trunk, because the long met4 runs of the trunk come out slower once routed than placement estimates
 # give (about 0.13 ns a millimetre at the slow corner), which left the band's short taps early.
 proc tree_sinks {net} {
@@ -495,7 +495,7 @@ proc even_out {label units {bias {}}} {
         foreach window [lsort -real -index 1 $windows] {
             lassign $window candidate early late
             if {$latest - $early <= $clock_balance_goal} break
-            if {$late + $clock_pad_delay <= $latest} {
+            if {$late + $clock_pad_delay <= $latest && $late + $clock_pad_delay <= $::clock_pad_ceiling} {
                 set name $candidate
                 break
             }

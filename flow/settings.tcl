@@ -155,10 +155,17 @@ set clock_branch_diameter 140
 set clock_sink_slew 0.21
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_2
 set macro_clock_weak_buffer sky130_fd_sc_hd__clkbuf_1
-set macro_clock_gate sky130_fd_sc_hd__sdlclkp_2
+# The memories' port gates are the strongest gate, since a memory clock behind its register and port
+# gates is the latest clock pin of the tree
+set macro_clock_gate sky130_fd_sc_hd__sdlclkp_4
 set macro_clock_weak_gate sky130_fd_sc_hd__sdlclkp_1
 set clock_macro_lag 0.08
 set clock_max_insertion 3.5
+# No branch is padded so that its latest sink passes this arrival on the placement's estimates at the
+# slow corner. Padded up to the latest sink of the tree, u_capture_ram1's memory clock ended 3 ps over
+# the insertion limit after routing; a ceiling 0.15 ns under the limit left that branch's registers a
+# pad early and the skew over its limit (runs/closure-03.rst)
+set clock_pad_ceiling [expr {$clock_max_insertion - 0.05}]
 set clock_max_skew 0.7
 # Clock ends of the routed layout (ECO stage): the skew, on the slow corner's late arrivals, down to which
 # early leaves are padded; a pad's delay there (0.27 ns measured, with margin); and how far before the
@@ -169,7 +176,9 @@ set clock_move_window 0.72
 set capture_margin 0.05
 
 # Timing repair
-set setup_margin 0.0
+# Repair setup after the clock tree to a margin: at 10.85 ns the routed rounds lost 0.3 to 0.7 ns
+# against the placement's estimates (runs/closure-03.rst)
+set setup_margin 0.5
 set hold_margin 0.1
 set recover_share 100
 set route_setup_margin 0.25
