@@ -87,12 +87,48 @@ project's own checks failed two:
     FAIL: insertion delay 3.784 ns is over 3.5; skew 0.858 ns is over 0.7; 4 memory ports have
           capture registers clocked too late
 
-The east half-spine's 0.734 after placement is over its 0.72 target, which the trial of the
-freeze met at 0.710 with the lower derate, and the floorplan check in CI fails on it. The routed
+The sign-off's clocks check also failed there: the clock slew at tt_025C_1v80 read 156.34 ps at
+u_eigen_ram1.p0_rdata[20] against 150 ps, on 28 of 6,825 pins. The east half-spine's 0.734 after
+placement is over its 0.72 target, which the trial of the freeze met at 0.710 with the lower
+derate, and the floorplan check in CI fails on it. The routed
 clock tree lost 0.27 ns of insertion delay and 0.24 ns of skew against attempt 1, and the read
 capture rule failed at four memory ports at ss_100C_1v60, four at tt_025C_1v80 and six at
 ff_n40C_1v95. With the channels at 20% the east half-spine still stood at 0.724. The derate went
 back to 1.10, and the setup miss of attempt 1 stays open in signoff/pending.
+
+Attempts 4 to 6: repair margin and clock padding
+-------------------------------------------------
+
+These kept the RTL freeze and the derate of 1.10 and changed the flow only, in a working copy that
+was not committed. The placement is attempt 1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Sign-off's slack after the ECO
+     - Clock at ss_100C_1v60 (`make clock-final`)
+     - Clock at tt_025C_1v80 and ff_n40C_1v95
+   * - 4. post-tree setup repair to a 0.5 ns margin, up from 0
+     - met (route stage +0.628 ns)
+     - insertion 3.526 ns, over 3.5; skew 0.658 ns
+     - met
+   * - 5. as 4, and the memories' port gates at sdlclkp_4 in place of sdlclkp_2
+     - met (route stage +0.243 ns)
+     - insertion 3.503 ns, over 3.5; skew 0.602 ns
+     - met
+   * - 6. as 5, and no clock branch padded past 3.35 ns on placement estimates
+     - met (route stage +0.419 ns)
+     - insertion 3.414 ns; skew 0.752 ns, over 0.7
+     - two late read-capture registers at tt_025C_1v80
+
+The 0.5 ns repair margin before routing is what met setup: the power recovery that follows gave
+most of it back (+0.616 ns to +0.170 ns), but the routed rounds then kept +0.24 to +0.63 ns where
+attempt 1 lost 0.3 to 0.7 ns. The latest clock pin is u_capture_ram1's memory clock, which lags
+its read-data registers by 0.34 ns behind its register and port gates, and whose branch the
+balancing padded up to the latest sink of the tree. The stronger port gate took 7 ps off that lag.
+Holding the padding 0.15 ns under the limit took 0.11 ns off the insertion delay but left that
+branch's registers early by a pad, so the skew rose over its limit.
 
 What is left
 ------------
