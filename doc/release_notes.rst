@@ -5,12 +5,13 @@ Release 3.0 (in progress)
 -------------------------
 
 Release 3.0 runs the block at 92.16 MHz, a 10.85 ns clock at ss_100C_1v60, for a receiver whose
-down-converter delivers 1.536 MS/s. It is not signed off yet, and no commit is declared as the
-release. The RTL of the grade was frozen at commit 079d786: its placement misses by 0.346 ns at
-the slow corner before repair, within 5% of the period (runs/speed-02.rst). What stays open stands
-in signoff/pending: the routed layout misses setup by 1.345 ns after the ECO, the clock insertion
-delay reads 3.518 ns against 3.5 ns, and runs/signoff.csv still holds release 2.0's figures
-(runs/closure-03.rst).
+down-converter delivers 1.536 MS/s. No commit is declared as the release yet. The RTL of the
+grade was frozen at commit 079d786: its placement misses by 0.346 ns at the slow corner before
+repair, within 5% of the period (runs/speed-02.rst). With the flow of commit 010c86f a whole
+sign-off run of the layout gave SIGNOFF PASS in 29 checks, with setup slack +0.666 ns, hold slack
++0.091 ns and power_mw 69.908, and recorded runs/signoff.csv (runs/closure-03.rst). One own check
+stays open in signoff/pending: the hold-buffer check finds 825 cells named as hold buffers where
+the repair's messages report 824.
 
 What changed
 ~~~~~~~~~~~~
@@ -36,7 +37,9 @@ What changed
 - Area. The synthesized cells at scan-flop area are 419,865 µm², 46.87% of the core, against
   413,490 µm² in release 2.0 and the grade's ceiling of 48% (runs/area-04.rst).
 - Flow. The side columns' channels are held to 15% in global placement, and the floorplan check
-  takes utilization between 45% and 48%.
+  takes utilization between 45% and 48%. Setup is repaired to a 0.5 ns margin after the clock
+  tree, the memories' port gates are sdlclkp_4, and no clock branch is padded past 3.45 ns on the
+  placement's estimates.
 - Assertions. The RTL checks that the capture's and squarers' stages keep step with their data,
   that a bin's estimate returns in the cycle its position is issued again, that every load of a
   lane follows its read, and that the output FIFO is never written when full. The sign-off's
@@ -50,12 +53,11 @@ arrival.
 Not signed off or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed layout of the freeze misses setup at ss_100C_1v60 by 1.345 ns in the taper multiply and
-lane 0's weight product. A synthesis derate of 1.15 met setup in the sign-off, but the east
-half-spine rose over its 0.72 target and the routed clock tree missed its insertion, skew and
-read-capture limits, so the derate stayed at 1.10. Power (70.4 mW), IR drop, clock skew and the
-insertion delay are estimates on the SRAMs' typical-only views. No hand-off views of the grade
-are released.
+The sign-off run above was taken in a working checkout, not in a source archive, and used no
+release bars. The hold-buffer check fails on its count (0.71% of the cell area by name, against
+8%). Power (69.9 mW), IR drop, clock skew and the insertion delay are estimates on the SRAMs'
+typical-only views. No hand-off views of the grade are released, and the integration notes keep
+release 2.0's clock figures until the release.
 
 Release 2.0
 -----------

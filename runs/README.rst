@@ -522,14 +522,22 @@ area without the tap cells.
      - 0
      - 0
      - not recorded
-   * - `power-04`_, workload power at 92.16 MHz beside release 2.0
+   * - `power-04`_, workload power at 92.16 MHz beside release 2.0 (69.908 mW)
      - sign-off power check
-     - −1.345
-     - −8.644
+     - +0.666
+     - 0
      - +0.091
      - 0
      - 0
-     - 563,343
+     - 552,405
+   * - `closure-03`_, post-tree repair margin and capped clock padding (attempt 7), whole sign-off (--record)
+     - ECO, SIGNOFF PASS (29 checks)
+     - +0.666
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 552,405
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst

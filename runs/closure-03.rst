@@ -121,6 +121,10 @@ was not committed. The placement is attempt 1's.
      - met (route stage +0.419 ns)
      - insertion 3.414 ns; skew 0.752 ns, over 0.7
      - two late read-capture registers at tt_025C_1v80
+   * - 7. as 5, and no clock branch padded past 3.45 ns (commit 010c86f)
+     - met (route stage +0.593 ns, ECO +0.593 ns)
+     - insertion 3.394 ns, skew 0.641 ns
+     - met: 1.858 and 1.234 ns, 0.345 and 0.238 ns
 
 The 0.5 ns repair margin before routing is what met setup: the power recovery that follows gave
 most of it back (+0.616 ns to +0.170 ns), but the routed rounds then kept +0.24 to +0.63 ns where
@@ -130,10 +134,37 @@ balancing padded up to the latest sink of the tree. The stronger port gate took 
 Holding the padding 0.15 ns under the limit took 0.11 ns off the insertion delay but left that
 branch's registers early by a pad, so the skew rose over its limit.
 
+Attempt 7
+---------
+
+The flow of commit 010c86f takes the settings of attempt 7. A whole sign-off run with `--record`
+on its layout, in a working checkout whose flow differed from that commit only in comments,
+passed every check and wrote runs/signoff.csv:
+
+.. code-block:: text
+
+    figures: ... power_mw=69.908 period_ns=10.85 setup_slack_ns=0.666378 hold_slack_ns=0.091437 ...
+    SIGNOFF PASS mtse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks on the same layout passed but one: the clock script at every corner,
+the floorplan check (half-spines 0.702 and 0.710), the area breakdown, the cell lists, the timing
+models, the abstract against the layout and against release 1.1.1's, scan shift, the deselect and
+four-state runs, the gating simulation, the gate use, the power breakdown with its 8 fault cases
+and the 30 fault cases of the own checks. The hold-buffer check failed on its own accounting:
+
+.. code-block:: text
+
+    check_hold_buffers: the flow reports 824 hold buffers inserted, 825 are found by name
+    check_hold_buffers: more cells carry a hold buffer's name than hold repair inserted
+
+The databases show why. Of the two single hold buffers that the setup repair after the tree
+reported, the power recovery took one back, and the routed hold repair that reported 361 buffers
+left 363 cells named as hold buffers. Counted by name, the hold buffers take 3,866 µm², 0.71% of
+the cell area, against the limit of 8%. The check stays as it is and the miss is listed in
+signoff/pending.
+
 What is left
 ------------
 
-Both classes that miss after the ECO are multiplier first stages. The next attempts are to give
-them margin in the RTL (a registered Booth recoding of lambda in the lanes' weight product, and a
-copy of the taper coefficient for each part so that each multiplier's operand stands beside it),
-and to find what lengthened the clock tree of attempt 3 before taking a higher derate again.
+- The hold-buffer check's count against the repair's messages (above).
+- A clean `make signoff` in an unpacked source archive, which release 3.0 is declared on.
