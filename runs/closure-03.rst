@@ -137,6 +137,14 @@ branch's registers early by a pad, so the skew rose over its limit.
 Attempt 7
 ---------
 
+.. image:: closure-03-layout-7.png
+   :width: 480
+   :alt: The ECO layout of attempt 7
+
+The picture (`make picture PICTURE_DEF=build/layout/eco.def PICTURE_WIDTH=800`) shows the ECO
+layout of attempt 7.
+
+
 The flow of commit 010c86f takes the settings of attempt 7. A whole sign-off run with `--record`
 on its layout, in a working checkout whose flow differed from that commit only in comments,
 passed every check and wrote runs/signoff.csv:
