@@ -171,8 +171,22 @@ left 363 cells named as hold buffers. Counted by name, the hold buffers take 3,8
 the cell area, against the limit of 8%. The check stays as it is and the miss is listed in
 signoff/pending.
 
+Clean run of commit 8eee379
+---------------------------
+
+`make signoff` in an unpacked `git archive` of commit 8eee379, with an empty build folder, an empty
+HOME and only PATH and PDK_ROOT set, took 51.9 minutes. Its eco.def has sha256
+519a47176f767619afd8161ec0c259d94a2ec337672b89b559822cb55cf3dada, byte for byte the layout
+of attempt 7, and its sign-off run with the release bars passed::
+
+    SIGNOFF PASS mtse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check after it passed, the fault cases included, but the hold-buffer check::
+
+    signoff: FAILED: check-hold
+
 What is left
 ------------
 
-- The hold-buffer check's count against the repair's messages (above).
-- A clean `make signoff` in an unpacked source archive, which release 3.0 is declared on.
+- The hold-buffer check's count against the repair's messages (above). Release 3.0 is declared
+  only on a run in which every own check passes.
