@@ -300,7 +300,17 @@ foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
 # memory channels, and the first route overflowed there (runs/route-04.rst).
 estimate_parasitics -placement
 set cfg_net [[$block findBTerm cfg_clk] getNet]
-clock_tree_synthesis -clk_nets [concat [lmap net $branch_nets { $net getName }] [$cfg_net getName]] \
+set cfg_nets [list [$cfg_net getName]]
+
+# List the output of each clock gate of the cfg_clk domain too: a gated net left off the list gets no
+# tree, and the register port's 36 gated registers then saw 0.8 ns of clock slew
+foreach iterm [$cfg_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match $clock_gate_cell [[$inst getMaster] getName]]} continue
+    lappend cfg_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+puts "cfg_clk: [expr {[llength $cfg_nets] - 1}] clock gates"
+clock_tree_synthesis -clk_nets [concat [lmap net $branch_nets { $net getName }] $cfg_nets] \
     -root_buf $clock_branch_root -buf_list $clock_tree_cells \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_branch_diameter \
     -max_sink_slew $clock_sink_slew -apply_ndr root_only

@@ -32,7 +32,6 @@ module mtse #(
   // Resets
   logic clk_rst_n;
   logic cfg_domain_rst_n;
-  logic clk_view_cfg_rst_n;
   logic cfg_view_clk_rst_n;
 
   // Unit clocks
@@ -148,7 +147,9 @@ module mtse #(
   logic        output_hold;
   logic        output_empty;
 
-  // Release each reset in its own domain and in the other one
+  // Release each reset in its own domain. The cfg_clk domain also passes rst_n through a reset
+  // synchronizer of its own, whose output holds back a taper-window acknowledge while the clk
+  // domain is in reset.
   mtse_reset_sync u_clk_reset_sync (
     .clk        (clk),
     .rst_port_n (rst_n),
@@ -161,13 +162,6 @@ module mtse #(
     .rst_port_n (cfg_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (cfg_domain_rst_n)
-  );
-
-  mtse_reset_sync u_clk_view_cfg_reset_sync (
-    .clk        (clk),
-    .rst_port_n (cfg_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (clk_view_cfg_rst_n)
   );
 
   mtse_reset_sync u_cfg_view_clk_reset_sync (
@@ -208,6 +202,7 @@ module mtse #(
     .cfg_clk            (cfg_clk),
     .cfg_rst_n          (cfg_domain_rst_n),
     .cfg_view_clk_rst_n (cfg_view_clk_rst_n),
+    .scan_en            (scan_en),
     .cfg_req            (cfg_req),
     .cfg_write          (cfg_write),
     .cfg_addr           (cfg_addr),
@@ -216,7 +211,6 @@ module mtse #(
     .cfg_ack            (cfg_ack),
     .clk                (clk),
     .rst_n              (clk_rst_n),
-    .clk_view_cfg_rst_n (clk_view_cfg_rst_n),
     .run_request        (run_request),
     .active             (active),
     .config_load        (run_start),

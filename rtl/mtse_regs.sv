@@ -3,7 +3,11 @@
 module mtse_regs (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  // The clk-domain reset as the cfg_clk domain's reset synchronizer gives it: low from the moment
+  // rst_n falls until the second cfg_clk edge after it rises. It drives only the enable of the
+  // acknowledge gate.
   input  logic        cfg_view_clk_rst_n,
+  input  logic        scan_en,
 
   input  logic        cfg_req,
   input  logic        cfg_write,
@@ -14,7 +18,6 @@ module mtse_regs (
 
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        clk_view_cfg_rst_n,
 
   output logic        run_request,
   input  logic        active,
@@ -80,6 +83,10 @@ module mtse_regs (
   logic          transfer_launch;
   logic [31:0]   register_value;
   logic          status_write;
+  logic          clk_running_seen;
+  logic          clk_reset_seen;
+  logic          port_gate_enable;
+  logic          port_clk;
 
   // clk side
   transfer_state_t transfer_state;
@@ -123,7 +130,7 @@ module mtse_regs (
   always_comb begin
     case (addr_q)
       10'h000: register_value = {31'd0, ctrl_enable};
-      10'h001: register_value = {27'd0, ~cfg_view_clk_rst_n, rejected, dropped, active_seen, busy};
+      10'h001: register_value = {27'd0, clk_reset_seen, rejected, dropped, active_seen, busy};
       10'h002: register_value = IDENTITY;
       10'h003: register_value = {16'd0, drops};
       10'h004: register_value = leak[0];
@@ -134,8 +141,20 @@ module mtse_regs (
     endcase
   end
 
-  // Acknowledge registers at once and the taper window after its crossing
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+  // Acknowledge registers at once and the taper window after its crossing. While an access waits
+  // for the clk domain, the registers that answer it are clocked only at the edge that takes its
+  // acknowledge, and not while the clk domain is seen in reset. The reset view enters through the
+  // gate's latch alone, so a clk reset near that edge lets all of them take the acknowledge or none.
+  assign port_gate_enable = (access_state != ACCESS_WAIT) | (transfer_ack_seen & cfg_view_clk_rst_n);
+
+  mtse_clock_gate u_port_gate (
+    .clk         (cfg_clk),
+    .enable      (port_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       access_state     <= ACCESS_IDLE;
       cfg_ack          <= 1'b0;
@@ -215,59 +234,76 @@ module mtse_regs (
     end
   end
 
-  // Synchronize clk-domain levels. These synchronizers take the reset of the domain that drives
-  // them, so a cfg_clk reset alone leaves them following the clk side.
-  mtse_sync u_active_sync (
+  // Synchronize clk-domain levels. These synchronizers have no reset: each follows its level, and
+  // a clk reset reaches the cfg_clk domain only as the levels that it clears.
+  mtse_sync #(.USE_RESET(1'b0)) u_active_sync (
     .clk      (cfg_clk),
-    .rst_n    (cfg_view_clk_rst_n),
+    .rst_n    (1'b1),
     .data_in  (active),
     .data_out (active_seen)
   );
 
-  mtse_sync u_transfer_ack_sync (
+  mtse_sync #(.USE_RESET(1'b0)) u_transfer_ack_sync (
     .clk      (cfg_clk),
-    .rst_n    (cfg_view_clk_rst_n),
+    .rst_n    (1'b1),
     .data_in  (transfer_ack),
     .data_out (transfer_ack_seen)
   );
 
-  mtse_sync u_snapshot_ack_sync (
+  mtse_sync #(.USE_RESET(1'b0)) u_snapshot_ack_sync (
     .clk      (cfg_clk),
-    .rst_n    (cfg_view_clk_rst_n),
+    .rst_n    (1'b1),
     .data_in  (snapshot_ack),
     .data_out (snapshot_ack_seen)
   );
 
-  // Repeat the drop-count snapshot. It is reset with the clk domain, so DROPS survives a cfg_clk
-  // reset and STATUS.dropped is not set by the first snapshot after it.
-  assign snapshot_take = snapshot_request & snapshot_ack_seen;
+  // STATUS bit 4: the clk domain's reset, synchronized as a level
+  mtse_sync #(.USE_RESET(1'b0)) u_clk_reset_level_sync (
+    .clk      (cfg_clk),
+    .rst_n    (1'b1),
+    .data_in  (rst_n),
+    .data_out (clk_running_seen)
+  );
 
-  always_ff @(posedge cfg_clk or negedge cfg_view_clk_rst_n) begin
-    if (!cfg_view_clk_rst_n) begin
+  assign clk_reset_seen = ~clk_running_seen;
+
+  // Repeat the drop-count snapshot. While the clk domain is seen in reset, DROPS reads 0 and no
+  // snapshot is taken or asked for, so DROPS counts from the clk domain's reset. A cfg_clk reset
+  // alone restarts the handshake and leaves DROPS as it is.
+  assign snapshot_take = snapshot_request & snapshot_ack_seen & ~clk_reset_seen;
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
       snapshot_request <= 1'b0;
-      drops            <= 16'd0;
-    end else begin
-      if (snapshot_take) begin
-        snapshot_request <= 1'b0;
-        drops            <= drops_held;
-      end else if (!snapshot_request && !snapshot_ack_seen) begin
-        snapshot_request <= 1'b1;
-      end
+    end else if (clk_reset_seen || snapshot_take) begin
+      snapshot_request <= 1'b0;
+    end else if (!snapshot_request && !snapshot_ack_seen) begin
+      snapshot_request <= 1'b1;
     end
   end
 
-  // Synchronize cfg_clk-domain levels. A clk reset alone keeps the run request and a waiting taper
-  // access, so the run restarts at the edge where the reset ends and the access completes after it.
-  mtse_sync u_run_request_sync (
+  always_ff @(posedge cfg_clk) begin
+    if (clk_reset_seen) begin
+      drops <= 16'd0;
+    end else if (snapshot_take) begin
+      drops <= drops_held;
+    end
+  end
+
+  // Synchronize cfg_clk-domain levels. The run request and taper request synchronizers have no
+  // reset, so a cfg_clk reset reaches the clk domain only as the levels that it clears. A clk reset
+  // alone keeps them, so a run that is still requested starts at the edge where the reset ends and
+  // a waiting taper access is performed after it.
+  mtse_sync #(.USE_RESET(1'b0)) u_run_request_sync (
     .clk      (clk),
-    .rst_n    (clk_view_cfg_rst_n),
+    .rst_n    (1'b1),
     .data_in  (cfg_run_request),
     .data_out (run_request)
   );
 
-  mtse_sync u_transfer_request_sync (
+  mtse_sync #(.USE_RESET(1'b0)) u_transfer_request_sync (
     .clk      (clk),
-    .rst_n    (clk_view_cfg_rst_n),
+    .rst_n    (1'b1),
     .data_in  (transfer_request),
     .data_out (transfer_request_seen)
   );

@@ -66,7 +66,7 @@ reason = "Scan flops and chains are added after the floorplan and stitched after
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "Both resets are asserted asynchronously and released through mtse_reset_sync in each clock domain, their own and the other one."
+reason = "Each reset is asserted asynchronously and released through mtse_reset_sync in its own domain. Its assertion reaches the other domain only as the handshake levels that it clears, through two-stage synchronizers that no reset of that domain clears, with one exception: the cfg_clk domain's own mtse_reset_sync of rst_n, released after two cfg_clk edges, drives only the enable of the clock gate of the registers that answer a taper-window access, so that no such access is acknowledged while the clk domain is in reset, and a reset near that edge is sampled by that latch alone."
 
 [[crossing]]
 scheme = "other"
@@ -78,9 +78,9 @@ reason = "In test mode the reset synchronizers are bypassed, so the tester drive
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_run_request", "u_regs.transfer_request", "u_regs.snapshot_request",
-        "u_regs.transfer_ack", "u_regs.snapshot_ack", "u_sequencer.active"]
+        "u_regs.transfer_ack", "u_regs.snapshot_ack", "u_sequencer.active", "u_clk_reset_sync.u_stage2"]
 to = ["u_regs.*.u_stage1"]
-reason = "The run request, taper access and status handshakes are four-phase levels, each entering a two-stage mtse_sync in the receiving domain."
+reason = "The run request, taper access and status handshakes are four-phase levels, and the clk domain's synchronized reset is the level of STATUS bit 4; each enters a two-stage mtse_sync in the receiving domain."
 
 [[crossing]]
 scheme = "qualified"

@@ -13,7 +13,6 @@ module mtse_regs_tb;
 
   logic        clk_rst_n;
   logic        cfg_side_rst_n;
-  logic        clk_view_cfg_rst_n;
   logic        cfg_view_clk_rst_n;
 
   logic        cfg_req;
@@ -80,13 +79,6 @@ module mtse_regs_tb;
     .rst_sync_n (cfg_side_rst_n)
   );
 
-  mtse_reset_sync u_clk_view_cfg_reset_sync (
-    .clk        (clk),
-    .rst_port_n (cfg_rst_n),
-    .test_mode  (1'b0),
-    .rst_sync_n (clk_view_cfg_rst_n)
-  );
-
   mtse_reset_sync u_cfg_view_clk_reset_sync (
     .clk        (cfg_clk),
     .rst_port_n (rst_n),
@@ -98,6 +90,7 @@ module mtse_regs_tb;
     .cfg_clk            (cfg_clk),
     .cfg_rst_n          (cfg_side_rst_n),
     .cfg_view_clk_rst_n (cfg_view_clk_rst_n),
+    .scan_en            (1'b0),
     .cfg_req            (cfg_req),
     .cfg_write          (cfg_write),
     .cfg_addr           (cfg_addr),
@@ -106,7 +99,6 @@ module mtse_regs_tb;
     .cfg_ack            (cfg_ack),
     .clk                (clk),
     .rst_n              (clk_rst_n),
-    .clk_view_cfg_rst_n (clk_view_cfg_rst_n),
     .run_request        (run_request),
     .active             (active),
     .config_load        (config_load),
@@ -653,6 +645,137 @@ module mtse_regs_tb;
     expect_register(10'h2A0, data, "window write held through a clk reset");
   endtask
 
+  // Wait for the first stage of the taper request's synchronizer to take the request
+  task automatic wait_request_stage1();
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while (dut.u_transfer_request_sync.stage1 !== 1'b1);
+  endtask
+
+  // Write a taper word and count the clk cycles from the first synchronizer stage taking the
+  // request to the write being issued
+  task automatic write_taper_timed(input int word, input logic [31:0] data,
+                                   output int window_cycles);
+    logic [31:0] rdata;
+    int          cycles;
+    fork
+      access(1'b1, 10'h200 + 10'(word), data, rdata, cycles);
+      begin
+        window_cycles = 0;
+        wait_request_stage1();
+        while (!taper_enable && window_cycles < 20) begin
+          @(posedge clk);
+          #0.1;
+          window_cycles++;
+        end
+      end
+    join
+    taper_shadow[word] = data;
+  endtask
+
+  // Reset the cfg_clk domain at a fraction of the window from the first synchronizer stage taking
+  // a taper write to the write being issued. The delay counts from the clk edge of that stage.
+  task automatic cfg_reset_in_request_sync(input int word, input real fraction,
+                                           output int window_cycles);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    logic [8:0]  write_addr;
+    logic [31:0] write_data;
+    int          cycles;
+    int          writes;
+    int          reads;
+    real         delay;
+    bit          done;
+
+    // Store a known old value and read it back
+    old_value = $urandom;
+    data      = ~old_value;
+    write_taper_timed(word, old_value, window_cycles);
+    expect_register(10'h200 + 10'(word), old_value, "old taper word");
+    if (window_cycles < 1 || window_cycles >= 20) begin
+      $display("FAIL no write issued after the request synchronizer (%0d cycles)", window_cycles);
+      errors++;
+      return;
+    end
+    delay = fraction * window_cycles * 2.0 * clk_half;
+
+    // Start the new write and reset the cfg_clk domain inside the window
+    writes = 0;
+    reads  = 0;
+    done   = 1'b0;
+    if (dut.u_transfer_request_sync.stage1 !== 1'b0) begin
+      $display("FAIL request synchronizer not clear before the write to word %0d", word);
+      errors++;
+    end
+    fork
+      access(1'b1, 10'h200 + 10'(word), data, rdata, cycles);
+      begin
+        wait_request_stage1();
+        #(delay - 0.1);
+        if (dut.u_transfer_request_sync.stage1 !== 1'b1 || taper_enable || writes != 0) begin
+          $display("FAIL cfg reset at %0.2f ns is outside the window", delay);
+          errors++;
+        end
+        pulse_cfg_reset();
+
+        // Watch for a stray acknowledge
+        repeat (20) begin
+          @(posedge cfg_clk);
+          #0.1;
+          if (cfg_ack) begin
+            $display("FAIL stray acknowledge after a cfg reset in the request synchronizer");
+            errors++;
+            break;
+          end
+        end
+        done = 1'b1;
+      end
+      while (!done) begin
+        @(posedge clk);
+        if (clk_rst_n && taper_enable && taper_write) begin
+          writes++;
+          write_addr = taper_addr;
+          write_data = taper_wdata;
+        end else if (clk_rst_n && taper_enable) begin
+          reads++;
+        end
+      end
+    join
+
+    // Expect exactly one write with the request's own address and data
+    if (cycles != -1) begin
+      $display("FAIL write to word %0d acknowledged before the cfg reset", word);
+      errors++;
+    end
+    if (writes != 1 || reads != 0) begin
+      $display("FAIL %0d writes and %0d reads for word %0d, expected one write (reset at %0.2f ns)",
+               writes, reads, word, delay);
+      errors++;
+    end else if (write_addr !== 9'(word) || write_data !== data) begin
+      $display("FAIL write issued as %h to word %0d, expected %h to word %0d",
+               write_data, write_addr, data, word);
+      errors++;
+    end
+
+    // Check the word, its neighbours and word 0
+    read_register(10'h200 + 10'(word), rdata);
+    if (rdata !== data) begin
+      $display("FAIL taper word %0d read %h, expected %h (old %h, reset at %0.2f ns)",
+               word, rdata, data, old_value, delay);
+      errors++;
+    end
+    taper_shadow[word] = rdata;
+    expect_register(10'h200 + 10'(word - 1), taper_shadow[word - 1], "lower neighbour");
+    expect_register(10'h200 + 10'(word + 1), taper_shadow[word + 1], "upper neighbour");
+    expect_register(10'h200, taper_shadow[0], "word 0 after the interrupted write");
+    expect_register(10'h001, 32'd0, "STATUS after the interrupted write");
+    for (int k = 0; k < 4; k++) begin
+      leak_shadow[k] = 32'd0;
+    end
+  endtask
+
   // Restart a run at the edge where a clk reset ends, and end one on a cfg reset
   task automatic resets_during_run();
     logic [31:0] value;
@@ -764,6 +887,16 @@ module mtse_regs_tb;
     $display("regs: requests held through each reset");
     request_through_cfg_reset();
     window_request_through_clk_reset();
+
+    $display("regs: cfg reset while a taper write is in the request synchronizer");
+    begin
+      int window_cycles;
+      for (int position = 0; position < 5; position++) begin
+        cfg_reset_in_request_sync((position * 97 + 41) % 510 + 1, (position + 0.5) / 5.0,
+                                  window_cycles);
+      end
+      $display("regs: cfg reset at 5 points across a window of %0d clk cycle", window_cycles);
+    end
 
     $display("regs: both resets together");
     for (int trial = 0; trial < 20; trial++) begin

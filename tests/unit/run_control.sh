@@ -18,14 +18,15 @@ fail() {
 }
 
 # Lint the units with every warning on. The capture's assertions sample its asynchronous reset at
-# the clock, which the linter reports as a reset used both ways.
+# the clock, and the register port synchronizes the clk domain's reset as the level that STATUS bit 4
+# shows; the linter reports both as a reset used both ways.
 for unit in mtse_capture mtse_sequencer mtse_regs; do
   echo "lint $unit"
   waivers=()
-  if [ "$unit" = mtse_capture ]; then
+  if [ "$unit" = mtse_capture ] || [ "$unit" = mtse_regs ]; then
     waivers=(-Wno-SYNCASYNCNET)
   fi
-  if verilator --lint-only -Wall "${waivers[@]}" --top-module "$unit" "rtl/$unit.sv" rtl/mtse_sync.sv \
+  if verilator --lint-only -Wall "${waivers[@]}" --top-module "$unit" "rtl/$unit.sv" rtl/mtse_sync.sv rtl/mtse_clock_gate.sv \
        tests/unit/cells/*.v > "$build/$unit.lint.log" 2>&1; then
     passed=$((passed + 1))
   else

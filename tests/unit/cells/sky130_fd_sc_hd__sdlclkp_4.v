@@ -10,11 +10,14 @@ module sky130_fd_sc_hd__sdlclkp_4 (
   reg enable;
 
   // Open the latch while the clock is low
+  /* verilator lint_off LATCH */
   always @(CLK or GATE or SCE) begin
     if (!CLK) begin
       enable = GATE | SCE;
     end
   end
+
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable;
 
