@@ -58,10 +58,13 @@ architecture is reviewed the same way and adds its rows here.
      - A reset of one domain alone while a request or acknowledge is inside a synchronizer lets
        the other side complete it with cleared data: a stray write of taper word 0, or cfg_ack
        with zero data while the clk domain is in reset.
-     - Crossing data registers have no reset, each side synchronizes the other side's reset, and
-       a request that needs the clk domain is not acknowledged while that domain is seen in
-       reset.
-     - testbench run: resets
+     - Crossing data registers and synchronizers have no reset of the other domain, so each
+       reset reaches the other domain only as the handshake levels that it clears. A request
+       that needs the clk domain is not acknowledged while that domain is in reset: the cfg_clk
+       domain's own synchronizer of rst_n drives only the enable of the clock gate of the
+       registers that answer a taper access.
+     - testbench run: resets; unit testbench: cfg_clk reset while a taper write is inside the
+       synchronizer
      - closed
    * - R6
      - medium

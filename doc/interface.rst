@@ -28,7 +28,7 @@ Every pin is on the north edge, in the order of this table from west to east.
    * - clk
      - in
      -
-     - main clock, 92.16 MHz (76.8 MHz up to release 2.0)
+     - main clock, at most 92.16 MHz; at 76.8 MHz (1.28 MS/s) every count in cycles is the same
    * - rst_n
      - in
      - async
@@ -113,14 +113,16 @@ Register port
 
 The register port is a four-phase handshake on cfg_clk. The master raises cfg_req with cfg_addr,
 cfg_write and cfg_wdata stable. The block raises cfg_ack, with cfg_rdata valid for a read, and
-holds it. The master then drops cfg_req, and the block drops cfg_ack. The master must keep
-address, direction and data stable while cfg_req is high, and may raise cfg_req again only after
+holds it. The master then drops cfg_req, and the block drops cfg_ack within 2 cfg_clk cycles.
+The master must keep address, direction and data stable while cfg_req is high, and may raise cfg_req again only after
 cfg_ack has fallen. cfg_rdata is 0 for a write and holds its value until the next acknowledge.
 
 An access to a configuration or status register is acknowledged within 4 cfg_clk cycles. An
 access to the taper window crosses to the clk domain and is acknowledged within 16 cfg_clk
-cycles. While the clk domain is in reset, a taper-window access is held without an acknowledge
-and completes after the clk-domain reset ends.
+cycles. Cycles are counted from the first cfg_clk edge that samples cfg_req high to the first
+edge that samples cfg_ack high. While the clk domain is in reset and busy is 0, a taper-window
+access is held without an acknowledge, and it is acknowledged within 16 cfg_clk cycles after the
+clk-domain reset ends. With busy at 1 it is rejected at once.
 
 Registers
 ~~~~~~~~~
@@ -143,7 +145,7 @@ Registers
      - read, write 1 to clear bits 2 and 3
      - 0
      - bit 0 busy, bit 1 running, bit 2 dropped (sticky), bit 3 rejected (sticky), bit 4 clk
-       domain in reset
+       domain in reset; other bits read 0
    * - 0x002
      - ID
      - read
@@ -156,7 +158,7 @@ Registers
      - frames dropped since the clk domain's reset, saturating at 65,535
    * - 0x004 to 0x007
      - LEAK0 to LEAK3
-     - read/write while idle
+     - read at any time, write while idle
      - 0
      - μ_k = 1 − λ_k of taper k, IEEE 754 single
    * - 0x200 to 0x3FF
@@ -168,10 +170,13 @@ Registers
 Other addresses read 0 and ignore writes. Every access is acknowledged.
 
 busy is 1 while CTRL.enable is 1, or a run is requested or active in either domain, and the
-engine is idle when busy is 0. running is 1 while the clk domain has a run active, as seen
-through its synchronizer. dropped is set when DROPS increases. rejected is set when a write to
-LEAK0 to LEAK3 or to the taper window, or a read of the taper window, arrives while the engine is
-not idle. Such an access is acknowledged and has no effect; a rejected read returns 0.
+engine is idle when busy is 0. After CTRL.enable = 0, busy falls within 4 cfg_clk cycles after the
+last value of the run leaves, or within 8 cfg_clk cycles after the write's acknowledge if no
+spectrum is owed. running is 1 while the clk domain has a run active, as seen through its
+synchronizer. The clk-domain reset reaches bit 4 through a synchronizer too, so bit 4 reads 1 from
+3 cfg_clk cycles after rst_n falls until 3 cfg_clk cycles after the clk-domain reset ends. dropped
+is set when DROPS increases. rejected is set when a write to LEAK0 to LEAK3 or to the taper
+window, or a read of the taper window, arrives while the engine is not idle. Such an access is acknowledged and has no effect; a rejected read returns 0.
 
 The taper memory layout and the LEAK format are given in the specification (Taper memory
 layout; The eigenvalue registers).
@@ -185,13 +190,16 @@ and so on. Writing CTRL.enable = 0 ends the run: no further sample is accepted, 
 whose FFT section has started finish and leave, and the engine becomes idle. Setting
 CTRL.enable again before the engine is idle is accepted; the new run starts once the earlier
 spectra have left and the engine is idle, and it always begins a new first frame. A partial
-frame at the end of a run is discarded.
+frame at the end of a run is discarded. A write of CTRL.enable takes effect in the clk domain
+within one cfg_clk cycle and four clk cycles after cfg_ack rises. A frame whose last sample falls
+in that window may or may not be processed.
 
 Drops
 ~~~~~
 
 A frame is dropped when it becomes ready and its eigenspectrum buffer is still held by an
-earlier spectrum that has not fully left (the specification's Eigenspectrum buffers and drops).
+earlier spectrum whose last bin the weighting has not yet passed to the output FIFO (the
+specification's Eigenspectrum buffers and drops).
 The dropped frame produces no spectrum, DROPS is incremented and STATUS.dropped is set. The
 spectra that do leave are exact.
 
@@ -219,7 +227,8 @@ Where two requests meet
    * - Capture write and taper read of the same capture memory in one cycle
      - Internal; the read waits. No effect at the ports.
    * - Register request while cfg_rst_n is low
-     - Not acknowledged. cfg_ack is low during the reset.
+     - Not acknowledged. cfg_ack is low during the reset. A request still high when the reset
+       ends is taken at edge 3.
    * - cfg_rst_n asserted while a taper access is inside the crossing
      - The clk domain completes the access with its own address and data, and the
        acknowledge is discarded. The master must start again after the reset.
@@ -227,9 +236,10 @@ Where two requests meet
      - No acknowledge until the clk-domain reset ends, then the access is performed and
        acknowledged. A taper write may be performed twice, with the same data.
    * - rst_n asserted during a run
-     - Every spectrum in progress is lost and spec_valid falls. The cfg_clk registers keep their
-       values. If CTRL.enable is still 1, a new run starts at the edge where the reset ends, so
-       the sample in the first cycle after the reset ends is run sample 0.
+     - Every spectrum in progress is lost and spec_valid falls. CTRL, LEAK and the sticky flags
+       keep their values. If CTRL.enable is 1 when the reset ends, and was written at least one cfg_clk
+       cycle and four clk cycles before it ends, a new run starts at the edge where the reset
+       ends, so the sample in the first cycle after the reset ends is run sample 0.
    * - cfg_rst_n asserted during a run
      - CTRL, LEAK and the sticky flags return to 0, so the run ends as on a write of 0: the
        started spectra finish and leave. The taper memory keeps its contents.
@@ -250,16 +260,19 @@ accepted is edge 3.
      - Keeps
      - Minimum length
    * - rst_n
-     - capture, engine, weighting, output FIFO, drop counter, the clk half of every crossing
-     - memories, cfg_clk registers
+     - capture, engine, weighting, output FIFO, drop counter, DROPS (within 3 cfg_clk cycles),
+       the clk domain's handshake registers
+     - memories, CTRL, LEAK registers, STATUS flags, a requested run, a waiting taper access
      - 2 rising edges of clk while low (longer than 21.7 ns at 92.16 MHz)
    * - cfg_rst_n
-     - CTRL, STATUS flags, LEAK registers, the cfg_clk half of every crossing
-     - memories, clk-domain state (a run ends normally)
+     - CTRL, STATUS flags, LEAK registers, cfg_rdata (to 0), the cfg_clk domain's handshake
+       registers
+     - memories, DROPS, clk-domain state (a run ends normally)
      - 2 rising edges of cfg_clk while low (longer than 40 ns)
 
-The minimum length lets each synchronizer and clock gate take its reset value at a clock edge
-before the reset ends. Both resets may be asserted together, in any order and from any state.
+cfg_rst_n alone neither changes DROPS nor sets STATUS.dropped. The minimum length lets each
+reset synchronizer and clock gate take its reset value at a clock edge before the reset ends.
+Both resets may be asserted together, in any order and from any state.
 No port accepts a transfer while the logic behind it is in reset.
 
 Memory pins

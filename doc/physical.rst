@@ -219,8 +219,10 @@ pins' and the ports' wiring, so they are held lower. Note that the plan's unit e
 at their ceiling, so the lanes must also fill the side channels and the FFT engine the centre
 channels. Soft placement blockages 30 µm deep cover both open ends of every channel, where its
 routes leave for the half-spines. During global placement the side columns' channels are held to
-30%: unheld they took 37 to 44% of unit logic, and with the release 2.0 netlist their ends at the
-half-spines overflowed at global routing (runs/route-04.rst). Their logic goes to the half-spines,
+15%: unheld they took 37 to 44% of unit logic, and with the release 2.0 netlist their ends at the
+half-spines overflowed at global routing (runs/route-04.rst). At 30% the grade's netlist stranded
+datapath stages there and overflowed, and at 5% and 10% a half-spine went over 0.72
+(runs/area-04.rst). Their logic goes to the half-spines,
 which stood at 0.659 and 0.708 after placement of the release 2.0 layout, so their ceiling is 0.72
 (0.65 up to release 1.1.1). That layout routed with no marker and passed the sign-off.
 
@@ -515,15 +517,15 @@ Every path is timed in both modes at three corners, with the SRAMs by their typi
 Cells and nets get 5% derates, early and late. The SRAMs get 10%, because their Liberty exists at
 the typical corner only, so every SRAM figure at the other corners is an estimate. After the setup
 uncertainty, a scan flop's clock-to-output and setup (about 0.65 and 0.4 ns at the slow corner)
-and the derates, a clk stage has about 10.7 ns, which is eight full-adder delays of 1.2 ns with
-about 1 ns left for wires. Multipliers take two stages. The butterfly's read to write-back stays
+and the derates, a clk stage has about 8.5 ns, which is six full-adder delays of 1.2 ns with
+about 1.3 ns left for wires. Multipliers take two stages. The butterfly's read to write-back stays
 within 10 cycles.
 
 The SRAM read path has half a cycle. dout changes after the macro's falling edge (0.53 ns after it
 in the typical view, 0.58 ns with the derate) and is captured at the next rising edge by the
 read-data register beside the pin, with no logic in between. At the slow corner, after the setup
-uncertainty and the register's setup, the path has about 5.1 ns of slack, or about 4.8 ns once the
-clock lag above and the wire are taken off. The macros' address, data and mask pins carry a
+uncertainty and the register's setup, the path has 5.425 − 0.58 − 0.4 − 0.4 = 4.05 ns of slack,
+or about 3.7 ns once the clock lag above and the wire are taken off. The macros' address, data and mask pins carry a
 0.04 ns slew limit that no cell meets. They are held to the SDC's limit instead and listed as macro
 pins in the sign-off configuration.
 
@@ -851,8 +853,10 @@ Closure runs in four places, each on better wires than the one before:
    to leave room for the wires and buffers that layout adds. Without it the reciprocal's first
    stage was built from ripple adders and placement found it 1.37 ns short
    (runs/layout-place-03.rst).
-2. After the clock tree, repair of slew and load, setup at both corners, area recovery and hold
-   repair with a 0.1 ns margin, on placement estimates with the wire values above.
+2. After the clock tree, repair of slew and load, setup at both corners to a 0.5 ns margin, area
+   recovery and hold repair with a 0.1 ns margin, on placement estimates with the wire values
+   above. At 10.85 ns the routed rounds lost 0.3 to 0.7 ns of setup, which the margin covers
+   (runs/closure-03.rst).
 3. During routing, repair on the global routes with a 0.25 ns setup margin. After the first
    detailed route, every net that went far round a crowded place (over twice its pins' span and
    150 µm over it) is routed again, first and held to 1.3 times its span, by the router's own

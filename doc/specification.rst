@@ -5,8 +5,8 @@ Telluride-MTSE is a gap-free multitaper spectrum estimator. It takes complex bas
 1.536 MS/s, cuts them into 512-sample frames that overlap by half, multiplies each frame by four
 Slepian tapers, transforms each product with one in-place radix-2 FFT engine, and combines the
 four eigenspectra of every bin with adaptive weights. You get one 512-bin spectrum for every 256
-input samples, that is every 15,360 cycles of the 92.16 MHz clock. Releases 2.0 and earlier run at 76.8 MHz
-(1.28 MS/s) with the same cycle counts.
+input samples, that is every 15,360 cycles of clk, which runs at most at 92.16 MHz. At 76.8 MHz
+(1.28 MS/s) every count in cycles is the same.
 
 The block is one flat level, `mtse`, built in sky130_fd_sc_hd with nine SRAM macros. What is seen
 at its ports and registers is specified in the interface description (Telluride-MTSE interface).
@@ -480,13 +480,19 @@ In `func`, test_mode and scan_en are 0. In `shift`, both are 1. rst_n serves the
 cfg_rst_n the cfg_clk domain. Both are active low, asserted asynchronously and released through a
 two-stage reset synchronizer in their own domain, so a reset ends at the second rising edge of
 its own clock after the port rises. In test_mode each synchronized reset is replaced by its port.
-Each domain also passes the other domain's reset port through a reset synchronizer of its own, so
-it sees the other domain in reset from the moment the port falls until two of its own edges after
-the port rises.
 
-Crossings use four-phase level handshakes through two-stage synchronizers. The registers that
-hold crossing data have no reset, so a request already inside a synchronizer completes with its
-own data when the sender is reset. The crossings are:
+Crossings use four-phase level handshakes through two-stage synchronizers. No synchronizer is
+cleared by the other domain's reset, and the registers that hold crossing data have no reset, so a
+reset of one domain reaches the other only as the handshake levels that it clears, and a request
+already inside a synchronizer completes with its own data when the sender is reset. A register
+that one domain's reset clears reaches the other domain only through a synchronizer, with one
+exception. The cfg_clk domain passes rst_n through a reset synchronizer of its own, which is low
+from the moment rst_n falls until the second cfg_clk edge after it rises. It drives only the
+enable of the clock gate of the registers that answer a taper-window access (the access state,
+the taper request, cfg_ack and cfg_rdata), so no taper-window access is acknowledged while the clk
+domain is in reset. A reset close to the acknowledging edge reaches only that gate's latch, which
+lets all of those registers take the acknowledge or none. STATUS bit 4 and the clearing of DROPS
+follow the clk domain's reset through a two-stage synchronizer. The crossings are:
 
 - Run request. CTRL.enable is always written. The cfg_clk domain passes it on as a run request
   level, which it changes only when the clk domain's run acknowledge (the `active` level) has
@@ -499,7 +505,8 @@ own data when the sender is reset. The crossings are:
   address, direction and data held, performed on port 0 of u_taper_ram, and acknowledged with the
   read data held.
 - Status. The clk domain's drop counter is passed back as held data behind a handshake that
-  repeats continuously.
+  repeats continuously. While the cfg_clk domain sees the clk domain in reset, it clears DROPS
+  and takes no snapshot. A cfg_clk reset restarts the handshake and keeps DROPS.
 
 The rule that configuration and the taper memory change only while the engine is idle keeps one
 spectrum from mixing two configurations (design review R4).
