@@ -316,6 +316,31 @@ clock_tree_synthesis -clk_nets [concat [lmap net $branch_nets { $net getName }] 
     -max_sink_slew $clock_sink_slew -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
+# Drive each cfg_clk clock gate from a buffer of its own beside the tree's root, since the gate's tree
+# is about as deep as the one that it left: on a leaf of the cfg_clk tree, the register port's gated
+# registers came 1.2 ns after the others and hold repair put 244 buffer pins on their paths, and hung
+# on the root net itself the gate's 170 um of wire gave the root 0.56 ns of slew
+set cfg_tree_root [lindex [lmap iterm [$cfg_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+lassign [$cfg_tree_root getLocation] cfg_tree_x cfg_tree_y
+set index 0
+foreach gclk [lrange $cfg_nets 1 end] {
+    set gate ""
+    foreach iterm [[$block findNet $gclk] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    set buffer [new_cell $clock_branch_buffer cfg_gate_clock_$index [expr {$cfg_tree_x / $dbu + 5.0 * ($index + 1)}] \
+        [expr {$cfg_tree_y / $dbu}]]
+    set net [new_net cfg_gate_clock_$index]
+    [$buffer findITerm A] connect $cfg_net
+    [$buffer findITerm X] connect $net
+    set gate_clock [$gate findITerm CLK]
+    $gate_clock disconnect
+    $gate_clock connect $net
+    lappend trunk_cells $buffer
+    incr index
+}
+estimate_parasitics -placement
+
 # Clock each synchronizer's second stage from the leaf of its first. The first stage's output net is
 # held unbuffered, so hold repair cannot mend that hop: on leaves of their own the two stages of
 # u_regs.u_run_request_sync stood 0.23 ns apart at the fast corner and missed hold by 0.02 ns.

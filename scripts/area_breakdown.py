@@ -192,7 +192,7 @@ NEW_CELL_RULES = (
     ("port buffers", r"^(input|output)[0-9]+$|^(scan_en|test_mode)_buffer[0-9]*$|^scan_(in|out)_buffer_[0-9]+$", BUFFERS),
     ("scan lock-up latches", r"^scan_lockup_[0-9]+_[0-9]+$", LATCHES),
     ("scan_en and test_mode trees", r"^(scan_en|test_mode)_tree_[0-9]+_[0-9]+$", BUFFERS | INVERTERS),
-    ("clock tree", r"^(clk_trunk_|clk_tap_|clk_branch_|clkbuf_|macro_clock_|cfg_clk_pad_|clk_leaf_pad_)", BUFFERS | INVERTERS),
+    ("clock tree", r"^(clk_trunk_|clk_tap_|clk_branch_|clkbuf_|macro_clock_|cfg_clk_pad_|cfg_gate_clock_|clk_leaf_pad_)", BUFFERS | INVERTERS),
     ("clock tree", r"^u_[a-z_]+_gate\.u_gate_[a-z0-9_]+$", CLOCK_GATES),
     ("clock tree", r"^u_[a-z0-9_]+\.g_register_gate\.u_register_gate\.u_gate_[a-z0-9_]+$", CLOCK_GATES),
     ("repair buffers", r"^(load_slew|fanout|wire|rebuffer|split|max_cap|max_length|eco_slew_buf)[0-9]+$", BUFFERS | INVERTERS),

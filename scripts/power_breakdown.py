@@ -19,6 +19,7 @@ KEEP_CLOCKED = ("u_fft_bank0.u_macro.clk0", "u_fft_bank1.u_macro.clk0")
 TRUNK_ITEMS = (
     ("pad buffers (clk_*_pad_*)", r"^clk_\w*pad_"),
     ("cfg_clk pad buffers (cfg_clk_pad_*)", r"^cfg_clk_pad_"),
+    ("cfg_clk gate buffers (cfg_gate_clock_*)", r"^cfg_gate_clock_"),
     ("trunk (clk_trunk_*)", r"^clk_trunk_"),
     ("trunk taps (clk_tap_*)", r"^clk_tap_"),
     ("branch heads (clk_branch_*)", r"^clk_branch_"),
@@ -474,7 +475,7 @@ class Breakdown:
             top = parts[0] if len(parts) > 1 else None
             if name not in self.netlist.instances and not PHYSICAL_CELLS.match(name):
                 self.faults.append("%s (%s): not in the netlist, so its connections are unknown" % (name, cell_name))
-            elif top is None and not TOP_LOGIC.match(name):
+            elif (top is None and not TOP_LOGIC.match(name)) or TREE_CELL.match(name):
                 self.add_top_cell(row)
             elif cell is None:
                 self.faults.append("%s: its cell %s is in no Liberty file" % (name, cell_name))

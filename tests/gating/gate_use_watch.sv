@@ -3,15 +3,15 @@
 // Counts of every register, by the unit clock gate that feeds it
 package gate_use_counts;
 
-  localparam int DOMAINS = 5;
-  localparam string NAMES [DOMAINS] = '{"engine", "weighting", "capture", "wrapper", "none"};
+  localparam int DOMAINS = 6;
+  localparam string NAMES [DOMAINS] = '{"engine", "weighting", "capture", "wrapper", "port", "none"};
 
-  int     registers [DOMAINS] = '{0, 0, 0, 0, 0};
+  int     registers [DOMAINS] = '{0, 0, 0, 0, 0, 0};
   int     untagged = 0;
   bit     clocked [DOMAINS];
   bit     changed [DOMAINS];
-  longint changes [DOMAINS] = '{0, 0, 0, 0, 0};
-  longint edges [DOMAINS] = '{0, 0, 0, 0, 0};
+  longint changes [DOMAINS] = '{0, 0, 0, 0, 0, 0};
+  longint edges [DOMAINS] = '{0, 0, 0, 0, 0, 0};
   bit     counting = 1'b0;
 
   function automatic bit contains(string text, string part);
@@ -27,7 +27,8 @@ package gate_use_counts;
     if (contains(path, "@gate_weighting")) return 1;
     if (contains(path, "@gate_capture")) return 2;
     if (contains(path, "@gate_wrapper")) return 3;
-    if (contains(path, "@gate_none")) return 4;
+    if (contains(path, "@gate_port")) return 4;
+    if (contains(path, "@gate_none")) return 5;
     return -1;
   endfunction
 
@@ -73,8 +74,8 @@ module gate_use_report;
   import gate_use_counts::*;
 
   longint cycles = 0;
-  longint open [DOMAINS] = '{0, 0, 0, 0, 0};
-  longint working [DOMAINS] = '{0, 0, 0, 0, 0};
+  longint open [DOMAINS] = '{0, 0, 0, 0, 0, 0};
+  longint working [DOMAINS] = '{0, 0, 0, 0, 0, 0};
   int     expected = -1;
 
   // Count from the first falling edge of clk after the reset is released

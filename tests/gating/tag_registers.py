@@ -9,8 +9,8 @@ REGISTER = re.compile(r"sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+$")
 PASSING = re.compile(r"sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$")
 GATE = re.compile(r"sky130_fd_sc_hd__sdlclkp_[0-9]+$")
 UNITS = {"u_engine_gate": "engine", "u_weighting_gate": "weighting", "u_capture_gate": "capture",
-         "u_register_gate": "wrapper"}
-TAGS = ("engine", "weighting", "capture", "wrapper", "none")
+         "u_register_gate": "wrapper", "u_port_gate": "port"}
+TAGS = ("engine", "weighting", "capture", "wrapper", "port", "none")
 INSTANCE = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\((.*?)\)\s*(?:,|$)", re.S)
 
