@@ -78,6 +78,24 @@ expect_failure_on butterfly_unit 'fft_tb\.sv:[0-9]+: .*over the limit of 7' bash
 expect_failure_on butterfly_bench 'sky130_sram_1kbyte_1rw1r_32x256_8\.v:[0-9]+: .*over the limit of 7' \
   bash tests/butterfly_limit.sh bench 7
 
+# Clock the first stage of the synchronizer without reset on the falling edge, in a copy, and run the
+# register port's unit testbench on it. The top-level testbench passes it, because every
+# acknowledge still arrives within its bounds.
+mkdir -p "$out/sync_falling"
+python3 - rtl/mtse_sync.sv "$out/sync_falling/mtse_sync.sv" <<'PY'
+import sys
+source, target = sys.argv[1:]
+old = "u_stage1 (.CLK(clk), .D(data_in), .Q(stage1));"
+text = open(source).read()
+if text.count(old) != 1:
+    sys.exit("%s: %d places match %r, not one" % (source, text.count(old), old))
+open(target, "w").write(text.replace(old, "u_stage1 (.CLK(~clk), .D(data_in), .Q(stage1));"))
+PY
+expect_failure_on sync_stage1_falling \
+  '^FAIL synchronizer u_transfer_request_sync: (data_out [01] after the edge|[1-9][0-9]* of [0-9]+ edges wrong)' \
+  env UNIT_BENCHES=regs UNIT_SYNC_DIR="$out/sync_falling" UNIT_BUILD="$out/sync_falling/unit" \
+  bash tests/unit/run_control.sh
+
 # Run the SRAM port clock watch on a copy of the RTL with one change, which must match exactly once
 gating_fault() {
   local name=$1

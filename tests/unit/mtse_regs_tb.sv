@@ -129,6 +129,58 @@ module mtse_regs_tb;
     .p1_rdata  (taper_p1_rdata)
   );
 
+  // Watch every two-stage synchronizer of the port. A domain's own reset may clear its
+  // synchronizers, so each watch excuses the edges around the receiving domain's reset. The other
+  // domain's reset only moves data_in, which the watch follows like any other change.
+  mtse_sync_watch #(.NAME("u_run_request_sync")) u_run_request_watch (
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .data_in  (dut.u_run_request_sync.data_in),
+    .data_out (dut.u_run_request_sync.data_out)
+  );
+
+  mtse_sync_watch #(.NAME("u_transfer_request_sync")) u_transfer_request_watch (
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .data_in  (dut.u_transfer_request_sync.data_in),
+    .data_out (dut.u_transfer_request_sync.data_out)
+  );
+
+  mtse_sync_watch #(.NAME("u_snapshot_request_sync")) u_snapshot_request_watch (
+    .clk      (clk),
+    .rst_n    (dut.u_snapshot_request_sync.rst_n),
+    .data_in  (dut.u_snapshot_request_sync.data_in),
+    .data_out (dut.u_snapshot_request_sync.data_out)
+  );
+
+  mtse_sync_watch #(.NAME("u_active_sync")) u_active_watch (
+    .clk      (cfg_clk),
+    .rst_n    (cfg_side_rst_n),
+    .data_in  (dut.u_active_sync.data_in),
+    .data_out (dut.u_active_sync.data_out)
+  );
+
+  mtse_sync_watch #(.NAME("u_transfer_ack_sync")) u_transfer_ack_watch (
+    .clk      (cfg_clk),
+    .rst_n    (cfg_side_rst_n),
+    .data_in  (dut.u_transfer_ack_sync.data_in),
+    .data_out (dut.u_transfer_ack_sync.data_out)
+  );
+
+  mtse_sync_watch #(.NAME("u_snapshot_ack_sync")) u_snapshot_ack_watch (
+    .clk      (cfg_clk),
+    .rst_n    (cfg_side_rst_n),
+    .data_in  (dut.u_snapshot_ack_sync.data_in),
+    .data_out (dut.u_snapshot_ack_sync.data_out)
+  );
+
+  mtse_sync_watch #(.NAME("u_clk_reset_level_sync")) u_clk_reset_level_watch (
+    .clk      (cfg_clk),
+    .rst_n    (cfg_side_rst_n),
+    .data_in  (dut.u_clk_reset_level_sync.data_in),
+    .data_out (dut.u_clk_reset_level_sync.data_out)
+  );
+
   // Model the sequencer's run handshake with a drain time
   assign config_load = run_request & ~active & (drain_count == 0);
 
@@ -926,6 +978,16 @@ module mtse_regs_tb;
       expect_register(10'h200 + 10'(word), taper_shadow[word], "final taper memory");
     end
     $display("regs: %0d window writes performed, %0d runs", taper_writes_seen, config_loads);
+
+    // Report the synchronizer watches
+    errors += u_run_request_watch.report();
+    errors += u_transfer_request_watch.report();
+    errors += u_snapshot_request_watch.report();
+    errors += u_active_watch.report();
+    errors += u_transfer_ack_watch.report();
+    errors += u_snapshot_ack_watch.report();
+    errors += u_clk_reset_level_watch.report();
+
     if (errors == 0) begin
       $display("PASS regs");
     end else begin
@@ -933,5 +995,95 @@ module mtse_regs_tb;
     end
     $finish;
   end
+
+endmodule
+
+// Synchronizer watch
+
+module mtse_sync_watch #(
+  parameter string NAME = "synchronizer"
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic data_in,
+  input logic data_out
+);
+
+  int      edges       = 0;
+  int      transitions = 0;
+  int      failures    = 0;
+  bit      armed       = 1'b0;
+  logic    expected;
+  logic    expected_other;
+  logic    expected_before;
+  logic    input_last;
+  logic    input_before;
+  realtime change_time = -1.0;
+  realtime reset_time  = -1.0;
+  realtime edge_before = -1.0;
+
+  // Keep the input's value before its last change
+  always @(data_in) begin
+    input_before = input_last;
+    input_last   = data_in;
+    change_time  = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    reset_time = $realtime;
+  end
+
+  // Expect data_out after each rising edge to equal data_in at the rising edge before
+  always @(posedge clk) begin
+    realtime edge_time;
+    logic    sampled;
+    edge_time = $realtime;
+    sampled   = data_in;
+    if (!rst_n) reset_time = edge_time;
+
+    // Check once the edge's own updates have settled
+    #0.2;
+    if (!rst_n) reset_time = $realtime;
+
+    // Skip the edge if the domain was in reset at any time since the edge before
+    if (armed && reset_time < edge_before) begin
+      edges++;
+      if (expected !== expected_before) transitions++;
+      if (data_out !== expected && data_out !== expected_other) begin
+        failures++;
+
+        // Print the first mismatch only
+        if (failures == 1) begin
+          $display("FAIL synchronizer %s: data_out %b after the edge at %0.3f ns, data_in %b at the edge before",
+                   NAME, data_out, edge_time, expected);
+        end
+      end
+    end
+
+    // Take this edge's input. A change in the edge's own time step may be taken either way.
+    expected_before = expected;
+    expected        = sampled;
+    expected_other  = sampled;
+    if (change_time == edge_time) begin
+      expected       = input_before;
+      expected_other = input_last;
+    end
+    edge_before = edge_time;
+    armed       = 1'b1;
+  end
+
+  // Summarize the run; a watch that saw no transition has checked nothing
+  function automatic int report();
+    $display("regs: synchronizer %s: %0d edges checked, %0d transitions", NAME, edges, transitions);
+    if (failures > 0) begin
+      $display("FAIL synchronizer %s: %0d of %0d edges wrong", NAME, failures, edges);
+      return failures;
+    end
+    if (transitions == 0) begin
+      $display("FAIL synchronizer %s: no transition seen", NAME);
+      return 1;
+    end
+    return 0;
+  endfunction
 
 endmodule

@@ -6,6 +6,11 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${UNIT_BUILD:-$root/build/unit/control}
 threads=${THREADS:-2}
+
+# Benches to run and the folder of the synchronizer source
+benches=${UNIT_BENCHES:-capture regs sequencer}
+sync_dir=${UNIT_SYNC_DIR:-rtl}
+
 cd "$root" || exit 1
 mkdir -p "$build"
 
@@ -17,16 +22,23 @@ fail() {
   failed=$((failed + 1))
 }
 
+wanted() {
+  [[ " $benches " == *" $1 "* ]]
+}
+
 # Lint the units with every warning on. The capture's assertions sample its asynchronous reset at
 # the clock, and the register port synchronizes the clk domain's reset as the level that STATUS bit 4
 # shows; the linter reports both as a reset used both ways.
+expected=0
 for unit in mtse_capture mtse_sequencer mtse_regs; do
+  wanted "${unit#mtse_}" || continue
+  expected=$((expected + 1))
   echo "lint $unit"
   waivers=()
   if [ "$unit" = mtse_capture ] || [ "$unit" = mtse_regs ]; then
     waivers=(-Wno-SYNCASYNCNET)
   fi
-  if verilator --lint-only -Wall "${waivers[@]}" --top-module "$unit" "rtl/$unit.sv" rtl/mtse_sync.sv rtl/mtse_clock_gate.sv \
+  if verilator --lint-only -Wall "${waivers[@]}" --top-module "$unit" "rtl/$unit.sv" "$sync_dir/mtse_sync.sv" rtl/mtse_clock_gate.sv \
        tests/unit/cells/*.v > "$build/$unit.lint.log" 2>&1; then
     passed=$((passed + 1))
   else
@@ -36,9 +48,11 @@ for unit in mtse_capture mtse_sequencer mtse_regs; do
 done
 
 # Draw the capture vectors from the reference
-echo "capture vectors"
-if ! python3 tests/unit/make_capture_vectors.py "$build/vectors"; then
-  fail "capture vectors"
+if wanted capture; then
+  echo "capture vectors"
+  if ! python3 tests/unit/make_capture_vectors.py "$build/vectors"; then
+    fail "capture vectors"
+  fi
 fi
 
 # Build one bench; the kit cells come from behavioural models
@@ -77,22 +91,31 @@ run_bench() {
   fi
 }
 
-if build_bench capture rtl/mtse_capture.sv rtl/mtse_clock_gate.sv rtl/mtse_sram512.sv \
-     rtl/mtse_sram256.sv tb/macros/*.v; then
-  for case_name in paced burst mixed; do
-    run_bench capture "capture_$case_name" "+case=$case_name" "+vectors=$build/vectors"
-  done
+if wanted capture; then
+  expected=$((expected + 3))
+  if build_bench capture rtl/mtse_capture.sv rtl/mtse_clock_gate.sv rtl/mtse_sram512.sv \
+       rtl/mtse_sram256.sv tb/macros/*.v; then
+    for case_name in paced burst mixed; do
+      run_bench capture "capture_$case_name" "+case=$case_name" "+vectors=$build/vectors"
+    done
+  fi
 fi
 
-if build_bench regs rtl/mtse_regs.sv rtl/mtse_sync.sv rtl/mtse_reset_sync.sv rtl/mtse_sram512.sv rtl/mtse_clock_gate.sv \
-     tb/macros/*.v; then
-  run_bench regs regs
-  run_bench regs regs_phase "+cfg_offset=13.7"
+if wanted regs; then
+  expected=$((expected + 2))
+  if build_bench regs rtl/mtse_regs.sv "$sync_dir/mtse_sync.sv" rtl/mtse_reset_sync.sv rtl/mtse_sram512.sv \
+       rtl/mtse_clock_gate.sv tb/macros/*.v; then
+    run_bench regs regs
+    run_bench regs regs_phase "+cfg_offset=13.7"
+  fi
 fi
 
-if build_bench sequencer rtl/mtse_sequencer.sv; then
-  run_bench sequencer sequencer
+if wanted sequencer; then
+  expected=$((expected + 1))
+  if build_bench sequencer rtl/mtse_sequencer.sv; then
+    run_bench sequencer sequencer
+  fi
 fi
 
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
