@@ -323,6 +323,7 @@ set_propagated_clock [all_clocks]
 set cfg_tree_root [lindex [lmap iterm [$cfg_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
 lassign [$cfg_tree_root getLocation] cfg_tree_x cfg_tree_y
 set index 0
+set cfg_gates {}
 foreach gclk [lrange $cfg_nets 1 end] {
     set gate ""
     foreach iterm [[$block findNet $gclk] getITerms] {
@@ -337,6 +338,7 @@ foreach gclk [lrange $cfg_nets 1 end] {
     $gate_clock disconnect
     $gate_clock connect $net
     lappend trunk_cells $buffer
+    lappend cfg_gates [list $buffer $gate]
     incr index
 }
 estimate_parasitics -placement
@@ -589,6 +591,44 @@ while {[mean_arrival cfg_clk] < $target - $clock_pad_delay / 2 && $cfg_pads < $c
     estimate_parasitics -placement
 }
 puts [format "cfg_clk delayed by %d buffers: mean arrival %.3f ns, clk %.3f ns" $cfg_pads [mean_arrival cfg_clk] $target]
+
+# Feed each cfg_clk gate's buffer from the pad that brings its registers nearest the rest of the domain.
+# The tree builder does not balance a gated branch: fed from the last pad, the register port's gated
+# registers came 0.59 ns after the domain's mean at the slow corner, against the 0.6 ns that the sign-off
+# allows a port register.
+proc pins_mean {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+foreach entry $cfg_gates {
+    lassign $entry buffer gate
+    set gated [tree_sinks [[$gate findITerm GCLK] getNet]]
+    set gated_names [lmap pin $gated { get_full_name $pin }]
+    set others {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock cfg_clk] {
+        if {[lsearch -exact $gated_names [get_full_name $pin]] < 0} { lappend others $pin }
+    }
+    set input [$buffer findITerm A]
+    set steps 0
+    while 1 {
+        set lag [expr {[pins_mean $gated] - [pins_mean $others]}]
+        set driver [net_driver [$input getNet]]
+        if {$lag <= $clock_pad_delay / 2 || $driver eq "" || ![string match cfg_clk_pad_* [$driver getName]]} break
+        set up [[$driver findITerm A] getNet]
+        $input disconnect
+        $input connect $up
+        incr steps
+        estimate_parasitics -placement
+    }
+    puts [format "cfg_clk gate %s: %d registers %.3f ns after the domain's other %d, its buffer %d pads up the chain" \
+        [$gate getName] [llength $gated] $lag [llength $others] $steps]
+}
 
 # Keep the trunk as built
 foreach inst $trunk_cells { set_dont_touch [get_cells [$inst getName]] }

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] scan_cells.tcl]
 
 stage_banner "repair and detailed placement"
 open_stage scan_stitch
@@ -126,6 +127,22 @@ foreach port {scan_en test_mode} {
     }
     puts "$port: [llength $loads] loads, [expr {$depth - 1}] levels of buffers and inverters"
 }
+
+# Put each synchronizer's second stage on its first, for legalization to set them side by side. The net
+# between them stays unbuffered, and global placement had pulled the second stage of
+# u_regs.u_run_request_sync toward its loads, which left 0.59 ns of slew on that net.
+set moved 0
+foreach inst [$block getInsts] {
+    if {[synchronizer_stage [$inst getName]] ne "1"} continue
+    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+        set next [$load getInst]
+        if {$next eq $inst || [synchronizer_stage [$next getName]] ne "2"} continue
+        lassign [$inst getLocation] x y
+        $next setLocation $x $y
+        incr moved
+    }
+}
+puts "synchronizers: $moved second stages put on their first"
 
 # Legalize
 detailed_placement

@@ -108,9 +108,7 @@ proc region_densities {regions} {
 # the cells. Their width goes to the memory pins' registers and to the routes that cross between the
 # half-spines; logic that the placer put there overflowed the channels' mouths at global routing. Hold the
 # band to its density ceiling too: the capture logic follows the capture memory's data pins, which face the
-# band, and filled it past its ceiling. Hold the half-spines and the channel below the FFT banks under their
-# ceilings the same way: unheld, the east half-spine reached 0.726 after placement of the synchronized
-# register port's netlist. Hold the side columns' channels to their own ceiling, since the data
+# band, and filled it past its ceiling. Hold the side columns' channels to their own ceiling, since the data
 # of their memory run along them to the half-spine. The caller removes the blockages before legalization,
 # which would otherwise push the pin registers out of the channels.
 proc place_blockages {} {
@@ -126,8 +124,8 @@ proc place_blockages {} {
         } elseif {$kind eq "channel" && [llength $mouths] == 1} {
             lappend blockages [create_blockage -region $box -max_density [expr {round(100 * $::side_channel_density)}]]
             puts [format "%s: density held to %.0f%% during global placement" $name [expr {100 * $::side_channel_density}]]
-        } else {
-            set ceiling [expr {round(100 * [dict get $::region_density $kind]) - [dict get $::region_place_margin $kind]}]
+        } elseif {$kind eq "band"} {
+            set ceiling [expr {round(100 * [dict get $::region_density band]) - 5}]
             lappend blockages [create_blockage -region $box -max_density $ceiling]
             puts [format "%s: density held to %d%% during global placement" $name $ceiling]
         }

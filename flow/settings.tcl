@@ -68,11 +68,6 @@ set macro_lowered {u_fft_bank0 2}
 # they stood at 0.659 and 0.708 after placement, and that layout routed with no marker and passed the
 # sign-off (runs/route-04.rst)
 set region_density {band 0.45 spine 0.72 channel 0.51}
-# Points under each ceiling at which global placement holds a region. The band takes the pin registers and
-# port buffers after global placement, 3.7 points in the first placement held so; a half-spine gained 0.4
-# points from the placement's repair and legalization. Held 5 points under, the half-spines pushed their
-# excess into the channel below the FFT banks, which reached 0.734.
-set region_place_margin {band 5 spine 2 channel 2}
 # Density ceiling of the side columns' channels during global placement. Unheld they took 37 to 44% of
 # logic, and the first global route of release 2.0 overflowed at their spine ends (runs/route-04.rst).
 # At 10.85 ns the 30% of release 2.0 left datapath stages stranded in channels 430 um apart, up to
