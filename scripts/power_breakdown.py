@@ -475,7 +475,7 @@ class Breakdown:
             top = parts[0] if len(parts) > 1 else None
             if name not in self.netlist.instances and not PHYSICAL_CELLS.match(name):
                 self.faults.append("%s (%s): not in the netlist, so its connections are unknown" % (name, cell_name))
-            elif (top is None and not TOP_LOGIC.match(name)) or TREE_CELL.match(name):
+            elif top is None and not TOP_LOGIC.match(name):
                 self.add_top_cell(row)
             elif cell is None:
                 self.faults.append("%s: its cell %s is in no Liberty file" % (name, cell_name))
@@ -511,6 +511,9 @@ class Breakdown:
     # gate, an ungated branch head or a clock port apart.
     def tree_group(self, name, net):
         driver = self.drivers.get(net)
+        if driver is None:
+            # The tree builder writes a hierarchical net's dots as underscores in its cells' names
+            driver = next((found for known, found in self.drivers.items() if known.replace(".", "_") == net), None)
         if driver is None:
             self.faults.append("%s: the netlist has no driver of %s, the net that its name gives" % (name, net))
             return ("clock", "tree of unknown source", net)
