@@ -72,8 +72,10 @@ set region_density {band 0.45 spine 0.72 channel 0.51}
 # logic, and the first global route of release 2.0 overflowed at their spine ends (runs/route-04.rst).
 # At 10.85 ns the 30% of release 2.0 left datapath stages stranded in channels 430 um apart, up to
 # 5 ns short on the wire, and global routing overflowed; at 5% the west half-spine rose over its
-# 0.72 target (runs/speed-02.rst)
-set side_channel_density 0.15
+# 0.72 target (runs/speed-02.rst). With the synchronized register port's netlist, 15% left the east
+# half-spine at 0.726 after placement and 18% at 0.722; 21% gives 0.715, with the channel below the FFT
+# banks held under its ceiling (runs/crossing-01.rst)
+set side_channel_density 0.21
 
 # Pins from west to east, all on the north edge
 set pin_layer met2
