@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] scan_cells.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 
 stage_banner "repair and detailed placement"
 open_stage scan_stitch
@@ -143,6 +144,46 @@ foreach inst [$block getInsts] {
     }
 }
 puts "synchronizers: $moved second stages put on their first"
+
+# Hold each half-spine under its ceiling by moving its topmost cells into the band above it, which has
+# room. Global placement packs the half-spines as the nets pull, and put the east one at 0.726 with the
+# synchronized register port's netlist; any hold on the half-spines during global placement changed the
+# whole placement, and its routed layouts missed setup or the clock slew limit (runs/crossing-01.rst).
+set regions [layout_regions]
+set densities [region_densities $regions]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach region $regions {
+    lassign $region kind name box
+    if {$kind ne "spine"} continue
+    lassign $box x0 y0 x1 y1
+    set aim [expr {[dict get $region_density spine] - $spine_spill_margin}]
+    set density [dict get $densities $name]
+    if {$density <= $aim} {
+        puts [format "%s: density %.3f, none moved" $name $density]
+        continue
+    }
+    set excess [expr {($density - $aim) * ($x1 - $x0) * ($y1 - $y0)}]
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [is_spare $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set cell_box [$inst getBBox]
+        set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2.0 / $dbu}]
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { lappend cells [list $inst $y] }
+    }
+    set moved 0
+    set moved_area 0.0
+    foreach entry [lsort -real -decreasing -index 1 $cells] {
+        if {$moved_area >= $excess} break
+        set inst [lindex $entry 0]
+        set cell_box [$inst getBBox]
+        $inst setLocation [$cell_box xMin] [expr {round(($y1 + $spine_spill_depth) * $dbu)}]
+        set moved_area [expr {$moved_area + double([$cell_box xMax] - [$cell_box xMin]) * ([$cell_box yMax] - [$cell_box yMin]) / $dbu / $dbu}]
+        incr moved
+    }
+    puts [format "%s: density %.3f, %d cells of %.0f um2 moved from its top into the band" $name $density $moved $moved_area]
+}
 
 # Legalize
 detailed_placement

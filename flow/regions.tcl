@@ -109,10 +109,8 @@ proc region_densities {regions} {
 # half-spines; logic that the placer put there overflowed the channels' mouths at global routing. Hold the
 # band to its density ceiling too: the capture logic follows the capture memory's data pins, which face the
 # band, and filled it past its ceiling. Hold the side columns' channels to their own ceiling, since the data
-# of their memory run along them to the half-spine, and hold the channel below the FFT banks a point under
-# its ceiling: with the side channels at 21% it took the half-spines' excess and reached 0.513. The caller
-# removes the blockages before legalization, which would otherwise push the pin registers out of the
-# channels.
+# of their memory run along them to the half-spine. The caller removes the blockages before legalization,
+# which would otherwise push the pin registers out of the channels.
 proc place_blockages {} {
     set block [ord::get_db_block]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -126,10 +124,6 @@ proc place_blockages {} {
         } elseif {$kind eq "channel" && [llength $mouths] == 1} {
             lappend blockages [create_blockage -region $box -max_density [expr {round(100 * $::side_channel_density)}]]
             puts [format "%s: density held to %.0f%% during global placement" $name [expr {100 * $::side_channel_density}]]
-        } elseif {$kind eq "channel"} {
-            set ceiling [expr {round(100 * [dict get $::region_density channel]) - 1}]
-            lappend blockages [create_blockage -region $box -max_density $ceiling]
-            puts [format "%s: density held to %d%% during global placement" $name $ceiling]
         } elseif {$kind eq "band"} {
             set ceiling [expr {round(100 * [dict get $::region_density band]) - 5}]
             lappend blockages [create_blockage -region $box -max_density $ceiling]

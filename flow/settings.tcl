@@ -68,14 +68,16 @@ set macro_lowered {u_fft_bank0 2}
 # they stood at 0.659 and 0.708 after placement, and that layout routed with no marker and passed the
 # sign-off (runs/route-04.rst)
 set region_density {band 0.45 spine 0.72 channel 0.51}
+# Before legalization, the placement moves cells from the top of a half-spine into the band until the
+# half-spine stands this far under its ceiling, putting them this many microns above the half-spine
+set spine_spill_margin 0.02
+set spine_spill_depth 5.0
 # Density ceiling of the side columns' channels during global placement. Unheld they took 37 to 44% of
 # logic, and the first global route of release 2.0 overflowed at their spine ends (runs/route-04.rst).
 # At 10.85 ns the 30% of release 2.0 left datapath stages stranded in channels 430 um apart, up to
 # 5 ns short on the wire, and global routing overflowed; at 5% the west half-spine rose over its
-# 0.72 target (runs/speed-02.rst). With the synchronized register port's netlist, 15% left the east
-# half-spine at 0.726 after placement and 18% at 0.722; 21% gives 0.715, with the channel below the FFT
-# banks held under its ceiling (runs/crossing-01.rst)
-set side_channel_density 0.21
+# 0.72 target (runs/speed-02.rst)
+set side_channel_density 0.15
 
 # Pins from west to east, all on the north edge
 set pin_layer met2
