@@ -70,7 +70,7 @@ set macro_lowered {u_fft_bank0 2}
 set region_density {band 0.45 spine 0.72 channel 0.51}
 # Before legalization, the placement moves cells from the top of a half-spine into the band until the
 # half-spine stands this far under its ceiling, putting them this many microns above the half-spine
-set spine_spill_margin 0.02
+set spine_spill_margin 0.01
 set spine_spill_depth 5.0
 # Density ceiling of the side columns' channels during global placement. Unheld they took 37 to 44% of
 # logic, and the first global route of release 2.0 overflowed at their spine ends (runs/route-04.rst).
