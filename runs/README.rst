@@ -538,6 +538,38 @@ area without the tap cells.
      - 0
      - 0
      - 552,405
+   * - `crossing-01`_, synchronized reset crossings, half-spines held at 0.70 in global placement
+     - finished layout
+     - −1.031
+     - −1.031
+     - +0.076
+     - 0
+     - 0
+     - not read
+   * - `crossing-01`_, half-spines held at 0.72, gated port clock balanced, synchronizer stages together
+     - ECO, clock slew at tt over the limit on 61 pins
+     - +0.565
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - not read
+   * - `crossing-01`_, no hold on the half-spines (commit 32055b2), whole sign-off
+     - ECO, 29 checks passed, record failed; east half-spine 0.726 after placement
+     - +0.780
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 557,820
+   * - `crossing-01`_, top of the east half-spine moved into the band (commit 8a81770), whole sign-off (--record)
+     - ECO, SIGNOFF PASS (29 checks)
+     - +0.668
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 554,155
 
 .. _layout-floorplan-01: layout-floorplan-01.rst
 .. _layout-place-01: layout-place-01.rst
@@ -581,3 +613,4 @@ area without the tap cells.
 .. _area-04: area-04.rst
 .. _closure-03: closure-03.rst
 .. _power-04: power-04.rst
+.. _crossing-01: crossing-01.rst
