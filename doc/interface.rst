@@ -173,8 +173,9 @@ busy is 1 while CTRL.enable is 1, or a run is requested or active in either doma
 engine is idle when busy is 0. After CTRL.enable = 0, busy falls within 4 cfg_clk cycles after the
 last value of the run leaves, or within 8 cfg_clk cycles after the write's acknowledge if no
 spectrum is owed. running is 1 while the clk domain has a run active, as seen through its
-synchronizer. The clk-domain reset reaches bit 4 through a synchronizer too, so bit 4 reads 1 from
-3 cfg_clk cycles after rst_n falls until 3 cfg_clk cycles after the clk-domain reset ends. dropped
+synchronizer. The clk-domain reset reaches bit 4 through a synchronizer too, so bit 4 reads 1
+within 3 cfg_clk cycles after rst_n falls, and 0 again within 3 cfg_clk cycles after the clk-domain
+reset ends. dropped
 is set when DROPS increases. rejected is set when a write to LEAK0 to LEAK3 or to the taper
 window, or a read of the taper window, arrives while the engine is not idle. Such an access is acknowledged and has no effect; a rejected read returns 0.
 

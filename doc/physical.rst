@@ -218,13 +218,27 @@ pins' and the ports' wiring, so they are held lower. Note that the plan's unit e
 0.43 mm² of placed cells in the units assigned to the half-spines, against about 0.37 mm² of room
 at their ceiling, so the lanes must also fill the side channels and the FFT engine the centre
 channels. Soft placement blockages 30 µm deep cover both open ends of every channel, where its
-routes leave for the half-spines. During global placement the side columns' channels are held to
-15%: unheld they took 37 to 44% of unit logic, and with the release 2.0 netlist their ends at the
-half-spines overflowed at global routing (runs/route-04.rst). At 30% the grade's netlist stranded
-datapath stages there and overflowed, and at 5% and 10% a half-spine went over 0.72
-(runs/area-04.rst). Their logic goes to the half-spines,
-which stood at 0.659 and 0.708 after placement of the release 2.0 layout, so their ceiling is 0.72
-(0.65 up to release 1.1.1). That layout routed with no marker and passed the sign-off.
+routes leave for the half-spines.
+
+During global placement the side columns' channels are held to 15%. Unheld they took 37 to 44% of
+unit logic, and with the release 2.0 netlist their ends at the half-spines overflowed at global
+routing (runs/route-04.rst). At 30% the grade's netlist stranded datapath stages there and
+overflowed, and at 5% and 10% a half-spine went over 0.72 (runs/area-04.rst). Their logic goes to
+the half-spines, which stood at 0.659 and 0.708 after placement of the release 2.0 layout, so
+their ceiling is 0.72 (0.65 up to release 1.1.1). That layout routed with no marker and passed the
+sign-off. The band is held 5 points under its ceiling in global placement, since the pin registers
+and port buffers join it afterwards.
+
+The half-spines are not held in global placement. Before legalization, the placement moves cells
+from the top of a half-spine into the band above it until the half-spine stands a point under its
+ceiling, since the band has room. The netlist with the synchronized register port came out of
+global placement with the east half-spine at 0.724; 293 cells (3,965 µm²) moved, and after
+legalization the half-spines stand at 0.706 and 0.719 and the band at 0.347. Moved 2 points under,
+the east half-spine's clock leaves spread, and after the ECO's evening of the clock 74 register
+clock pins came over the slew limit. A hold on the
+half-spines during global placement changed the whole placement, and so did wider side channels,
+and their routed layouts missed setup, the clock slew limit or convergence of the detailed route
+(runs/crossing-01.rst).
 
 Spare cells
 ~~~~~~~~~~~
@@ -492,6 +506,14 @@ The cfg_clk tree covers the north band only. Its pin stands at the west end of t
 group, and its sinks are the register port's cfg_clk flops and the cfg_clk side of every
 synchronizer, all placed in the band. The tree builder builds it alone. No cfg_clk sink may lie
 outside the band.
+
+The 36 registers that answer a register-port access (access state, taper request, cfg_ack and
+cfg_rdata) sit behind the register port's own clock gate. The tree builder gives the gate's output a
+tree of its own, about as deep as the main one, and a clkbuf_8 beside the cfg_clk tree's root drives
+the gate. That buffer is fed from the chain of cfg_clk pad buffers at the pad that brings the gated
+registers' mean arrival nearest the rest of the domain, since the sign-off holds every port register
+within 0.6 ns of the mean. On a leaf of the cfg_clk tree those registers came 1.2 ns late, and hold
+repair added about 370 buffers; fed from the last pad, they came 0.59 to 0.67 ns late.
 
 Timing plan
 -----------

@@ -5,13 +5,10 @@ Release 3.0 (in progress)
 -------------------------
 
 Release 3.0 runs the block at 92.16 MHz, a 10.85 ns clock at ss_100C_1v60, for a receiver whose
-down-converter delivers 1.536 MS/s. No commit is declared as the release yet. The RTL of the
-grade was frozen at commit 079d786: its placement misses by 0.346 ns at the slow corner before
-repair, within 5% of the period (runs/speed-02.rst). With the flow of commit 010c86f a whole
-sign-off run of the layout gave SIGNOFF PASS in 29 checks, with setup slack +0.666 ns, hold slack
-+0.091 ns and power_mw 69.908, and recorded runs/signoff.csv (runs/closure-03.rst). One own check
-stays open in signoff/pending: the hold-buffer check finds 825 cells named as hold buffers where
-the repair's messages report 824.
+down-converter delivers 1.536 MS/s. No commit is declared as the release yet. The layout of the flow
+of commit 8a81770, with the synchronized reset crossings, signs off at 10.85 ns with setup slack
++0.668 ns, hold slack +0.087 ns and power_mw 70.682, every own check passes, and signoff/pending is
+empty (runs/crossing-01.rst).
 
 What changed
 ~~~~~~~~~~~~
@@ -34,12 +31,25 @@ What changed
   latency is 17,945 cycles at two lanes (17,913 in release 2.0), 23,109 at one lane and 16,260 at
   three, and the interval stays 15,351 cycles. The butterfly keeps 8 cycles from read to
   write-back.
-- Area. The synthesized cells at scan-flop area are 419,865 µm², 46.87% of the core, against
-  413,490 µm² in release 2.0 and the grade's ceiling of 48% (runs/area-04.rst).
+- Area. The synthesized cells at scan-flop area are 421,025 µm², 47.00% of the core, against
+  413,490 µm² in release 2.0 and the grade's ceiling of 48%; the grade's RTL freeze had 419,865 µm²
+  before the reset crossings were synchronized (runs/area-04.rst).
 - Flow. The side columns' channels are held to 15% in global placement, and the floorplan check
   takes utilization between 45% and 48%. Setup is repaired to a 0.5 ns margin after the clock
   tree, the memories' port gates are sdlclkp_4, and no clock branch is padded past 3.45 ns on the
-  placement's estimates.
+  placement's estimates. The register port's clock gate is fed from the cfg_clk pad chain where its
+  registers meet the domain's mean arrival, each synchronizer's two stages are placed together, and
+  cells move from the top of a half-spine into the band before legalization until the half-spine
+  stands a point under its 0.72 ceiling.
+- Reset crossings. The synchronizers of the run request, the taper access and the status
+  handshakes have no reset, so each reset reaches the other domain only as the handshake levels
+  that it clears, and a cfg_clk reset can no longer drop or corrupt a taper write inside the
+  crossing. The registers that answer a register-port access sit behind a clock gate of their
+  own, whose enable holds back a taper-window acknowledge while the clk domain is in reset. At the
+  ports: STATUS bit 4 now follows the clk-domain reset through a synchronizer (1 within 3 cfg_clk
+  cycles after rst_n falls, 0 within 3 cfg_clk cycles after the clk-domain reset ends), DROPS reads 0
+  within 3 cfg_clk cycles after rst_n falls, and cfg_rst_n alone leaves DROPS and STATUS.dropped
+  as they are.
 - Assertions. The RTL checks that the capture's and squarers' stages keep step with their data,
   that a bin's estimate returns in the cycle its position is issued again, that every load of a
   lane follows its read, and that the output FIFO is never written when full. The sign-off's
@@ -53,11 +63,13 @@ arrival.
 Not signed off or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run above was taken in a working checkout, not in a source archive, and used no
-release bars. The hold-buffer check fails on its count (0.71% of the cell area by name, against
-8%). Power (69.9 mW), IR drop, clock skew and the insertion delay are estimates on the SRAMs'
-typical-only views. No hand-off views of the grade are released, and the integration notes keep
-release 2.0's clock figures until the release.
+That sign-off was run in this checkout, not from a source archive. The placement of the synchronized
+netlist misses by 7.736 ns before repair in u_power.u_odd, which the repair after the clock tree
+closes, so the 5% bar on the placed worst slack that the grade's RTL freeze met (−0.346 ns) does not
+hold for this netlist. The clock insertion delay at ss_100C_1v60 is 3.457 ns against 3.5 ns. Power
+(70.7 mW), IR drop, clock skew and the insertion delay are estimates on the
+SRAMs' typical-only views. No hand-off views of the grade are released, and the integration notes
+keep release 2.0's clock figures until the release.
 
 Release 2.0
 -----------
