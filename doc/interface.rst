@@ -171,9 +171,9 @@ Other addresses read 0 and ignore writes. Every access is acknowledged.
 
 busy is 1 while CTRL.enable is 1, or a run is requested or active in either domain, and the
 engine is idle when busy is 0. After CTRL.enable = 0, busy falls within 4 cfg_clk cycles after the
-last value of the run leaves, or within 8 cfg_clk cycles after the write's acknowledge if no
-spectrum is owed. running is 1 while the clk domain has a run active, as seen through its
-synchronizer. The clk-domain reset reaches bit 4 through a synchronizer too, so bit 4 reads 1
+last value of the run leaves, or, if no spectrum is owed, within 8 cfg_clk cycles after the later
+of the write's acknowledge and the end of the clk-domain reset. running is 1 while the clk domain
+has a run active, as seen through its synchronizer. The clk-domain reset reaches bit 4 through a synchronizer too, so bit 4 reads 1
 within 3 cfg_clk cycles after rst_n falls, and 0 again within 3 cfg_clk cycles after the clk-domain
 reset ends. dropped
 is set when DROPS increases. rejected is set when a write to LEAK0 to LEAK3 or to the taper
@@ -193,7 +193,9 @@ CTRL.enable again before the engine is idle is accepted; the new run starts once
 spectra have left and the engine is idle, and it always begins a new first frame. A partial
 frame at the end of a run is discarded. A write of CTRL.enable takes effect in the clk domain
 within one cfg_clk cycle and four clk cycles after cfg_ack rises. A frame whose last sample falls
-in that window may or may not be processed.
+in that window may or may not be processed. While the clk domain is in reset, a write of 0 after
+a 1 takes effect only after the reset ends (rst_n asserted during a run, in Where two requests
+meet).
 
 Drops
 ~~~~~
@@ -240,7 +242,9 @@ Where two requests meet
      - Every spectrum in progress is lost and spec_valid falls. CTRL, LEAK and the sticky flags
        keep their values. If CTRL.enable is 1 when the reset ends, and was written at least one cfg_clk
        cycle and four clk cycles before it ends, a new run starts at the edge where the reset
-       ends, so the sample in the first cycle after the reset ends is run sample 0.
+       ends, so the sample in the first cycle after the reset ends is run sample 0. If
+       CTRL.enable was 1 at any time during the reset and is 0 when it ends, a run starts at
+       that edge and stops within 4 cfg_clk cycles and 4 clk cycles, with no spectrum.
    * - cfg_rst_n asserted during a run
      - CTRL, LEAK and the sticky flags return to 0, so the run ends as on a write of 0: the
        started spectra finish and leave. The taper memory keeps its contents.
