@@ -194,8 +194,9 @@ spectra have left and the engine is idle, and it always begins a new first frame
 frame at the end of a run is discarded. A write of CTRL.enable takes effect in the clk domain
 within one cfg_clk cycle and four clk cycles after cfg_ack rises. A frame whose last sample falls
 in that window may or may not be processed. While the clk domain is in reset, a write of 0 after
-a 1 takes effect only after the reset ends (rst_n asserted during a run, in Where two requests
-meet).
+a 1 takes effect only after the reset ends, but one whose cfg_ack rises at the first or second
+cfg_clk edge after rst_n falls may take effect at once (rst_n asserted during a run, in Where two
+requests meet).
 
 Drops
 ~~~~~
@@ -244,7 +245,9 @@ Where two requests meet
        cycle and four clk cycles before it ends, a new run starts at the edge where the reset
        ends, so the sample in the first cycle after the reset ends is run sample 0. If
        CTRL.enable was 1 at any time during the reset and is 0 when it ends, a run starts at
-       that edge and stops within 4 cfg_clk cycles and 4 clk cycles, with no spectrum.
+       that edge and stops within 4 cfg_clk cycles and 4 clk cycles, with no spectrum. A write
+       of 0 whose cfg_ack rises at the first or second cfg_clk edge after rst_n falls may
+       instead take effect at once, and then no run starts.
    * - cfg_rst_n asserted during a run
      - CTRL, LEAK and the sticky flags return to 0, so the run ends as on a write of 0: the
        started spectra finish and leave. The taper memory keeps its contents.
